@@ -21,6 +21,7 @@
     "rtl/walk_pipe.sv",
     "rtl/tube_filter_compare.sv",
     "rtl/tube_filter.sv",
+    "rtl/release_skid.sv",
     "rtl/write_crossbar.sv",
     "rtl/bank_slice.sv",
     "rtl/event_store.sv",

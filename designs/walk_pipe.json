@@ -38,6 +38,7 @@
       "rtl/link_rx.sv",
       "rtl/tube_filter_compare.sv",
       "rtl/tube_filter.sv",
+      "rtl/release_skid.sv",
       "rtl/write_crossbar.sv",
       "rtl/bank_slice.sv",
       "rtl/event_store.sv",

@@ -243,6 +243,10 @@ module rcc_core
   logic [4*REL_W-1:0] release_data;
 
   for (genvar tube = 0; tube < 4; tube++) begin : g_tube
+    logic             filter_valid;
+    logic             filter_ready;
+    logic [REL_W-1:0] filter_data;
+
     tube_filter u_filter (
       .clk            (clk_core),
       .rst_n          (rst_dp_n),
@@ -261,12 +265,24 @@ module rcc_core
       .xtalk_interval (xtalk_interval),
       .hit_valid      (tube_hit_valid[tube]),
       .hit_data       (tube_hit_data[HIT_W*tube +: HIT_W]),
-      .out_valid      (release_valid[tube]),
-      .out_ready      (release_ready[tube]),
-      .out_data       (release_data[REL_W*tube +: REL_W]),
+      .out_valid      (filter_valid),
+      .out_ready      (filter_ready),
+      .out_data       (filter_data),
       .drop_window    (drop_window[tube]),
       .drop_xtalk     (drop_xtalk[5*tube +: 5]),
       .drop_full      (drop_full[tube])
+    );
+
+    // The store's ready crosses the bank ring late in the cycle
+    release_skid u_skid (
+      .clk       (clk_core),
+      .rst_n     (rst_dp_n),
+      .in_valid  (filter_valid),
+      .in_ready  (filter_ready),
+      .in_data   (filter_data),
+      .out_valid (release_valid[tube]),
+      .out_ready (release_ready[tube]),
+      .out_data  (release_data[REL_W*tube +: REL_W])
     );
   end
 
