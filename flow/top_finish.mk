@@ -7,7 +7,7 @@ BOND_GDS     := $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 BANK_SRAM    := RM_IHPSG13_1P_512x32_c2_bm_bist
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts-rcc_top route-rcc_top final-rcc_top gds-rcc_top signoff-rcc_top
+.PHONY: cts-rcc_top grt-rcc_top route-rcc_top final-rcc_top gds-rcc_top signoff-rcc_top
 
 # ---------------------------------------------------------------------------
 # Clock trees, routing and final database
@@ -15,13 +15,17 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_FLOW)
 	$(call layout_stage,$(TOP_ENV),flow/top/cts.tcl)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl $(TOP_FLOW)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/top/grt.tcl $(TOP_FLOW)
+	$(call layout_stage,$(TOP_ENV),flow/top/grt.tcl)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_FLOW)
 	$(call layout_stage,$(TOP_ENV),flow/top/route.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/top/finish.tcl $(TOP_FLOW)
 	$(call layout_stage,$(TOP_ENV),flow/top/finish.tcl)
 
 cts-rcc_top: $(TOP_DIR)/4_cts.odb
+grt-rcc_top: $(TOP_DIR)/5_1_grt.odb
 route-rcc_top: $(TOP_DIR)/5_route.odb
 final-rcc_top: $(TOP_DIR)/final.odb
 

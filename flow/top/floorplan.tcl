@@ -93,6 +93,25 @@ set scan_enable_net [[[[ord::get_db_block] findInst [pad_of_port scan_en]] findI
 scan_swap_flops [$scan_enable_net getName]
 
 # ---------------------------------------------------------------------------
+# Tie cells
+# ---------------------------------------------------------------------------
+# Synthesis leaves one tie-high cell for the reset pins of every register
+# without a reset, several thousand loads across the die. Each load gets a
+# tie cell of its own, which the placer sets beside it. Ties that the RTL
+# places by name, such as the scan chains' ends, stay as they are.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match _* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# Buffers from synthesis were chosen before any cell had a place; the repair
+# behind placement buffers those nets again
+remove_buffers
+
+# ---------------------------------------------------------------------------
 # Pads, macros, regions
 # ---------------------------------------------------------------------------
 source $::env(FLOW_DIR)/top/pads.tcl

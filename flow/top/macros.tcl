@@ -92,166 +92,204 @@ foreach box [list \
 }
 
 # ---------------------------------------------------------------------------
+# Units of the netlist
+# ---------------------------------------------------------------------------
+# Synthesis keeps the hierarchical names of registers, clock gates and
+# macros only. A gate takes the units of the cells that its outputs drive,
+# through other gates, so that it belongs to a unit when its whole fan-out
+# ends there. Logic between units stays free, as do clock, reset and enable
+# trees that reach several units.
+proc unit_of {name} {
+  foreach {unit patterns} $::unit_patterns {
+    foreach pattern $patterns {
+      if {[name_matches $pattern $name]} {
+        return $unit
+      }
+    }
+  }
+  return ""
+}
+
+proc fanout_units {inst} {
+  set name [$inst getName]
+  if {[info exists ::units_of($name)]} {
+    return $::units_of($name)
+  }
+  set ::units_of($name) {}
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      foreach unit [fanout_units [$sink getInst]] {
+        dict set units $unit 1
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      dict set units "" 1
+    }
+  }
+  set ::units_of($name) [dict keys $units]
+  return $::units_of($name)
+}
+
+array unset ::units_of
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential] || ![string match _* [$inst getName]]} {
+    set ::units_of([$inst getName]) [list [unit_of [$inst getName]]]
+  }
+}
+interp recursionlimit {} 200000
+array set unit_members {}
+array set unit_area {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set units [fanout_units $inst]
+  if {[llength $units] != 1 || [lindex $units 0] eq ""} {
+    continue
+  }
+  set unit [lindex $units 0]
+  lappend unit_members($unit) $inst
+  if {![info exists unit_area($unit)]} {
+    set unit_area($unit) 0.0
+  }
+  set unit_area($unit) [expr {$unit_area($unit) + [master_area [$inst getMaster]]}]
+}
+
+# ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
 # Members stay inside; other cells may share the area.
-proc make_region {name boxes patterns} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+proc make_region {name boxes} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
+  set room   0.0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
   }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[name_matches $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
+  foreach inst $::unit_members($name) {
+    $group addInst $inst
   }
-  puts [format "region %-12s %5d cells in %s" $name $members $boxes]
-  return $members
+  puts [format "region %-12s %6d cells, %8.0f um2, %5.1f%% of %8.0f um2" $name \
+    [llength $::unit_members($name)] $::unit_area($name) [expr {100.0 * $::unit_area($name) / $room}] $room]
 }
 
-proc pattern_area {patterns} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $patterns {
-      if {[name_matches $pattern [$inst getName]]} {
-        set area [expr {$area + [master_area [$inst getMaster]]}]
-        break
-      }
-    }
-  }
-  return $area
-}
+# Store inside the ring, clear of the strips' halos
+make_region inside [list [list [expr {$inner_x0 + $macro_halo}] [expr {$inner_y0 + $macro_halo}] \
+  [expr {$inner_x1 - $macro_halo}] [expr {$inner_y1 - $macro_halo}]]]
 
-# Bunch events and resets by the north-west pads, SPI by the north-east
-# ones, each beside the ring and tall enough for its registers
-lassign $corner_block corner_width corner_height
-array set corner_bottom {}
-foreach {name patterns x0 x1} [list \
-  north_west $north_west_patterns $core_llx [expr {$ring_x - $macro_halo}] \
-  north_east $north_east_patterns [expr {$ring_x1 + $macro_halo}] $core_urx] {
-  set height [expr {max($corner_height, [pattern_area $patterns] / ($x1 - $x0) / $region_fill)}]
-  set corner_bottom($name) [expr {$core_ury - $height}]
-  make_region $name [list [list $x0 $corner_bottom($name) $x1 $core_ury]] $patterns
-}
+# Bunch events and registers in the corner by the north-west pads, as tall
+# as their cells need
+set corner_x1     [expr {$ring_x - $macro_halo}]
+set corner_height [expr {max($corner_height, $unit_area(north_west) / ($corner_x1 - $core_llx) / $region_fill)}]
+set corner_y0     [expr {$core_ury - $corner_height}]
+make_region north_west [list [list $core_llx $corner_y0 $corner_x1 $core_ury]]
 
 # Link receivers: links 1 to 4 in slices of the west strip between the pipes
 # and the north-west corner, from the north, and links 5 to 8 in slices of
 # the band under the pipes, from the west
 set west_y0 [expr {$pipe_top + $macro_halo}]
-set west_y1 $corner_bottom(north_west)
-set slice   [expr {($west_y1 - $west_y0) / 4.0}]
+set slice   [expr {($corner_y0 - $west_y0) / 4.0}]
 set south_x [expr {$core_width / 4.0}]
 set south_y [expr {$pipe_y - $macro_halo}]
 for {set link 1} {$link <= 8} {incr link} {
   if {$link <= 4} {
-    set top [expr {$west_y1 - ($link - 1) * $slice}]
+    set top [expr {$corner_y0 - ($link - 1) * $slice}]
     set box [list $core_llx [expr {$top - $slice}] [expr {$core_llx + $link_depth}] $top]
   } else {
     set left [expr {$core_llx + ($link - 5) * $south_x}]
     set box [list $left $core_lly [expr {$left + $south_x}] $south_y]
   }
-  make_region link$link [list $box] [list "u_core.g_link\[[expr {$link - 1}]\].*"]
+  make_region link$link [list $box]
 }
 
-# Output FIFO and sender by the east pads, between the pipes and the
-# north-east corner
-set east_x0 [expr {$core_urx - $east_depth}]
-make_region east [list [list $east_x0 $west_y0 $core_urx $corner_bottom(north_east)]] $east_patterns
+# Readout in a strip by the east pads, above the pipes and as deep as its
+# cells need
+set east_height [expr {$core_ury - $west_y0}]
+set east_x0     [expr {$core_urx - $unit_area(east) / $east_height / $region_fill}]
+make_region east [list [list $east_x0 $west_y0 $core_urx $core_ury]]
 
 # Filters between the pipes and the ring, two over each pipe, and beside the
-# ring up to its middle, inside the link and output strips
-lassign $filter_patterns west_filters east_filters
-set west_x0   [expr {$core_llx + $link_depth}]
-set band_y1   [expr {$ring_y - $macro_halo}]
-set beside_y1 [expr {min(($ring_y + $ring_y1) / 2.0, $corner_bottom(north_west), $corner_bottom(north_east))}]
+# ring inside the link and output strips
+set band_y1 [expr {$ring_y - $macro_halo}]
 make_region filters_west [list \
-  [list $west_x0 $west_y0 $middle $band_y1] \
-  [list $west_x0 $band_y1 [expr {$ring_x - $macro_halo}] $beside_y1]] $west_filters
+  [list [expr {$core_llx + $link_depth}] $west_y0 $middle $band_y1] \
+  [list [expr {$core_llx + $link_depth}] $band_y1 $corner_x1 $corner_y0]]
 make_region filters_east [list \
   [list $middle $west_y0 $east_x0 $band_y1] \
-  [list [expr {$ring_x1 + $macro_halo}] $band_y1 $east_x0 $beside_y1]] $east_filters
+  [list [expr {$ring_x1 + $macro_halo}] $band_y1 $east_x0 $core_ury]]
 
 # ---------------------------------------------------------------------------
-# Region members by connectivity
+# Wide nets split by region
 # ---------------------------------------------------------------------------
-# Synthesis keeps the hierarchical names of registers only, so the regions
-# above hold registers. Each round, a gate (a cell without such a name)
-# joins a region when all its grouped neighbours on nets of a few pins are in
-# that region and none is a register of no region. A unit's own logic so
-# comes in with its registers, while logic between units stays free, as do
-# clock, reset and enable trees.
-proc grow_regions {rounds max_pins} {
-  set block [ord::get_db_block]
-  for {set round 0} {$round < $rounds} {incr round} {
-    set joins {}
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
-          || ![string match _* [$inst getName]]} {
-        continue
-      }
-      set votes [dict create]
-      set free 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        set pins [$net getITerms]
-        if {[llength $pins] > $max_pins} {
-          continue
-        }
-        foreach pin $pins {
-          set other [$pin getInst]
-          if {$other eq $inst} {
-            continue
-          }
-          set group [$other getGroup]
-          if {$group ne "NULL"} {
-            dict incr votes [$group getName]
-          } elseif {![string match _* [$other getName]]} {
-            incr free
-          }
-        }
-      }
-      if {[dict size $votes] == 1 && $free == 0} {
-        lappend joins $inst [lindex [dict keys $votes] 0]
-      }
+# Scan enable, the reset synchronizers' outputs and the like reach thousands
+# of registers in every region. Left whole, their buffer trees mix loads of
+# different regions in one branch, and hundreds of branches then cross the
+# bank ring. Each region's loads are taken onto a buffer of their own in the
+# region, so that the tree behind it stays there and one wire a region
+# remains. Clock nets are left to the clock tree builder.
+set wide_net_loads   64
+set region_net_loads 16
+set region_buffer    sg13g2_buf_4
+set clock_pins       {CLK A_CLK clk GATE}
+
+set buffer_master [[ord::get_db] findMaster $region_buffer]
+set region_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $wide_net_loads} {
+    continue
+  }
+  set by_group [dict create]
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    foreach {inst name} $joins {
-      [$block findGroup $name] addInst $inst
+    if {[[$iterm getMTerm] getName] in $clock_pins} {
+      set clocked 1
+      break
     }
-    puts "regions: round [expr {$round + 1}], [expr {[llength $joins] / 2}] gates joined"
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL"} {
+      dict lappend by_group [$group getName] $iterm
+    }
+  }
+  if {$clocked} {
+    continue
+  }
+  dict for {name loads} $by_group {
+    if {[llength $loads] < $region_net_loads} {
+      continue
+    }
+    incr region_buffers
+    set group  [$block findGroup $name]
+    set buffer [odb::dbInst_create $block $buffer_master region_buffer_$region_buffers]
+    set branch [odb::dbNet_create $block region_net_$region_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $group addInst $buffer
+    $buffer setDoNotTouch 1
   }
 }
-
-grow_regions $region_rounds $region_max_pins
-foreach region [$block getRegions] {
-  set area 0.0
-  set count 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      set area [expr {$area + [master_area [$inst getMaster]]}]
-      incr count
-    }
-  }
-  set room 0.0
-  foreach box [$region getBoundaries] {
-    set room [expr {$room + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / ($dbu * $dbu)}]
-  }
-  puts [format "region %-12s %6d cells, %8.0f um2, %5.1f%% of its area" [$region getName] $count $area [expr {100.0 * $area / $room}]]
-}
-
+puts "wide nets: $region_buffers region buffers"

@@ -46,12 +46,58 @@ if {[llength $unclocked] > 0} {
 # ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------
-# Each domain is ordered over the die in bands, north first, and cut into
-# eight parts of equal length; chain N takes part N of every domain, so the
-# northern chains enter on the west links and the southern on the south ones.
+# Each domain is ordered so that a chain crosses the bank ring as seldom as
+# possible: the registers inside the ring in bands, then the others in
+# sectors around the ring's centre, outwards in one sector and inwards in the
+# next. The order is cut into eight parts of equal length, and chain N takes
+# part N of every domain.
+set dbu    [$block getDbUnitsPerMicron]
+set ring_x 0.0
+set ring_y 0.0
+set banks [insts_of $bank_master $bank_pattern]
+foreach bank $banks {
+  set box [$bank getBBox]
+  set ring_x [expr {$ring_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $banks]}]
+  set ring_y [expr {$ring_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $banks]}]
+}
+
+proc scan_sectors {elements center_x center_y sectors band} {
+  set pi     3.14159265358979
+  set keyed  {}
+  foreach element $elements {
+    lassign $element name x y
+    set angle  [expr {atan2($y - $center_y, $x - $center_x) + $pi}]
+    set sector [expr {min($sectors - 1, int($angle / (2 * $pi) * $sectors))}]
+    set radius [expr {hypot($x - $center_x, $y - $center_y)}]
+    set across [expr {$angle * $radius}]
+    set row    [expr {int(floor($radius / $band))}]
+    set key    [expr {($row % 2) ? -$across : $across}]
+    if {$sector % 2} {
+      set row [expr {-$row}]
+    }
+    lappend keyed [list $sector $row $key $element]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
 array set parts {}
 foreach domain $domain_order {
-  set ordered [lreverse [scan_serpentine $by_domain($domain) $scan_band]]
+  set inside  {}
+  set outside {}
+  foreach element $by_domain($domain) {
+    set group [[[lindex $element 4] getInst] getGroup]
+    if {$group ne "NULL" && [$group getName] eq "inside"} {
+      lappend inside $element
+    } else {
+      lappend outside $element
+    }
+  }
+  set ordered [concat [scan_serpentine $inside $scan_band] \
+    [scan_sectors $outside $ring_x $ring_y $scan_sectors $scan_band]]
   set parts($domain) [scan_split $ordered $scan_chains]
 }
 
@@ -87,6 +133,7 @@ for {set chain 1} {$chain <= $scan_chains} {incr chain} {
       $iterm connect $last_net
     }
   }
+  $tie setDoNotTouch 0
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $tie_net
 

@@ -57,11 +57,12 @@ set bond_pad_offset     {5.0 -70.0}
 # ---------------------------------------------------------------------------
 # Bank ring: two strips a side in a pinwheel, each pin row facing the
 # crossbar inside. Strips of a pair stand bank_channel apart; each pair's
-# end leaves bank_corner_gap to the next pair's strip.
+# end leaves bank_corner_gap to the next pair's strip. The channel sets the
+# inside's size, which must hold the event store and the fetch logic.
 set bank_pattern        {u_core.u_store.*}
 set bank_master         RM_IHPSG13_1P_512x32_c2_bm_bist
-set bank_channel        120.0
-set bank_corner_gap     20.16
+set bank_channel        235.2
+set bank_corner_gap     40.32
 set ring_top_margin     60.48
 set macro_halo          7.56
 
@@ -74,20 +75,36 @@ set south_band          64.26
 # ---------------------------------------------------------------------------
 # Placement regions
 # ---------------------------------------------------------------------------
-# Link receivers take slices of the edge strips in pad order. The filters
-# take the band between the pipes and the ring and, beside the ring, its
-# lower half inside the link receivers; the rest take a corner or an edge.
+# Each region holds its units' registers and every gate whose fan-out reaches
+# only those registers. The first pattern that fits a name decides. The
+# readout talks to the store over about fifty wires, so it stands outside
+# the ring by the east pads, and the inside holds the store alone. The reset
+# synchronizers are left free, so that each stands amid the registers that
+# it resets.
+set unit_patterns {
+  east          {u_core.u_readout.*}
+  inside        {u_core.u_store.*}
+  filters_west  {u_core.g_tube[0].* u_core.g_tube[1].*}
+  filters_east  {u_core.g_tube[2].* u_core.g_tube[3].*}
+  north_west    {u_core.u_bx_events.* u_core.u_regs.*}
+  link1         {u_core.g_link[0].*}
+  link2         {u_core.g_link[1].*}
+  link3         {u_core.g_link[2].*}
+  link4         {u_core.g_link[3].*}
+  link5         {u_core.g_link[4].*}
+  link6         {u_core.g_link[5].*}
+  link7         {u_core.g_link[6].*}
+  link8         {u_core.g_link[7].*}
+}
+
+# Link receivers take slices of the edge strips in pad order, the north-west
+# corner and the east strip are as large as their cells need at
+# region_fill, and the filters take the band between the pipes and the ring
+# and the room beside the ring.
 set link_depth          120.0
-set corner_block        {360.0 320.0}
-set filter_patterns     {{u_core.g_tube[0].* u_core.g_tube[1].*} {u_core.g_tube[2].* u_core.g_tube[3].*}}
-set north_west_patterns {u_core.u_bx_events.* u_core.u_clk_rst.*}
-set north_east_patterns {u_core.u_regs.*}
-set east_patterns       {u_core.u_readout.u_fifo.* u_core.u_readout.u_sender.*}
-set east_depth          150.0
+set corner_height       320.0
+set region_fill         0.50
 set channel_density     30
-set region_fill         0.30
-set region_rounds       8
-set region_max_pins     12
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -108,6 +125,7 @@ set bank_strap_offset   4.0
 # ---------------------------------------------------------------------------
 set scan_chains         8
 set scan_band           40.0
+set scan_sectors        32
 set sync_first_stage    {*stage1*}
 set clock_pads          {u_pad_clk_core.u_cell clk_core u_pad_clk_bx.u_cell clk_bx u_pad_spi_sclk.u_cell spi_sclk}
 set domain_order        {clk_bx clk_core spi_sclk}
