@@ -24,3 +24,10 @@ check_run -allow STA-9764
 # Timing repair at high effort gained 0.13 to 0.39 ns of placed setup on the
 # chip's top over two runs, in about the same run time
 set_effort high
+
+# The chip's top has room to spare (the repair reported its free area at
+# over the cells' own), so setup repair may spend more area for each step of
+# period than the default allows
+if {$::design_name eq "rcc_top"} {
+  set_opt_config -area_per_period 10
+}
