@@ -19,6 +19,100 @@ set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Clock gates split by place
+# ---------------------------------------------------------------------------
+# The tree builder balances a clock gate's own pin against the registers, not
+# the registers behind it. A gate of a bank slice or a filter reaches several
+# hundred registers over a few hundred microns, and the subtree behind it
+# came 1 to 3 ns late. Each gate is copied so that every copy drives a cluster
+# of at most gate_sinks nearby loads from beside them; the copies share the
+# gate's clock, enable and test enable.
+set gate_sinks 8
+
+proc split_by_place {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+proc centre_of {loads} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {round($sx / [llength $loads])}] [expr {round($sy / [llength $loads])}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set clusters [split_by_place $loads $gate_sinks]
+  lassign [centre_of [lindex $clusters 0]] x y
+  $gate setLocation $x $y
+  foreach cluster [lrange $clusters 1 end] {
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$gate_copies"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy$gate_copies"]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $copy
+    }
+    lassign [centre_of $cluster] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+puts "clock gates: [llength $gates] gates, $gate_copies copies"
+
+# ---------------------------------------------------------------------------
 # Bank clock pins off the tree
 # ---------------------------------------------------------------------------
 # The tree builder hangs the banks high up on the tree, well ahead of the

@@ -11,7 +11,7 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/query.tcl
 set_propagated_clock [all_clocks]
 
-run_hook top_route
+run_hook top_grt
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

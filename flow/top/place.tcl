@@ -8,7 +8,7 @@ set previous_stage 2_pdn
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/query.tcl
-source $::env(FLOW_DIR)/top/regroup.tcl
+source $::env(FLOW_DIR)/top/regions.tcl
 
 run_hook place
 set_dont_use $dont_use_cells
@@ -25,7 +25,7 @@ check_constraints 3_place
 # Placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
-regroup_cells 16
+release_regions
 estimate_parasitics -placement
 repair_design
 detailed_placement
