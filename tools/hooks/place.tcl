@@ -31,3 +31,10 @@ set_effort high
 if {$::design_name eq "rcc_top"} {
   set_opt_config -area_per_period 10
 }
+
+# Logic that timing-driven placement rebuilds belongs to no placement
+# region, and the chip's regions then keep it out of every unit. At the top,
+# logic is rebuilt only by the repairs, after the regions are released.
+if {$::design_name eq "rcc_top"} {
+  set_opt_config -placement_remap 0
+}

@@ -19,3 +19,8 @@ check_run -allow STA-1556
 # Keep the gates between reset ports and registers, so that the netlist stays
 # provable against the RTL
 set_opt_config -keep_reset_gates 1
+
+# Left free, the tree builder spent up to 2.6 ns of skew on the core clock
+# (run t1 and the first tree of the widened ring), which hold repair then
+# paid for with delay cells. Skew is bounded as in the partition's tree.
+set tree_options {-max_skew 3%}

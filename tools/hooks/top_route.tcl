@@ -14,6 +14,10 @@ check_run -allow STA-9764
 # read but judged by no routing step; the sign-off decks judge them
 check_run -allow DRT-9890
 
+# The partition's abstract has no antenna figures on its pins, so the tool
+# counts them as no gates; the global route stage put a diode beside each
+check_run -allow ANT-9312
+
 # Keep the gates between reset ports and registers, so that the netlist stays
 # provable against the RTL
 set_opt_config -keep_reset_gates 1
