@@ -6,7 +6,7 @@ KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 CAL_SRAM     := RM_IHPSG13_1P_512x64_c2_bm_bist
 PIPE_CORNERS := slow typ fast
 
-.PHONY: cts-walk_pipe route-walk_pipe final-walk_pipe gds-walk_pipe views-walk_pipe signoff-walk_pipe
+.PHONY: cts-walk_pipe route-walk_pipe final-walk_pipe gds-walk_pipe signoff-walk_pipe
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final database
@@ -40,20 +40,6 @@ $(PIPE_DIR)/final.gds: $(PIPE_DIR)/final.odb scripts/stream_gds.py
 	cp $@ $(PIPE_VIEWS)/walk_pipe.gds
 
 gds-walk_pipe: $(PIPE_DIR)/final.gds
-
-# ---------------------------------------------------------------------------
-# Views for the chip's top
-# ---------------------------------------------------------------------------
-# One session per corner, so that each view holds its own corner's delays;
-# the slow session also writes the LEF.
-PIPE_FINAL_VIEWS := $(foreach corner,$(PIPE_CORNERS),$(PIPE_VIEWS)/walk_pipe_final_$(corner).log)
-
-$(PIPE_VIEWS)/walk_pipe_final_%.log: $(PIPE_DIR)/final.odb flow/walk_pipe/views.tcl $(PIPE_FLOW)
-	@mkdir -p $(PIPE_VIEWS)
-	$(PIPE_ENV) CORNER=$* $(PNR_RUN) flow/walk_pipe/views.tcl > $@.tmp 2>&1 || (tail -n 40 $@.tmp; false)
-	mv $@.tmp $@
-
-views-walk_pipe: $(PIPE_FINAL_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Sign-off of the partition

@@ -27,7 +27,7 @@ define layout_stage
 	$(1) $(PNR_RUN) $(2) > $(basename $@)$(3).log 2>&1 || (tail -n 40 $(basename $@)$(3).log; rm -f $@; false)
 endef
 
-.PHONY: floorplan-walk_pipe place-walk_pipe abstract-walk_pipe
+.PHONY: floorplan-walk_pipe place-walk_pipe views-walk_pipe
 .PHONY: floorplan-rcc_top place-rcc_top layout-pictures check-floorplan test-check-floorplan
 
 # ---------------------------------------------------------------------------
@@ -44,15 +44,17 @@ $(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/1_floorplan.odb flow/walk_pipe/pdn.tcl $(PIPE
 $(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/2_pdn.odb flow/walk_pipe/place.tcl $(PIPE_FLOW)
 	$(call layout_stage,$(PIPE_ENV),flow/walk_pipe/place.tcl)
 
-# One session per corner, so that each view holds its own corner's delays
-$(PIPE_VIEWS)/walk_pipe.lef: $(PIPE_DIR)/3_place.odb flow/walk_pipe/abstract.tcl $(PIPE_FLOW)
-	$(call layout_stage,$(PIPE_ENV) CORNER=fast,flow/walk_pipe/abstract.tcl,_fast)
-	$(call layout_stage,$(PIPE_ENV) CORNER=typ,flow/walk_pipe/abstract.tcl,_typ)
-	$(call layout_stage,$(PIPE_ENV) CORNER=slow,flow/walk_pipe/abstract.tcl,_slow)
+# The top reads the routed partition's views, written one session per corner
+# so that each view holds its own corner's delays; the slow session also
+# writes the LEF
+$(PIPE_VIEWS)/walk_pipe.lef: $(PIPE_DIR)/final.odb flow/walk_pipe/views.tcl $(PIPE_FLOW)
+	$(call layout_stage,$(PIPE_ENV) CORNER=fast,flow/walk_pipe/views.tcl,_fast)
+	$(call layout_stage,$(PIPE_ENV) CORNER=typ,flow/walk_pipe/views.tcl,_typ)
+	$(call layout_stage,$(PIPE_ENV) CORNER=slow,flow/walk_pipe/views.tcl,_slow)
 
 floorplan-walk_pipe: $(PIPE_DIR)/2_pdn.odb
 place-walk_pipe: $(PIPE_DIR)/3_place.odb
-abstract-walk_pipe: $(PIPE_VIEWS)/walk_pipe.lef
+views-walk_pipe: $(PIPE_VIEWS)/walk_pipe.lef
 
 # ---------------------------------------------------------------------------
 # rcc_top
