@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=calib",
+      "+test=window",
+      "+test=crosstalk",
+      "+test=overflow",
+      "+test=latency",
+      "+test=busy",
+      "+test=orbit",
+      "+test=link_reset",
+      "+test=core_reset",
+      "+test=resets",
+      "+test=spi"
     ],
     "instance": "dut.u_core.u_pipe0",
     "timescale": "1ns/1ps"

@@ -8,6 +8,7 @@ Usage: python3 model/gen_cases.py [--out DIR] [--only NAME ...] [--check]
 """
 
 import argparse
+import itertools
 import os
 import random
 import re
@@ -53,6 +54,7 @@ OP_SPI_LONG = 0x33
 OP_FIGURE = 0x34
 OP_RULES = 0x35
 OP_RESET_N = 0x40
+OP_BX_PAUSE = 0x41
 OP_END = 0x7F
 
 EXP_EVENT = 0x1
@@ -223,6 +225,22 @@ class Case:
             self.stim.append((cycle + int(last_edge_ns / 24.95) + 1, "write", follow[0], follow[1]))
             self.shadow.write(follow[0], follow[1])
             self.spi_free = cycle + int((release_ns + 1.0 + 4100.0) / 24.95) + 2
+
+    def reset_n_stopped(self, cycle, pause_ns):
+        """reset_n of 100 ns, from 20 ns after the falling clk_bx edge before
+        cycle, while clk_bx stays low for pause_ns longer than usual."""
+        if self.spi_free > cycle:
+            raise CaseError("%s: SPI frame under way at the stopped reset" % self.name)
+        if pause_ns < 130:
+            raise CaseError("%s: reset_n would end after clk_bx restarts" % self.name)
+        self.ops.append((cycle, OP_PARAM, 0))
+        self.ops.append((cycle, OP_BX_PAUSE, pause_ns))
+        self.ops.append((cycle, OP_RESET_N, (20000 << 16) | 100))
+        self.stim.append((cycle, "reset"))
+        self.shadow = model.RccModel(self.depth)
+        self.orbit = 3564
+        self.latency = 500
+        self.spi_free = cycle + 4
 
     def figure(self, low, high, cycles):
         self.ops.append((self.spi_free, OP_PARAM, cycles))
@@ -455,9 +473,11 @@ def case_workload(depth, frames=8300):
     for cycle in range(max(start + 40, 40 + case.latency + 1), traffic_end + 30, 37):
         case.trig(cycle)
 
-    # Counter snapshot across 65536 while traffic runs
+    # Counter snapshot across 65536 while traffic runs: the eight links bring
+    # one word per bunch clock, so HITS_IN passes 65536 near that many clocks
+    # after the start
     if frames * 8 > 65536 + 400:
-        crossing = start + 65536 // 8
+        crossing = start + 65536
         read_cycle = crossing - 10 - SPI_READ_TICK - 24
         case.spi_free = max(case.spi_free, read_cycle)
         case.read(model.COUNTERS["HITS_IN"], read_cycle, spread=3)
@@ -635,7 +655,40 @@ def case_crosstalk(depth):
         case.trig(case.trigger_for(0, zero + 30))
         case.trig(case.trigger_for(case.orbit - 1, zero + 5))
     cycle = case.bxz_cycles[-1] + 100
+
+    # Dense traffic on all four tubes at line rate. Each burst fills every
+    # entry of each hold window. Hits on squares of one colour of the anode
+    # grid are never adjacent, so those bursts keep every hit and read each
+    # entry's slot back; the other bursts pair hits at every entry with the
+    # widest interval.
     case.spi_free = max(case.spi_free, cycle)
+    for tube in range(4):
+        case.write(model.WIN_HI + tube, 26)
+    effect = case.write(model.XTALK_INTERVAL, 4095)
+    cycle = effect + 10
+    rng = case.random
+    for burst in range(10):
+        dense = burst % 2 == 1
+        for frame in range(4):
+            start = cycle + 8 * frame
+            requested = None
+            for link in range(8):
+                rows = (2, 3) if link % 2 == 0 else (4, 5)
+                while True:
+                    row = rng.choice(rows) if dense else rng.choice((0, 1, 2, 3)) + 4 * (link % 2)
+                    column = rng.randrange(8)
+                    if dense or (row + column) % 2 == 0:
+                        break
+                channel = (row & 3) * 8 + column
+                bunch = (case.bunch_at(start + 7) - 1 + link % 2) % case.orbit
+                if requested is None:
+                    requested = (bunch + 1) % case.orbit
+                fine = (37 * link + 11 * frame + 5 * burst) & 0xFF
+                case.word(start, link, model.link_word(channel, bunch, fine, rng.randrange(128)))
+            case.trig(case.trigger_for(requested, start + 20))
+        cycle += 72
+
+    case.spi_free = max(case.spi_free, cycle + 60)
     for name in ("HITS_IN", "HITS_STORED", "DROP_XTALK", "DROP_WINDOW"):
         case.read_counter(name)
     case.end(case.spi_free + 100)
@@ -814,7 +867,117 @@ def case_latency(depth):
     case.write(model.LATENCY, 1001)
     case.read(model.STATUS)
     case.read(model.LATENCY)
+
+    # One above the lowest latency, the same write load under reads that the
+    # latency_load run gives at the lowest latency
+    case.allowed_notes = ["fetch meets a late store write"]
+    effect = case.write(model.LATENCY, case.shadow.registers.latency_min() + 1)
+    cycle = effect + 40
+    for split in (False, True):
+        for before in load_patterns(False):
+            event_under_load(case, cycle, before, split)
+            cycle += 65
+    case.spi_free = max(case.spi_free, cycle + 20)
     for name in ("HITS_IN", "HITS_STORED", "TRIGGERS"):
+        case.read_counter(name)
+    case.end(case.spi_free + 100)
+    return case
+
+
+def event_under_load(case, trigger, before, split):
+    """Twelve hits in bunches R - 1, R and R + 1 of the trigger's event at the
+    present latency, each bunch released in one of the three ticks before the
+    trigger, and earlier triggers 'before' ticks ahead whose reads meet those
+    writes. The hits of R + 1 reach their filters at the upper age edge, from
+    all four tubes, or from two tubes with two hits each when 'split'. One
+    hit in each of bunches R - 13 to R - 2 gives the earlier events words
+    that a read beside a waiting write must not disturb."""
+    hi_eff = max(case.shadow.registers.hi_eff(tube) for tube in range(4))
+    requested = (case.bunch_at(trigger) - case.latency) % case.orbit
+    last_newest = trigger - (case.latency - hi_eff) - 1
+    if split:
+        newest_links = (0, 1, 4, 5)
+        other_links = (2, 3, 6, 7)
+    else:
+        newest_links = (0, 2, 4, 6)
+        other_links = (1, 3, 5, 7)
+    older_links = other_links if split else newest_links
+    words = []
+    for index, link in enumerate(older_links):
+        words.append((last_newest - 16, link, model.link_word(
+            20, (requested - 1) % case.orbit, 90 + 31 * index, 80 + index)))
+    for index, link in enumerate(other_links):
+        words.append((last_newest - 8, link, model.link_word(
+            12 + 2 * index, requested, 150 - 23 * index, 60 + index)))
+    for index, link in enumerate(newest_links):
+        words.append((last_newest - 7, link, model.link_word(
+            3 + 8 * index if split else 3, (requested + 1) % case.orbit, 200 - 17 * index,
+            40 + index)))
+
+    # Earlier bunches, each on the first link free a few ticks after its own
+    for offset in range(2, 14):
+        bunch = (requested - offset) % case.orbit
+        first = trigger - case.latency - offset - 5
+        placed = False
+        for start in range(first, first + 6):
+            for turn in range(8):
+                link = (offset + turn) % 8
+                if start >= case.link_free[link] and all(
+                        abs(start - other) >= 8 for other, used, _word in words if used == link):
+                    words.append((start, link, model.link_word(
+                        24 + offset % 8, bunch, 7 * offset + 3, offset)))
+                    placed = True
+                    break
+            if placed:
+                break
+        if not placed:
+            raise CaseError("%s: no link free for bunch %d" % (case.name, bunch))
+    for start, link, word in sorted(words):
+        case.word(start, link, word)
+    for ahead in before:
+        case.trig(trigger - ahead)
+    case.trig(trigger)
+
+
+def load_patterns(full):
+    """Ticks by which earlier triggers lead the loaded event's trigger."""
+    patterns = [three for three in itertools.combinations(range(13, 7, -1), 3)]
+    if full:
+        patterns = [()] + [(ahead,) for ahead in range(1, 14)]
+        patterns += [pair for pair in itertools.combinations(range(13, 4, -1), 2)]
+        patterns += [three for three in itertools.combinations(range(13, 7, -1), 3)]
+        patterns += [(4, 3, 2), (5, 3, 1), (6, 5, 4), (7, 6, 5), (9, 7, 5), (11, 9, 7)]
+    return patterns
+
+
+def case_latency_load(depth):
+    case = Case("latency_load", depth, seed=23)
+    case.allowed_notes = ["fetch meets a late store write"]
+    lat_min = case.shadow.registers.latency_min()
+    case.write(model.LATENCY, lat_min)
+    case.read(model.LATENCY)
+    case.read(model.STATUS)
+    case.bxz(case.spi_free + 2)
+    zero = case.bxz_cycles[0]
+
+    # Hits at the upper age edge fix the pipeline delay of this run
+    cycle = zero + lat_min + 10
+    for index, age in enumerate((13, 14, 15, 16, 14, 13)):
+        bunch = case.hit(cycle, 2 * index % 8, 5 + index, age, 20 * index + 9, 30 + index)
+        case.trig(case.trigger_for(bunch, cycle + 8))
+        cycle += 24
+
+    # Lowest latency under four-port write load: the three slots of each event
+    # are written by all four filters in the ticks before its trigger, while
+    # the fetches of earlier triggers read the same banks
+    cycle += 40
+    for split in (False, True):
+        for before in load_patterns(True):
+            event_under_load(case, cycle, before, split)
+            cycle += 65
+
+    case.spi_free = max(case.spi_free, cycle + 20)
+    for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "TRIGGERS"):
         case.read_counter(name)
     case.end(case.spi_free + 100)
     return case
@@ -879,6 +1042,32 @@ def case_busy(depth):
     cycle += 200
     case.trig(cycle)
     case.policy(cycle, cycle, "rules")
+
+    # From an empty output FIFO with ro_busy held: 40 full events, 24
+    # truncated headers and ten lost triggers, so the lost count saturates in
+    # the next header
+    cycle += 150
+    case.busy(cycle - 4, 1)
+    for _index in range(74):
+        case.trig(cycle)
+        cycle += 8
+
+    # Short releases of ro_busy then make room for fourteen truncated headers
+    # at a time, until TRUNCATED has passed 256. A release of n bunch clocks
+    # sends exactly n words, so the room stays between 7 and 20 words.
+    release = 20
+    for _round in range(17):
+        case.busy(cycle, 0)
+        cycle += release
+        case.busy(cycle, 1)
+        cycle += 8
+        for _index in range(14):
+            case.trig(cycle)
+            cycle += 8
+        release = 14
+    case.busy(cycle, 0)
+    cycle += 120
+    case.trig(cycle)
     case.spi_free = max(case.spi_free, cycle + 40)
     first_index = case.next_read
     for name in ("TRIGGERS", "TRUNCATED", "TRIGGERS_LOST"):
@@ -1063,6 +1252,25 @@ def case_core_reset(depth):
     case.spi_free = max(case.spi_free, off + 420)
     for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "TRIGGERS"):
         case.read_counter(name)
+
+    # Calibration access during core_reset. Writes are rejected, those to the
+    # staging register included, and reads return all ones. The word and the
+    # staging register keep their values for the commit after the reset.
+    address = model.CAL_BASE | (1 << 11) | (77 << 2)
+    case.load_calibration(1, 77, 0x13572468, 0x0ACE1BDF)
+    case.write(model.CONTROL, model.CONTROL_CORE_RESET)
+    for quarter in (0, 3):
+        case.write(address | quarter, 0x5555)
+        case.read(model.STATUS)
+    case.read(address | 1)
+    case.read(model.CAL_BASE | (22 << 2))
+    case.write(model.CONTROL, 0)
+    case.read(model.STATUS)
+    for quarter in range(4):
+        case.read(address | quarter)
+    case.write(address | 3, 0x0ACE)
+    for quarter in range(4):
+        case.read(address | quarter)
     case.end(case.spi_free + 100)
     return case
 
@@ -1158,6 +1366,17 @@ def case_resets(depth):
     case.spi_free = max(case.spi_free, zero + 230)
     for name in ("HITS_IN", "HITS_STORED", "TRIGGERS"):
         case.read_counter(name)
+
+    # reset_n while clk_bx is stopped and each link is one to three nibbles
+    # into a word. The receivers must forget the partial words.
+    stop = case.spi_free + 20
+    for link in range(8):
+        case.word(stop - 2 - link % 3, link, model.link_word(link, 5, 5, 5))
+    case.reset_n_stopped(stop, 150)
+    case.spi_free = stop + 40
+    case.read_counter("HITS_IN")
+    case.read_counter("DROP_WINDOW")
+    case.read(model.LATENCY)
     case.end(case.spi_free + 100)
     return case
 
@@ -1245,6 +1464,7 @@ CASES = [
     ("calib", case_calib),
     ("overflow", case_overflow),
     ("latency", case_latency),
+    ("latency_load", case_latency_load),
     ("busy", case_busy),
     ("orbit", case_orbit),
     ("link_reset", case_link_reset),

@@ -273,6 +273,9 @@ class RccModel:
 
     # SPI writes and reads
     def write(self, address, data):
+        if address >= CAL_BASE and self.core_reset:
+            self.registers.rejected = 1
+            return False
         if address >= CAL_BASE:
             self._write_calibration(address, data)
             self.registers.rejected = 0
@@ -311,6 +314,8 @@ class RccModel:
             return value & 0xFFFF
         if address - 1 in COUNTER_BY_ADDRESS:
             return self.snapshot.get(address, 0)
+        if address >= CAL_BASE and self.core_reset:
+            return 0xFFFF
         if address >= CAL_BASE:
             pipe = (address >> 11) & 1
             word = (address >> 2) & 0x1FF

@@ -89,6 +89,19 @@ def test_fifth_hit_of_a_slot_dropped():
     assert chip.reads["overflow"] == 1
 
 
+def test_calibration_closed_during_core_reset():
+    address = model.CAL_BASE | (5 << 2)
+    stimulus = [(10 + quarter, "write", address | quarter, 0x1111 * (quarter + 1)) for quarter in range(4)]
+    stimulus += [(20, "write", model.CONTROL, model.CONTROL_CORE_RESET),
+                 (21, "write", address, 0xAAAA), (22, "read", model.STATUS, "status"),
+                 (23, "read", address | 2, "during"), (24, "write", model.CONTROL, 0),
+                 (25, "write", address | 3, 0x7777), (26, "read", address, "low"),
+                 (27, "read", address | 3, "high")]
+    chip = model.run_model(stimulus)
+    assert chip.reads["status"] == 2 and chip.reads["during"] == 0xFFFF
+    assert chip.reads["low"] == 0x1111 and chip.reads["high"] == 0x7777
+
+
 def test_bad_inputs_fail():
     expect_error(model.link_word, 32, 0, 0, 0)
     expect_error(model.RccModel, 7)

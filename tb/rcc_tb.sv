@@ -29,6 +29,7 @@ module rcc_tb;
   localparam logic [7:0] OP_FIGURE    = 8'h34;
   localparam logic [7:0] OP_RULES     = 8'h35;
   localparam logic [7:0] OP_RESET_N   = 8'h40;
+  localparam logic [7:0] OP_BX_PAUSE  = 8'h41;
   localparam logic [7:0] OP_END       = 8'h7F;
 
   localparam logic [3:0] EXP_EVENT = 4'h1;
@@ -147,14 +148,23 @@ module rcc_tb;
     end
   end
 
+  // A pause set at a falling edge holds clk_bx low that much longer, so that a
+  // reset can be given with the bunch clock stopped
+  real bx_pause_ns;
+
   initial begin
     clk_bx = 1'b0;
+    bx_pause_ns = 0.0;
     #(BX_PHASE_NS);
     forever begin
       clk_bx = 1'b1;
       #(BX_PERIOD_NS / 2.0);
       clk_bx = 1'b0;
       #(BX_PERIOD_NS / 2.0);
+      if (bx_pause_ns > 0.0) begin
+        #(bx_pause_ns);
+        bx_pause_ns = 0.0;
+      end
     end
   end
 
@@ -392,6 +402,7 @@ module rcc_tb;
             join_none
             param = 32'h0;
           end
+          OP_BX_PAUSE: bx_pause_ns = real'(argument);
           OP_FIGURE: print_figure(int'(argument[31:16]), int'(argument[15:0]), int'(param));
           OP_RULES: check_rules(int'(argument[15:0]));
           default: begin
@@ -448,6 +459,10 @@ module rcc_tb;
 
   always @(negedge clk_bx) begin
     if (!reset_n) begin
+      if (ro_valid !== 1'b0) begin
+        $display("rcc_tb: ERROR at %0t ro_valid is %b while reset_n is low", $time, ro_valid);
+        errors++;
+      end
       reset_seen = 1'b1;
       if (expect_left > 0) begin
         $display("rcc_tb: note: event cut by reset_n at %0t", $time);
@@ -465,6 +480,18 @@ module rcc_tb;
       errors++;
     end else if (ro_valid === 1'b1 && reset_seen) begin
       take_word(ro_data);
+    end
+  end
+
+  // ro_valid falls with reset_n, without waiting for a clk_bx edge. It is
+  // judged half a nanosecond after the next clk_core edge, because the
+  // simulator may settle the pad's reset net only at the next timed event.
+  always @(negedge reset_n) begin
+    @(posedge clk_core);
+    #0.5;
+    if (!reset_n && ro_valid !== 1'b0) begin
+      $display("rcc_tb: ERROR at %0t ro_valid is %b after reset_n fell", $time, ro_valid);
+      errors++;
     end
   end
 
