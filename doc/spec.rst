@@ -573,116 +573,94 @@ on the macro's bottom edge, the orientations are as follows.
 | East         | R270           | west                           |
 +--------------+----------------+--------------------------------+
 
-The size of the ring follows from the macros and the channel between the two
-strips of a side. The plan derived it from the cells inside, and the flow sets a
-120 µm channel and a 20.16 µm gap at each corner. Both are compared below.
+The size of the ring follows from the macros, the channel between the two
+strips of a side and the gap at each corner. The plan derived it from about
+0.37 mm² of cells inside. The event store alone came to 0.44 mm² (run p10),
+because the fill table needs two read ports and every count is a scan
+register. The flow therefore sets a 235.2 µm channel and a 40.32 µm gap, and
+the readout stands outside the ring by the east pads. The table below compares
+the plan with the floorplan of run p10.
 
 +------------------------------------------------+----------------------------+----------------------------+
-| Item                                           | Plan                       | As placed (runs p4 to p7)  |
+| Item                                           | Plan                       | Run p10                    |
 +================================================+============================+============================+
-| Cells inside the ring (store and readout)      | 0.37 mm² (estimate)        | about 0.42 mm² (run p7)    |
+| Cells inside the ring                          | 0.37 mm² (store and        | 0.435 mm² (store alone)    |
+|                                                | readout, estimate)         |                            |
 +------------------------------------------------+----------------------------+----------------------------+
-| Inside                                         | 760 µm square, 0.569 mm²   | 1,164.8 - 2 x 191.34 =     |
-|                                                | for 65% utilization        | 782.1 µm square, 0.612 mm² |
+| Ring across                                    | 760 + 2 x 191.34 =         | 2 x 416.64 + 235.2 +       |
+|                                                | 1,143 µm                   | 40.32 + 191.34 = 1,300.1 µm|
 +------------------------------------------------+----------------------------+----------------------------+
-| Ring across                                    | 760 + 2 x 191.34 =         | 2 x 416.64 + 120 + 20.16 + |
-|                                                | 1,143 µm                   | 191.34 = 1,164.8 µm        |
+| Inside                                         | 760 µm square              | 1,300.1 - 2 x 191.34 =     |
+|                                                |                            | 917.5 µm square            |
 +------------------------------------------------+----------------------------+----------------------------+
-| Run of one side in the pinwheel                | 1,143 - 191 = 951 µm       | 1,164.8 - 191.34 =         |
-|                                                |                            | 973.5 µm                   |
+| Utilization inside, within the banks' halos    | 65%                        | 53.5% before repair        |
 +------------------------------------------------+----------------------------+----------------------------+
-| Two strips                                     | 2 x 416.64 = 833 µm        | 833 µm                     |
+| Channel between the strips of a side           | 118 µm                     | 235.2 µm                   |
 +------------------------------------------------+----------------------------+----------------------------+
-| Channel between the strips of a side           | 118 µm                     | 120 µm                     |
+| Tracks across a north or south channel         | 245 on Metal2 and 245 on   | 490 on Metal2 and 490 on   |
+| (0.48 µm pitch)                                | Metal4                     | Metal4                     |
 +------------------------------------------------+----------------------------+----------------------------+
-| Vertical tracks in a channel (0.48 µm pitch)   | 245 on Metal2 and 245 on   | 250 on Metal2 and 250 on   |
-|                                                | Metal4                     | Metal4                     |
+| Tracks across a west or east channel           | 280 on Metal3 and 280 on   | 560 on Metal3 and 560 on   |
+| (0.42 µm pitch)                                | Metal5                     | Metal5                     |
 +------------------------------------------------+----------------------------+----------------------------+
-| Horizontal tracks in a channel (0.42 µm pitch) | 280 on Metal3 and 280 on   | 285 on Metal3 and 285 on   |
-|                                                | Metal5                     | Metal5                     |
-+------------------------------------------------+----------------------------+----------------------------+
-| Farthest data pin from the centre              | about 560 µm east and      | not measured yet           |
-|                                                | 380 µm north, 940 µm of    |                            |
-|                                                | wire                       |                            |
+| Nets between the inside and the rest           | about 250 (estimate)       | 1,318 (placed, run p10)    |
 +------------------------------------------------+----------------------------+----------------------------+
 
-The bank slices (their counts of the fill table, the write registers and the
-read data registers) share the inside of the ring with the crossbar and the
-readout. Run p6 tried each slice in a strip along its pin row, but a slice needs
-about 52,000 µm², so strips 150 µm deep were 100 to 122% full. At 65% the inside
-holds about 0.40 mm² of cells, against the 0.42 mm² found in run p7. This
-shortfall is open.
-
-The inside is planned denser than the core as a whole, because the fill table is
-a regular array of registers. Because the strips block Metal1 to Metal4, all
-signals between the inside and the rest of the core pass through a channel or
-over a strip on Metal5. The four filter ports (40 bits, valid and ready each)
-need 168 wires through the south channel, a third of its vertical tracks. Bunch
-time and configuration from the north and the output FIFO's write side at the
-east need fewer than 60 wires each. The farthest data pin sits near the end of
-a strip at the ring's outer corner. About 7.3 ns of each crossing cycle remain
-for its planned 940 µm of buffered wire and the 8-to-1 mux, after the register's
-clock-to-output, the setup and the uncertainty.
+Because the strips block Metal1 to Metal4, all signals between the inside and
+the rest of the core pass through a channel or a corner gap. The four filter
+ports (40 data bits, valid and ready each) enter through the south channel.
+The readout's request and return (about 50 wires) use the east channel, and
+bunch time and configuration come from the north-west corner. Clock, reset,
+scan enable and scan chains add one branch each. The first floorplan (run t1)
+kept the store and the readout in a ring of 782 µm with 120 µm channels; 6,096
+nets crossed it there, and global routing never converged.
 
 5.4  Regions
 ------------
 
-The first floorplan follows the data flow from the west and south pads through
-the bank ring to the east pads. The regions and their estimated standard-cell
-utilization are listed below. The utilization counts the area left after the
-SRAMs and their halos.
+The floorplan follows the data flow from the west and south pads through the
+bank ring to the east pads. Each unit has a placement region. A region holds
+the unit's registers, clock gates and ties, and every gate whose fan-out ends
+only in that unit, so the logic between units stays free. Wide nets (scan
+enable, the reset synchronizers' outputs) get one buffer in each region, so
+that their trees do not mix loads of different regions. The regions guide
+global placement only. They are released before repair and the clock trees,
+because the legalizer keeps every cell of no region out of all regions. The
+regions of run p10 are listed below, with the utilization of their own cells
+before repair.
 
-+--------------------------+----------------------+------------------------------------+--------------+
-| Region                   | Size (µm)            | Contents                           | Utilization  |
-+==========================+======================+====================================+==============+
-| South band               | 1,880 x 677          | link receivers 5 to 8 at their     | 50%          |
-|                          |                      | pads, both walk_pipe copies side   |              |
-|                          |                      | by side, the four filters between  |              |
-|                          |                      | the pipes and the ring             |              |
-+--------------------------+----------------------+------------------------------------+--------------+
-| Inside the ring          | 760 x 760            | bank slices, crossbar, readout     | 65%          |
-+--------------------------+----------------------+------------------------------------+--------------+
-| West band                | 369 x 1,203          | link receivers 1 to 4 at their     | 15%          |
-|                          |                      | pads, SPI and reset logic in the   |              |
-|                          |                      | north corner                       |              |
-+--------------------------+----------------------+------------------------------------+--------------+
-| East band                | 369 x 1,203          | output FIFO (64 x 16 registers)    | 20%          |
-|                          |                      | and output registers at the pads,  |              |
-|                          |                      | bunch event logic in the north     |              |
-|                          |                      | corner                             |              |
-+--------------------------+----------------------+------------------------------------+--------------+
-| North strip              | 1,143 x 60           | routing between the north pads and | 0%           |
-|                          |                      | the ring                           |              |
-+--------------------------+----------------------+------------------------------------+--------------+
++--------------------------+--------------------------------+------------------------------------+--------------+
+| Region                   | Place                          | Contents                           | Utilization  |
++==========================+================================+====================================+==============+
+| Inside                   | the ring's inside, 902 µm      | event store (bank slices, fill     | 53.5%        |
+|                          | square within the halos        | table, write crossbar)             |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
+| Links 1 to 4             | 120 µm strip along the west    | link receivers, in pad order       | 51.3%        |
+|                          | edge, between the pipes and    |                                    |              |
+|                          | the north-west corner          |                                    |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
+| Links 5 to 8             | band under the pipes, a        | link receivers, in pad order       | 50.9%        |
+|                          | quarter of the width each      |                                    |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
+| Filters west             | band between pipe 0 and the    | filters 0 and 1 with their         | 44.8%        |
+|                          | ring, and beside the ring's    | release buffers                    |              |
+|                          | west side                      |                                    |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
+| Filters east             | band between pipe 1 and the    | filters 2 and 3 with their         | 59.2%        |
+|                          | ring, and beside the ring's    | release buffers                    |              |
+|                          | east side                      |                                    |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
+| North-west corner        | west of the ring, 216,353 µm²  | bunch events, SPI and register     | 50.0%        |
+|                          |                                | block                              |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
+| East                     | strip along the east edge      | readout: trigger queue, fetch,     | 50.0%        |
+|                          | above the pipes, 407,035 µm²   | sort, output FIFO and sender       |              |
++--------------------------+--------------------------------+------------------------------------+--------------+
 
-The south band holds, from the pads upward, the link receivers (about 50 µm),
-the two pipes (about 330 µm) and the four filters (about 250 µm), with filters 0
-and 1 above pipe 0 and filters 2 and 3 above pipe 1. Pipe 0 lies to the west,
-near links 1 to 4. The link capture registers sit at their pads (section 6.2).
-
-The placed floorplan (runs p4 to p7) keeps this data flow on the larger core,
-with the regions listed below. Each region grows through the netlist to take in
-its unit's own gates (run p3). The utilization of each region has not been
-measured yet.
-
-+--------------------------+--------------------------+------------------------------------------+
-| Region                   | Size (µm)                | Contents                                 |
-+==========================+==========================+==========================================+
-| Link strips              | 120 deep, along the west | link receivers, in pad order             |
-|                          | and south edges          |                                          |
-+--------------------------+--------------------------+------------------------------------------+
-| South band               | between the pipes and    | the four filters, with both walk_pipe    |
-|                          | the ring, and beside the | copies below them                        |
-|                          | ring's lower half        |                                          |
-+--------------------------+--------------------------+------------------------------------------+
-| Inside the ring          | 782 x 782                | bank slices, crossbar, readout           |
-+--------------------------+--------------------------+------------------------------------------+
-| North-west corner        | 360 x 320                | bunch event logic, clocks and resets     |
-+--------------------------+--------------------------+------------------------------------------+
-| North-east corner        | 360 x 320                | register block                           |
-+--------------------------+--------------------------+------------------------------------------+
-| East strip               | 150 deep                 | output FIFO and sender                   |
-+--------------------------+--------------------------+------------------------------------------+
+The reset synchronizers and the clock muxes have no region, so each stands
+amid its own loads or beside its clock pad. The two walk_pipe copies lie side
+by side in the south band, pipe 0 to the west near links 1 to 4. The link
+capture registers sit at their pads (section 6.2).
 
 5.5  walk_pipe partition
 ------------------------
