@@ -23,8 +23,9 @@ PAD_LIB   = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 BANK_LIB  = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 CAL_LIB   = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# Slow view of the hardened partition, once its layout has written one
+# Slow view of the hardened partition, written with its routed abstract
 PIPE_VIEW_LIB ?= $(BUILD)/walk_pipe/views/walk_pipe_slow_1p08V_125C.lib
+PIPE_VIEW_LEF ?= $(BUILD)/walk_pipe/views/walk_pipe.lef
 
 SYNTH_DIR = $(BUILD)/synth
 PIPE_NETLIST = $(SYNTH_DIR)/walk_pipe/walk_pipe.v
@@ -38,14 +39,26 @@ synth: synth-walk_pipe synth-top
 synth-walk_pipe: $(PIPE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(PIPE_NETLIST): tools/synth.tcl constraints/walk_pipe_func.sdc designs/walk_pipe.json $(PIPE_RTL)
+# Each level's file list is kept in a stamp that changes only with the list,
+# so that an edit of the bench settings beside it leaves the netlist alone
+.PHONY: file-lists
+$(SYNTH_DIR)/walk_pipe.files: file-lists
+	@mkdir -p $(@D)
+	@echo $(PIPE_RTL) > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(SYNTH_DIR)/rcc_top.files: file-lists
+	@mkdir -p $(@D)
+	@echo $(TOP_RTL) > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(PIPE_NETLIST): tools/synth.tcl constraints/walk_pipe_func.sdc $(SYNTH_DIR)/walk_pipe.files $(PIPE_RTL)
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) $(GATESYN) tools/synth.tcl walk_pipe $(@D) constraints/walk_pipe_func.sdc none \
 	  -- $(PIPE_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(@D)/synth.log | tail -n 1
 	@cat $(@D)/count.txt
 
-$(TOP_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(TOP_RTL) $(wildcard $(PIPE_VIEW_LIB))
+# The top is synthesized against the routed partition's timing view
+$(TOP_NETLIST): tools/synth.tcl constraints/func.sdc $(SYNTH_DIR)/rcc_top.files $(TOP_RTL) $(PIPE_VIEW_LEF)
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) $(GATESYN) tools/synth.tcl rcc_top $(@D) constraints/func.sdc $(PIPE_VIEW_LIB) \
 	  -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
