@@ -109,10 +109,10 @@ define layout_picture
 	$(LAYOUT_ENV) LEVEL=$(1) DEF=$(2) PICTURE=$(basename $(2)).png PICTURE_WIDTH=1000 \
 	  BLOCK_DIR=$(PIPE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui flow/common/picture.tcl > $(basename $(2)).picture.log 2>&1
-	convert $(basename $(2)).png -resize 600x600 -colors 64 $(PICTURES)/$(1)_placed.png
+	convert $(basename $(2)).png -resize 600x600 -colors 64 $(PICTURES)/$(1)_$(3).png
 endef
 
-layout-pictures: $(PIPE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+layout-pictures: $(PIPE_DIR)/final.odb $(TOP_DIR)/final.odb
 	@mkdir -p $(PICTURES)
-	$(call layout_picture,walk_pipe,$(PIPE_DIR)/3_place.def)
-	$(call layout_picture,rcc_top,$(TOP_DIR)/3_place.def)
+	$(call layout_picture,walk_pipe,$(PIPE_DIR)/final.def,final)
+	$(call layout_picture,rcc_top,$(TOP_DIR)/final.def,final)

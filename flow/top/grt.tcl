@@ -85,11 +85,14 @@ report_worst_slack -min -digits 3
 # Repair on global routes
 # ---------------------------------------------------------------------------
 # The same hold margin as behind the trees, shift paths and test clocking
-# included
+# included. Loads keep a tenth of their limits in hand for the routed wires,
+# which came out longer than the global routes (a mask register's output at
+# 330 fF against its 300 fF limit at sign-off).
 set hold_margin 0.1
+set load_margin 10
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]

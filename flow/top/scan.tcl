@@ -22,18 +22,46 @@ set length_file [open $::env(BLOCK_DIR)/walk_pipe_scan.txt]
 set pipe_length [string trim [read $length_file]]
 close $length_file
 
+# A synchronizer's first stage may feed nothing but its second stage, so
+# the two go into the chain as one element: the first stage's output shifts
+# straight into the second.
+array set second_stage {}
+array set paired {}
+foreach flop [scan_flops] {
+  if {![name_matches $sync_first_stage [$flop getName]]} {
+    continue
+  }
+  foreach sink [[[$flop findITerm Q] getNet] getITerms] {
+    if {[[$sink getMTerm] getName] eq "D" && [[$sink getInst] findITerm SCD] ne "NULL"} {
+      set second_stage([$flop getName]) [$sink getInst]
+      set paired([[$sink getInst] getName]) 1
+    }
+  }
+}
+
 array set by_domain {}
 foreach domain $domain_order {
   set by_domain($domain) {}
 }
 set unclocked {}
 foreach flop [scan_flops] {
+  if {[info exists paired([$flop getName])]} {
+    continue
+  }
   set pad [scan_domain [$flop findITerm CLK]]
   if {![info exists clock_of_pad($pad)]} {
     lappend unclocked [$flop getName]
     continue
   }
-  lappend by_domain($clock_of_pad($pad)) [scan_element $flop SCD Q 1]
+  if {[info exists second_stage([$flop getName])]} {
+    set second $second_stage([$flop getName])
+    scan_connect_input [$second findITerm SCD] [[$flop findITerm Q] getNet]
+    set element [scan_element $flop SCD Q 2]
+    lset element 5 [$second findITerm Q]
+  } else {
+    set element [scan_element $flop SCD Q 1]
+  }
+  lappend by_domain($clock_of_pad($pad)) $element
 }
 foreach pipe [insts_of $pipe_master $pipe_pattern] {
   set pad [scan_domain [$pipe findITerm clk]]
