@@ -46,11 +46,17 @@ The findings of the review are listed below, serious ones first.
 |     | bunches. The fetch waited for      |          | output FIFO first, or else the   | all hits or the truncated flag.  |
 |     | output room, found the next lap's  |          | event becomes a truncated        |                                  |
 |     | count, dropped the words by tag    |          | header. The latency range is     | ``latency`` run with triggers at |
-|     | and sent an empty event with no    |          | derived from the window, the     | LAT_MIN and at 1,000.            |
-|     | flag.                              |          | fetch start bound and the 1,024  |                                  |
-|     |                                    |          | slots (Specification, sections   | An assertion in the readout that |
-|     |                                    |          | 4.5 and 4.6, Interface, section  | every fetch starts within 38     |
-|     |                                    |          | 8.3).                            | core cycles.                     |
+|     | and sent an empty event with no    |          | derived from the window, the     | LAT_MIN and at 1,000, and 478    |
+|     | flag.                              |          | fetch start bound and the 1,024  | events at LAT_MIN with all four  |
+|     |                                    |          | slots. LAT_MIN is the largest    | filters writing each event's     |
+|     |                                    |          | hi_eff plus 5, so that the hits  | slots while earlier fetches read |
+|     |                                    |          | of an event reach their bank     | the same banks. With LAT_MIN at  |
+|     |                                    |          | under full write load            | hi_eff plus 4 it loses one hit   |
+|     |                                    |          | (Specification, sections 4.5 and | in 10 of them.                   |
+|     |                                    |          | 4.6, Interface, sections 8.3 and |                                  |
+|     |                                    |          | 10.2).                           | An assertion in the readout that |
+|     |                                    |          |                                  | every fetch starts within 38     |
+|     |                                    |          |                                  | core cycles.                     |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 3   | **The bunch tag aliased.** The tag | serious  | The tag is bits 11:3 of the      | ``tb/store_tb.sv`` with          |
 |     | was the low nine bits of the       |          | corrected bunch. Bunches that    | requested bunch 1,999 and its    |
@@ -223,10 +229,10 @@ each one is now in the specification, and each has its test.
 |     | store or never ends, so no minimum |          |                                  |                                  |
 |     | length would suffice.              |          |                                  |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 18  | **Truncated headers also need      | serious  | A trigger that gets no header    | ``busy`` run with this case.     |
-|     | room, so triggers vanished.** With |          | adds to a saturating 3-bit lost  |                                  |
-|     | ro_busy held, two full events take |          | count, which goes into the next  | ``overflow`` run with a full     |
-|     | 50 of the 64 FIFO words and 14     |          | header written, and to           | trigger queue.                   |
+| 18  | **Truncated headers also need      | serious  | A trigger that gets no header    | ``busy`` run with this case, and |
+|     | room, so triggers vanished.** With |          | adds to a saturating 3-bit lost  | with back-to-back triggers that  |
+|     | ro_busy held, two full events take |          | count, which goes into the next  | fill the trigger queue.          |
+|     | 50 of the 64 FIFO words and 14     |          | header written, and to           |                                  |
 |     | truncated headers take the rest.   |          | TRIGGERS_LOST (Interface,        |                                  |
 |     | The next trigger has no room for a |          | section 8.3).                    |                                  |
 |     | header and is lost without trace,  |          |                                  |                                  |

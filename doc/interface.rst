@@ -496,9 +496,8 @@ count table.
 
 A word that is still on its way into its bank when its slot is read is not
 counted by that read and is not in the event. The read order of section 8.1
-keeps the hits of an event's bunches out of this case within the latency range,
-except for the case at ``LAT_MIN`` given in the Emerson-RCC Specification,
-section 4.5.
+and the guard of ``LAT_MIN`` keep the hits of an event's bunches out of this
+case within the latency range (Emerson-RCC Specification, section 4.5).
 
 
 8  Readout
@@ -712,14 +711,16 @@ cases:
 - the address is read-only or unmapped,
 - ``ORBIT_LENGTH`` outside 1,040 to 4,095, or ``LATENCY`` outside ``LAT_MIN`` to
   1,000, where the whole 16-bit value is compared,
-- ``WIN_LO[t]`` or ``WIN_HI[t]`` such that the new ``hi_eff`` of tube t plus 4
+- ``WIN_LO[t]`` or ``WIN_HI[t]`` such that the new ``hi_eff`` of tube t plus 5
   exceeds ``LATENCY``,
 - a write to CAL while ``CONTROL.core_reset`` is 1.
 
-``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 4, which is 20 with
-the reset values. A rejected write sets ``STATUS.rejected``, which stays set
-until the next accepted write. To widen a window beyond the present latency, the
-host raises ``LATENCY`` first.
+``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 5, which is 21 with
+the reset values. The margin of 5 bunches lets the hits of an event reach the
+store under full write load (Emerson-RCC Specification, section 4.5). A rejected
+write sets ``STATUS.rejected``, which stays set until the next accepted write.
+To widen a window beyond the present latency, the host raises ``LATENCY``
+first.
 
 10.3  Calibration access
 ------------------------

@@ -398,21 +398,34 @@ the macro therefore needs hold buffers, which the timing repair adds.
 ``LATENCY`` is accepted from ``LAT_MIN`` to ``LAT_MAX``. Both ends follow from
 the hold window and the store.
 
-``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 4. A hit of bunch R
-+ 1, the newest bunch of an event, can reach its filter at age ``hi_eff`` and is
-held until the counter passes ``R + 1 + hi_eff + 1``. It leaves its filter at
-tick ``R + hi_eff + 3`` at the latest. With a latency of ``hi_eff + 4`` the
-trigger comes one tick later, and the fetch reads slot R + 1 only after the
-eight reads of the two older slots. The release and the write of such a hit
-therefore have one tick and eight reads, at least eleven core cycles, which the
-filters and the crossbar must meet. With the reset values ``LAT_MIN`` is 20.
+``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 5, which is 21
+with the reset values. A hit can reach its filter at age ``hi_eff`` and is held
+until the counter passes its bunch plus ``hi_eff + 1``. A hit of bunch R - 1,
+the oldest bunch of an event, therefore leaves its filter at tick
+``R + hi_eff + 1`` at the latest, and a hit of R + 1 at tick ``R + hi_eff + 3``.
+At ``LAT_MIN`` the trigger comes four ticks after the last release of R - 1 and
+two ticks after that of R + 1. The fetch reads the slot of R - 1 first and that
+of R + 1 after the eight reads of the two older slots (section 4.6). The write
+of a hit of R - 1 thus has at least 14 core cycles before its slot is read, and
+the write of a hit of R + 1 at least 16.
 
 A write waits at most three cycles for its grant while its bank has no reads,
-which meets the eleven cycles. With four filters on one bank under reads, the
-wait bound of section 4.3 is 19 cycles, and a write then takes up to 22 cycles
-from its request to the SRAM. A hit of R + 1 released at the latest tick can
-then miss its event at ``LATENCY`` = ``LAT_MIN``. This case is open and has not
-been seen in a testbench.
+and takes three more edges to the SRAM. Reads by earlier fetches on the same
+bank make it wait longer. The worst case found has all four filters writing the
+slot of R - 1 while a fetch, queued behind two others, reads the same bank four
+times just before the trigger's own four reads. With ``LAT_MIN`` one lower, at
+the largest ``hi_eff`` plus 4, one hit of R - 1 still waited in the bank's write
+register when its slot was read, and the count given with the read left it out
+(section 4.3). The ``latency`` run of the top testbench, generated and run with
+that lower ``LAT_MIN``, lost one hit of R - 1 in 10 of its 478 events under
+load. The fifth tick gives such a write three more core cycles, and the run
+passes at ``LAT_MIN``.
+
+The wait bound of section 4.3, 19 cycles for the grant with four filters on one
+bank under reads and 22 cycles from the request to the SRAM, lies above both
+times. That bound allows a run of four reads after every free cycle, while a
+fetch reads one bank four times and moves on to the next. No case between the
+worst case found and that bound is known, and no proof yet covers the gap.
 
 ``LAT_MAX`` is 1,000. The slot of the older neighbour R - 1 opened
 ``LATENCY + 1`` ticks before the trigger and reopens 1,024 ticks after it
@@ -421,9 +434,8 @@ the trigger. The fetch starts within 38 core cycles, under 13 bunches (section
 4.6), and reads the older slot first, within three more bunches. With
 ``LATENCY`` = 1,000 the older slot reopens 23 ticks after the trigger, which
 covers the limit of 20 bunches for the fetch start and three for the reads. A
-fetch that
-came later would find the slot reopened. Its words would then fail the tag test,
-so hits would be lost but not misplaced.
+fetch that came later would find the slot reopened. Its words would then fail
+the tag test, so hits would be lost but not misplaced.
 
 4.6  Fetch start bound
 ----------------------
@@ -860,13 +872,16 @@ counters over SPI. Its twelve runs are listed below.
 | calib          | calibration load over SPI, correction with and without       |
 |                | ``cal_enable``, wrap at bunch zero                           |
 +----------------+--------------------------------------------------------------+
-| overflow       | a fifth hit of a slot, full trigger queue, lost-trigger      |
-|                | count in the next header                                     |
+| overflow       | four to six hits of one slot from up to three tubes, the     |
+|                | fifth and sixth dropped, ``DROP_OVERFLOW``                   |
 +----------------+--------------------------------------------------------------+
-| latency        | triggers at ``LAT_MIN`` and at 1,000, with hits at the       |
-|                | window's upper bound                                         |
+| latency        | accept rules of ``LATENCY``, triggers at ``LAT_MIN`` and at  |
+|                | 1,000 with hits at the window's upper bound, 478 events at   |
+|                | ``LAT_MIN`` with all four filters writing each event's slots |
+|                | while earlier fetches read the same banks                    |
 +----------------+--------------------------------------------------------------+
-| busy           | ``ro_busy`` held long, truncated headers, lost triggers,     |
+| busy           | ``ro_busy`` held long, truncated headers, full trigger       |
+|                | queue, lost triggers and their count in the next header,     |
 |                | framing after release                                        |
 +----------------+--------------------------------------------------------------+
 | orbit          | bunch-zero, orbit wrap, orbit length at its limits           |
@@ -884,12 +899,14 @@ counters over SPI. Its twelve runs are listed below.
 |                | frame right after ``reset_n``                                |
 +----------------+--------------------------------------------------------------+
 
-All twelve runs pass on the RTL from random start states 1 to 3, in the
-simulator and in four states (commit "Start the top bench with a falling
-power-on reset and judge outputs after it"). The workload run takes all eight
-links at line rate with no hit lost and measures 40.08 M hits/s (commit "Add the
-reference model, generated top cases and the top testbench"). No run of this
-testbench on the netlists of the top is recorded yet.
+The testbench starts the chip with two pulses on ``reset_n``, each at least
+100 ns long, so that a start state with a reset synchronizer low still gives
+every asynchronous clear a falling edge. All twelve runs pass on the RTL from
+random start states 1 to 3, in the simulator and in four states. The workload
+run takes all eight links at line rate with no hit lost and measures 40.08 M
+hits/s (commit "Add the reference model, generated top cases and the top
+testbench"). No run of this testbench on the netlists of the top is recorded
+yet.
 
 8.2  Protocol models
 --------------------

@@ -31,7 +31,7 @@ SPI_FRAME = 164
 SPI_READ_TICK = 63
 SPI_WRITE_TICK = 159
 SPI_MARGIN = 6
-RESET_TICK = 8
+RESET_TICK = 12
 FIRST_CYCLE = 16
 
 # Pipeline delays tried: the delay from the last nibble to the tube filter.
@@ -808,7 +808,7 @@ def case_latency(depth):
     case = Case("latency", depth, seed=16)
 
     # Rejected latency writes, then the lower end of the range
-    lat_min = 20
+    lat_min = case.shadow.registers.latency_min()
     for value in (lat_min - 1, 1001, 0, 0x3FF):
         case.write(model.LATENCY, value)
         case.read(model.STATUS)
@@ -838,7 +838,7 @@ def case_latency(depth):
                                                        30 * index + 7, 50 + index))
         return bunch
 
-    # Trigger at the minimum latency: R + 1 leaves the hold window one tick before
+    # Trigger at the minimum latency: R + 1 leaves the hold window two ticks before
     cycle = zero + 30
     requested = three_bunches(cycle, [0, 2, 4])
     case.trig(case.trigger_for(requested, zero + lat_min + 1))
@@ -868,17 +868,27 @@ def case_latency(depth):
     case.read(model.STATUS)
     case.read(model.LATENCY)
 
-    # One above the lowest latency, the same write load under reads that the
-    # latency_load run gives at the lowest latency
+    # Lowest latency under four-port write load: the three slots of each event
+    # are written by all four filters in the ticks before its trigger, while
+    # the fetches of earlier triggers read the same banks
     case.allowed_notes = ["fetch meets a late store write"]
-    effect = case.write(model.LATENCY, case.shadow.registers.latency_min() + 1)
+    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
+    case.read(model.LATENCY)
     cycle = effect + 40
+
+    # Hits at the upper age edge fix the pipeline delay for the load below
+    for index, age in enumerate((13, 14, 15, 16, 14, 13)):
+        bunch = case.hit(cycle, 2 * index % 8, 5 + index, age, 20 * index + 9, 30 + index)
+        case.trig(case.trigger_for(bunch, cycle + 8))
+        cycle += 24
+
+    cycle += 40
     for split in (False, True):
-        for before in load_patterns(False):
+        for before in load_patterns():
             event_under_load(case, cycle, before, split)
             cycle += 65
     case.spi_free = max(case.spi_free, cycle + 20)
-    for name in ("HITS_IN", "HITS_STORED", "TRIGGERS"):
+    for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "TRIGGERS"):
         case.read_counter(name)
     case.end(case.spi_free + 100)
     return case
@@ -939,48 +949,13 @@ def event_under_load(case, trigger, before, split):
     case.trig(trigger)
 
 
-def load_patterns(full):
+def load_patterns():
     """Ticks by which earlier triggers lead the loaded event's trigger."""
-    patterns = [three for three in itertools.combinations(range(13, 7, -1), 3)]
-    if full:
-        patterns = [()] + [(ahead,) for ahead in range(1, 14)]
-        patterns += [pair for pair in itertools.combinations(range(13, 4, -1), 2)]
-        patterns += [three for three in itertools.combinations(range(13, 7, -1), 3)]
-        patterns += [(4, 3, 2), (5, 3, 1), (6, 5, 4), (7, 6, 5), (9, 7, 5), (11, 9, 7)]
+    patterns = [()] + [(ahead,) for ahead in range(1, 14)]
+    patterns += [pair for pair in itertools.combinations(range(13, 4, -1), 2)]
+    patterns += [three for three in itertools.combinations(range(13, 7, -1), 3)]
+    patterns += [(4, 3, 2), (5, 3, 1), (6, 5, 4), (7, 6, 5), (9, 7, 5), (11, 9, 7)]
     return patterns
-
-
-def case_latency_load(depth):
-    case = Case("latency_load", depth, seed=23)
-    case.allowed_notes = ["fetch meets a late store write"]
-    lat_min = case.shadow.registers.latency_min()
-    case.write(model.LATENCY, lat_min)
-    case.read(model.LATENCY)
-    case.read(model.STATUS)
-    case.bxz(case.spi_free + 2)
-    zero = case.bxz_cycles[0]
-
-    # Hits at the upper age edge fix the pipeline delay of this run
-    cycle = zero + lat_min + 10
-    for index, age in enumerate((13, 14, 15, 16, 14, 13)):
-        bunch = case.hit(cycle, 2 * index % 8, 5 + index, age, 20 * index + 9, 30 + index)
-        case.trig(case.trigger_for(bunch, cycle + 8))
-        cycle += 24
-
-    # Lowest latency under four-port write load: the three slots of each event
-    # are written by all four filters in the ticks before its trigger, while
-    # the fetches of earlier triggers read the same banks
-    cycle += 40
-    for split in (False, True):
-        for before in load_patterns(True):
-            event_under_load(case, cycle, before, split)
-            cycle += 65
-
-    case.spi_free = max(case.spi_free, cycle + 20)
-    for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "TRIGGERS"):
-        case.read_counter(name)
-    case.end(case.spi_free + 100)
-    return case
 
 
 def case_busy(depth):
@@ -1403,7 +1378,7 @@ def case_spi(depth):
         (model.COUNTERS["HITS_IN"], 5), (model.COUNTERS["TRIGGERS"] + 1, 5),
         (0x008, 1), (0x052, 1), (0x0FFF, 1),
         (model.ORBIT_LENGTH, 1039), (model.ORBIT_LENGTH, 4096), (model.ORBIT_LENGTH, 0),
-        (model.LATENCY, 19), (model.LATENCY, 1001),
+        (model.LATENCY, case.shadow.registers.latency_min() - 1), (model.LATENCY, 1001),
         (model.WIN_HI + 2, 200),
     ]
     for address, data in rejected:
@@ -1464,7 +1439,6 @@ CASES = [
     ("calib", case_calib),
     ("overflow", case_overflow),
     ("latency", case_latency),
-    ("latency_load", case_latency_load),
     ("busy", case_busy),
     ("orbit", case_orbit),
     ("link_reset", case_link_reset),

@@ -19,6 +19,7 @@ import dataclasses
 ORBIT_MIN = 1040
 ORBIT_MAX = 4095
 LATENCY_MAX = 1000
+LATENCY_GUARD = 5
 QUEUE_DEPTH = 4
 FIFO_WORDS = 64
 EVENT_WORDS = 25
@@ -151,7 +152,7 @@ class Registers:
         return min(high, low + max_span(self.depth))
 
     def latency_min(self):
-        return max(self.hi_eff(tube) for tube in range(4)) + 4
+        return max(self.hi_eff(tube) for tube in range(4)) + LATENCY_GUARD
 
     def accepts(self, address, data):
         """Whether a write of data to a configuration address is accepted."""
@@ -175,7 +176,7 @@ class Registers:
                 new_hi = self.hi_eff(tube, win_lo=data)
             else:
                 new_hi = self.hi_eff(tube, win_hi=data)
-            return new_hi + 4 <= self.values[LATENCY]
+            return new_hi + LATENCY_GUARD <= self.values[LATENCY]
         if FINE_LO <= address < FINE_HI + 4:
             return data < 256
         if ANODE_MASK <= address < ANODE_MASK + 16:

@@ -39,12 +39,12 @@ def test_adjacency():
 
 def test_register_limits():
     registers = model.Registers(12)
-    assert registers.latency_min() == 20
-    assert not registers.accepts(model.LATENCY, 19) and registers.accepts(model.LATENCY, 20)
+    assert registers.latency_min() == 21
+    assert not registers.accepts(model.LATENCY, 20) and registers.accepts(model.LATENCY, 21)
     assert not registers.accepts(model.LATENCY, 1001)
     assert not registers.accepts(model.ORBIT_LENGTH, 1039) and registers.accepts(model.ORBIT_LENGTH, 4095)
-    registers.values[model.LATENCY] = 20
-    assert not registers.accepts(model.WIN_HI + 1, 17)
+    registers.values[model.LATENCY] = 21
+    assert not registers.accepts(model.WIN_HI + 1, 17) and registers.accepts(model.WIN_HI + 1, 16)
     assert not registers.accepts(model.ID, 0)
 
 

@@ -50,7 +50,7 @@ module spi_regs
 
   localparam logic [15:0] CHIP_ID     = 16'h5243;
   localparam logic [7:0]  REVISION    = 8'h01;
-  localparam int          GUARD       = 4;
+  localparam int          GUARD       = 5;
 
   localparam logic [1:0]  ACCESS_IDLE    = 2'd0;
   localparam logic [1:0]  ACCESS_EXECUTE = 2'd1;

@@ -42,6 +42,8 @@ module rcc_tb;
   localparam real BX_PERIOD_NS = 24.95;
   localparam real BX_PHASE_NS  = 7.3;
   localparam real SPI_HALF_NS  = 50.0;
+  localparam real RESET_MIN_NS = 100.0;
+  localparam real RESET_GAP_NS = 50.0;
 
   // --------------------------------------------------------------------------
   // Chip pins
@@ -197,12 +199,18 @@ module rcc_tb;
     scan_en      = 1'b0;
     test_mode    = 1'b0;
 
-    // A simulator that starts in two states clears nothing on a reset level held from time
-    // zero, so the power-on reset falls at 1 ns and every asynchronous clear sees its edge
+    // A two-state start clears nothing on a level held from time zero, and a reset synchronizer
+    // that starts low passes no falling edge on. Two pulses of at least the minimum length are
+    // given, so that every synchronizer has released before the second fall reaches each
+    // asynchronous clear, also behind a closed clock gate.
     reset_n      = 1'b1;
     #1;
     reset_n      = 1'b0;
-    #(BX_PHASE_NS + 6.5 * BX_PERIOD_NS - 1.0);
+    #(RESET_MIN_NS);
+    reset_n      = 1'b1;
+    #(RESET_GAP_NS);
+    reset_n      = 1'b0;
+    #(BX_PHASE_NS + 10.5 * BX_PERIOD_NS - 1.0 - RESET_MIN_NS - RESET_GAP_NS);
     reset_n      = 1'b1;
   end
 
@@ -486,12 +494,20 @@ module rcc_tb;
   // ro_valid falls with reset_n, without waiting for a clk_bx edge. It is
   // judged half a nanosecond after the next clk_core edge, because the
   // simulator may settle the pad's reset net only at the next timed event.
+  // The first fall is not judged, since a synchronizer that starts low gives
+  // it no edge.
+  int reset_falls;
+  initial reset_falls = 0;
+
   always @(negedge reset_n) begin
-    @(posedge clk_core);
-    #0.5;
-    if (!reset_n && ro_valid !== 1'b0) begin
-      $display("rcc_tb: ERROR at %0t ro_valid is %b after reset_n fell", $time, ro_valid);
-      errors++;
+    reset_falls++;
+    if (reset_falls > 1) begin
+      @(posedge clk_core);
+      #0.5;
+      if (!reset_n && ro_valid !== 1'b0) begin
+        $display("rcc_tb: ERROR at %0t ro_valid is %b after reset_n fell", $time, ro_valid);
+        errors++;
+      end
     end
   end
 

@@ -407,9 +407,9 @@ module spi_regs_tb;
     write_expect(15'h004, 16'd4096, 1'b0, 16'd1040, "ORBIT_LENGTH 4096");
     write_expect(15'h004, 16'd4095, 1'b1, 16'd4095, "ORBIT_LENGTH 4095");
     write_expect(15'h004, 16'hF000, 1'b0, 16'd4095, "ORBIT_LENGTH 0xF000");
-    write_expect(15'h005, 16'd19, 1'b0, 16'd500, "LATENCY 19");
-    write_expect(15'h005, 16'd20, 1'b1, 16'd20, "LATENCY 20");
-    write_expect(15'h005, 16'd1001, 1'b0, 16'd20, "LATENCY 1001");
+    write_expect(15'h005, 16'd20, 1'b0, 16'd500, "LATENCY 20");
+    write_expect(15'h005, 16'd21, 1'b1, 16'd21, "LATENCY 21");
+    write_expect(15'h005, 16'd1001, 1'b0, 16'd21, "LATENCY 1001");
     write_expect(15'h005, 16'd1000, 1'b1, 16'd1000, "LATENCY 1000");
     write_expect(15'h005, 16'd100, 1'b1, 16'd100, "LATENCY 100");
 
@@ -426,8 +426,8 @@ module spi_regs_tb;
       $display("ERROR: window ports after WIN_LO");
       errors++;
     end
-    write_expect(15'h005, 16'(100 + MAX_SPAN + 3), 1'b0, 16'd150, "LATENCY below the window");
-    write_expect(15'h005, 16'(100 + MAX_SPAN + 4), 1'b1, 16'(100 + MAX_SPAN + 4), "LATENCY at the window");
+    write_expect(15'h005, 16'(100 + MAX_SPAN + 4), 1'b0, 16'd150, "LATENCY below the window");
+    write_expect(15'h005, 16'(100 + MAX_SPAN + 5), 1'b1, 16'(100 + MAX_SPAN + 5), "LATENCY at the window");
     write_expect(15'h017, 16'd145, 1'b1, 16'd145, "WIN_HI 145");
     if (win_hi_eff[31:24] !== 8'(MAX_SPAN)) begin
       $display("ERROR: win_hi_eff of tube 3 is %0d", win_hi_eff[31:24]);
