@@ -70,6 +70,17 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+# A reset with the clock stopped, the outputs between hits and the pop order
+# are seen only at the partition's own ports
+[[extra_bench]]
+top       = "walk_pipe_tb"
+files     = ["tb/unit/walk_pipe_tb.sv"]
+plusargs  = ["+test=reset", "+test=idle", "+test=rotation", "+test=arithmetic", "+test=calibration"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Scan, added by the layout flow
 # ----------------------------------------------------------------------------
 [[inserted]]
