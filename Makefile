@@ -65,8 +65,8 @@ em-check-rcc_top:
 	$(MAKE) em-check LEVEL=rcc_top
 
 signoff-bench:
-	signoff run signoff/rcc_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/rcc_top-bench
-	signoff run signoff/walk_pipe.toml --only lock,design,bench --out $(SIGNOFF_OUT)/walk_pipe-bench
+	signoff run signoff/rcc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/rcc_top-bench
+	signoff run signoff/walk_pipe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/walk_pipe-bench
 
 signoff-early: $(BUILD)/walk_pipe/3_place.odb $(BUILD)/rcc_top/3_place.odb
 	signoff run signoff/walk_pipe.toml --early $(BUILD)/walk_pipe/3_place.def --out $(SIGNOFF_OUT)/walk_pipe-early

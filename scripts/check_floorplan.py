@@ -208,7 +208,7 @@ def check_utilization(report, design, masters, settings, record):
     report.result("utilization", abs(planned - target) <= 0.5,
                   "%.2f%% of a %.1f x %.1f um core as planned (target %.0f%%), %.1f%% with the placed top cells%s"
                   % (planned, x1 - x0, y1 - y0, target, placed,
-                     ", core fixed by hand" if record["core_fixed"] else ""))
+                     ", core fixed at RTL freeze" if record["core_fixed"] else ""))
 
 
 def check_keepouts(report, design, masters, halo, channels):

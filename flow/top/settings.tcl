@@ -10,14 +10,16 @@ set corners             {slow}
 # ---------------------------------------------------------------------------
 # The core holds every standard cell of both levels and all ten SRAMs at the
 # starting utilization. The pad ring stands outside it: seal ring and bond
-# pads (io_offset), the pad cells, then room for the core ring.
+# pads (io_offset), the pad cells, then room for the core ring. The core's
+# side was fixed at RTL freeze from the netlist of that commit, which filled
+# it to 51.94%; later netlists keep the outline.
 set site_width          0.48
 set row_height          3.78
 set utilization         0.52
 set io_offset           140.0
 set pad_depth           180.0
 set core_to_pads        60.0
-set core_side_fixed     ""
+set core_side_fixed     1956.48
 if {[info exists ::env(CORE_SIDE)]} {
   set core_side_fixed $::env(CORE_SIDE)
 }
