@@ -31,9 +31,6 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
-# The tri-state pad's delay tables end at 10 pF, its own 0.24 pF included, so
-# the SPI line may load spi_miso with 9.5 pF at most
-set_load 9.5 [get_ports spi_miso]
 
 # ----------------------------------------------------------------------------
 # Tester interface on clk_core, timed at the pin

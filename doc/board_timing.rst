@@ -73,9 +73,7 @@ held at 0.
 2.2  Outputs
 ------------
 
-The chip drives each readout output into a 10 pF load and ``spi_miso`` into
-9.5 pF at most, because the delay tables of its tri-state pad end at 10 pF
-with the pad's own 0.24 pF. The times below follow from
+The chip drives each output into a 10 pF load. The times below follow from
 the output delays of the constraints: valid equals the period less the output
 delay, and hold equals the smallest output delay.
 
