@@ -170,3 +170,28 @@ reason = "a frame's held address, data and direction, taken by clk_core only onc
 scheme = "qualified"
 from   = ["u_core.u_regs.read_data"]
 reason = "read data held by clk_core, loaded into the MISO shifter only once the acknowledge toggle has been synchronized"
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze (commit 62b01be)
+# ----------------------------------------------------------------------------
+# The locked limits are read-only here, so the outline stands as goals of
+# this configuration.
+[[goal]]
+figure = "die_width_um"
+min    = 2719.0
+max    = 2719.0
+
+[[goal]]
+figure = "die_height_um"
+min    = 2719.0
+max    = 2719.0
+
+[[goal]]
+figure = "core_width_um"
+min    = 1956.48
+max    = 1956.48
+
+[[goal]]
+figure = "core_height_um"
+min    = 1958.04
+max    = 1958.04

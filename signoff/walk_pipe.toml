@@ -88,3 +88,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and the partition's chain segment is stitched from scan_in to scan_out in the layout"
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze (commit 62b01be)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_width_um"
+min    = 815.52
+max    = 815.52
+
+[[goal]]
+figure = "die_height_um"
+min    = 294.84
+max    = 294.84
