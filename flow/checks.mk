@@ -11,7 +11,7 @@ CHECK_CASES    = tests/cases
 .PHONY: flat-timing-selftest em-check-selftest link-insertion-selftest read-bound-selftest pads-selftest
 .PHONY: project-checks project-checks-selftest
 
-project-checks: flat-timing link-insertion read-bound pads-check
+project-checks: flat-timing link-insertion read-bound pads-check routed-layers
 	$(MAKE) em-check LEVEL=walk_pipe
 	$(MAKE) em-check LEVEL=rcc_top
 

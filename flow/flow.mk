@@ -89,7 +89,8 @@ check-floorplan: $(PIPE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	  --settings flow/top/settings.tcl $(KIT_LEFS) $(BANK_LEF) $(PAD_LEFS) --lef $(PIPE_VIEWS)/walk_pipe.lef \
 	  --record $(TOP_DIR)/floorplan.txt --segment $(PIPE_VIEWS)/walk_pipe_scan.txt
 
-# The check must pass the bank ring as placed and fail it with one bank upright
+# The check must pass the bank ring as placed and fail it with one bank
+# upright, and pass routed wiring on Metal5 and fail it on TopMetal1
 FLOORPLAN_CASES := tests/cases/floorplan
 
 test-check-floorplan:
@@ -97,6 +98,18 @@ test-check-floorplan:
 	  --settings flow/top/settings.tcl $(BANK_LEF) --only orientation
 	! python3 scripts/check_floorplan.py --level rcc_top --def $(FLOORPLAN_CASES)/banks_one_turned.def \
 	  --settings flow/top/settings.tcl $(BANK_LEF) --only orientation
+	python3 scripts/check_floorplan.py --level rcc_top --def $(FLOORPLAN_CASES)/wired_metal5.def \
+	  --settings flow/top/settings.tcl --only layers
+	! python3 scripts/check_floorplan.py --level rcc_top --def $(FLOORPLAN_CASES)/wired_topmetal1.def \
+	  --settings flow/top/settings.tcl --only layers
+
+# The routed top's signal wiring, which the sign-off command's layer check
+# cannot tell from the bond pads' port shapes on TopMetal2
+.PHONY: routed-layers
+routed-layers: $(TOP_DIR)/final.odb
+	python3 scripts/check_floorplan.py --level rcc_top --def $(TOP_DIR)/final.def \
+	  --settings flow/top/settings.tcl $(KIT_LEFS) $(BANK_LEF) $(PAD_LEFS) --lef $(PIPE_VIEWS)/walk_pipe.lef \
+	  --only layers
 
 # ---------------------------------------------------------------------------
 # Pictures of the placed levels

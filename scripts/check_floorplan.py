@@ -82,7 +82,7 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "blockages": []}
+              "blockages": [], "wire_layers": {}}
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     if units:
         design["units"] = float(units.group(1))
@@ -119,6 +119,13 @@ def read_def(path):
             connections.append((words[index + 1], words[index + 2]))
             index += 4
         design["nets"].setdefault(words[1], []).extend(connections)
+    for words in def_statements(text, "NETS"):
+        if words[0] != "-":
+            continue
+        layers = {words[index + 1] for index, word in enumerate(words[:-1])
+                  if word in ("ROUTED", "FIXED", "COVER", "NEW")}
+        if layers:
+            design["wire_layers"][words[1]] = layers
     for words in def_statements(text, "BLOCKAGES"):
         if len(words) > 1 and words[1] == "PLACEMENT":
             design["blockages"].append(words)
@@ -470,12 +477,19 @@ def check_layers(report, design, masters, settings, top_supply):
         pad = pad_of_port(design, name)
         if pad is None and any(LAYER_ORDER.index(layer) > LAYER_ORDER.index("Metal5") for layer in pin["layers"]):
             faults.append("pin %s on %s" % (name, pin["layers"]))
+    high_wires = [name for name, layers in design["wire_layers"].items()
+                  if any(LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_signal)
+                         for layer in layers if layer in LAYER_ORDER)]
+    if high_wires:
+        faults.append("%d signal nets wired above %s, such as %s" % (len(high_wires), top_signal, high_wires[0]))
     for master in {c["master"] for c in design["components"].values()}:
         layers = masters.get(master, {}).get("pin_layers", set())
         if masters.get(master, {}).get("class") == "BLOCK" and any(
                 LAYER_ORDER.index(layer) > LAYER_ORDER.index("Metal5") for layer in layers if layer in LAYER_ORDER):
             faults.append("block %s has signal pins on %s" % (master, sorted(layers)))
-    report.result("layers", not faults, "signals on Metal1 to %s" % top_signal if not faults
+    wired = len(design["wire_layers"])
+    report.result("layers", not faults, ("signals on Metal1 to %s" % top_signal
+                                         + (", %d nets wired" % wired if wired else "")) if not faults
                   else "; ".join(faults[:3]))
 
 

@@ -1,0 +1,15 @@
+# Two signal nets routed within Metal1 to Metal5, as the router leaves them
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rcc_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+NETS 2 ;
+    - net_a ( PIN a ) + USE SIGNAL
+      + ROUTED Metal2 ( 1000 1000 ) ( 1000 9000 )
+      NEW Metal3 ( 1000 9000 ) ( 9000 9000 ) ;
+    - net_b ( PIN b ) + USE SIGNAL
+      + ROUTED Metal5 ( 2000 2000 ) ( 9000 2000 ) ;
+END NETS
+END DESIGN
