@@ -89,9 +89,8 @@ lib  = { slow = "$pipe_views/walk_pipe_slow_1p08V_125C.lib", typical = "$pipe_vi
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["u_core.u_pipe0/scan_in", "u_core.u_pipe1/scan_in"]
 stage  = "layout"
-reason = "scan flops, lockup latches and the eight chains are added and stitched in the layout, the partitions' scan inputs are rewired from their ties into the chains, and the chain ends reach ro_data only while test_mode is high"
+reason = "scan flops, lockup latches and the eight chains are added and stitched in the layout, and the chain ends reach ro_data only while test_mode is high"
 
 # ----------------------------------------------------------------------------
 # Lockup latches of the scan chains
