@@ -187,11 +187,12 @@ module rcc_core
   logic [4*HIT_W-1:0] tube_hit_data;
   logic [1:0]       pipe_scan_out;
 
+  // Each partition heads a scan chain, whose input pad is a link frame pad
   walk_pipe u_pipe0 (
     .clk          (clk_core),
     .rst_n        (rst_dp_n),
     .scan_en      (scan_en),
-    .scan_in      (1'b0),
+    .scan_in      (link_frame[4]),
     .scan_out     (pipe_scan_out[0]),
     .link_valid   (link_valid[3:0]),
     .link_word    (link_word[127:0]),
@@ -215,7 +216,7 @@ module rcc_core
     .clk          (clk_core),
     .rst_n        (rst_dp_n),
     .scan_en      (scan_en),
-    .scan_in      (1'b0),
+    .scan_in      (link_frame[7]),
     .scan_out     (pipe_scan_out[1]),
     .link_valid   (link_valid[7:4]),
     .link_word    (link_word[255:128]),

@@ -148,7 +148,8 @@ proc scan_element {inst in_term out_term length} {
 # Splits an ordered list into parts of about equal total length. A part is
 # cut where the running sum passes its share; the registers nearest each cut then move
 # across it until neighbours differ by one at most, which evens out a
-# long element such as a partition's own segment.
+# long element such as a partition's own segment. A part's offset counts
+# registers that its chain holds elsewhere, so that part gets fewer here.
 proc scan_part_length {part} {
   set sum 0
   foreach element $part {
@@ -157,18 +158,23 @@ proc scan_part_length {part} {
   return $sum
 }
 
-proc scan_split {elements parts} {
-  set total [scan_part_length $elements]
+proc scan_split {elements parts {offsets {}}} {
+  while {[llength $offsets] < $parts} {
+    lappend offsets 0
+  }
+  set total [expr {[scan_part_length $elements] + [tcl::mathop::+ {*}$offsets]}]
   set result {}
   set part {}
   set sum 0
+  set target [expr {$total / double($parts) - [lindex $offsets 0]}]
   set index 1
   foreach element $elements {
     lappend part $element
     incr sum [lindex $element 3]
-    if {$index < $parts && $sum >= $total * $index / double($parts)} {
+    if {$index < $parts && $sum >= $target} {
       lappend result $part
       set part {}
+      set target [expr {$target + $total / double($parts) - [lindex $offsets $index]}]
       incr index
     }
   }
@@ -182,13 +188,15 @@ proc scan_split {elements parts} {
     for {set k 0} {$k < $parts - 1} {incr k} {
       set left  [lindex $result $k]
       set right [lindex $result [expr {$k + 1}]]
+      set left_length  [expr {[scan_part_length $left] + [lindex $offsets $k]}]
+      set right_length [expr {[scan_part_length $right] + [lindex $offsets [expr {$k + 1}]]}]
       set last  [lsearch -index 3 -exact -integer -all $left 1]
       set first [lsearch -index 3 -exact -integer $right 1]
-      if {[scan_part_length $left] > [scan_part_length $right] + 1 && [llength $last] > 0} {
+      if {$left_length > $right_length + 1 && [llength $last] > 0} {
         set right [linsert $right 0 [lindex $left [lindex $last end]]]
         set left  [lreplace $left [lindex $last end] [lindex $last end]]
         incr moved
-      } elseif {[scan_part_length $right] > [scan_part_length $left] + 1 && $first >= 0} {
+      } elseif {$right_length > $left_length + 1 && $first >= 0} {
         lappend left [lindex $right $first]
         set right [lreplace $right $first $first]
         incr moved

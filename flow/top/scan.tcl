@@ -63,9 +63,22 @@ foreach flop [scan_flops] {
   }
   lappend by_domain($clock_of_pad($pad)) $element
 }
+# Each partition begins the chain whose scan input its RTL ties it to, so
+# that the layout leaves its scan_in as the RTL has it
+array set chain_head {}
 foreach pipe [insts_of $pipe_master $pipe_pattern] {
   set pad [scan_domain [$pipe findITerm clk]]
-  lappend by_domain($clock_of_pad($pad)) [scan_element $pipe scan_in scan_out $pipe_length]
+  set head ""
+  for {set chain 1} {$chain <= $scan_chains} {incr chain} {
+    set entry [[[$block findInst [pad_of_port link${chain}_frame]] findITerm p2c] getNet]
+    if {[[$pipe findITerm scan_in] getNet] eq $entry} {
+      set head $chain
+    }
+  }
+  if {$head eq ""} {
+    error "scan: [$pipe getName] is tied to no chain's scan input"
+  }
+  set chain_head($head) [list $clock_of_pad($pad) [list [scan_element $pipe scan_in scan_out $pipe_length]]]
 }
 if {[llength $unclocked] > 0} {
   error "scan: [llength $unclocked] flops reach no clock pad, such as [lindex $unclocked 0]"
@@ -112,6 +125,11 @@ proc scan_sectors {elements center_x center_y sectors band} {
   return $ordered
 }
 
+set offsets {}
+for {set chain 1} {$chain <= $scan_chains} {incr chain} {
+  lappend offsets [expr {[info exists chain_head($chain)] ? $pipe_length : 0}]
+}
+
 array set parts {}
 foreach domain $domain_order {
   set inside  {}
@@ -126,13 +144,16 @@ foreach domain $domain_order {
   }
   set ordered [concat [scan_serpentine $inside $scan_band] \
     [scan_sectors $outside $ring_x $ring_y $scan_sectors $scan_band]]
-  set parts($domain) [scan_split $ordered $scan_chains]
+  set parts($domain) [scan_split $ordered $scan_chains [expr {$domain eq "clk_core" ? $offsets : {}}]]
 }
 
 set report [open $::env(RESULTS)/scan_chains.txt w]
 puts $report [format "%-6s %-10s %8s %8s  %s" chain scan_in length lockups last]
 for {set chain 1} {$chain <= $scan_chains} {incr chain} {
   set groups {}
+  if {[info exists chain_head($chain)]} {
+    lappend groups $chain_head($chain)
+  }
   foreach domain $domain_order {
     set elements [lindex $parts($domain) [expr {$chain - 1}]]
     if {[llength $elements] > 0} {
