@@ -105,8 +105,7 @@ equiv-top: $(EQUIV_TOP_NETLIST)
 	  > $(EQUIV_DIR)/rcc_top/ref.log 2>&1 || (tail -n 20 $(EQUIV_DIR)/rcc_top/ref.log; exit 1)
 	mv $(EQUIV_DIR)/rcc_top/in/ref.v $(EQUIV_DIR)/rcc_top/ref_open.v
 	python3 tools/eqcheck/tie_mode_pads.py < $(EQUIV_DIR)/rcc_top/ref_open.v > $(EQUIV_DIR)/rcc_top/in/ref.v
-	python3 tools/eqcheck/tie_scan_in.py < $< > $(EQUIV_DIR)/rcc_top/net_open.v
-	python3 tools/eqcheck/tie_mode_pads.py < $(EQUIV_DIR)/rcc_top/net_open.v > $(EQUIV_DIR)/rcc_top/in/net.v
+	python3 tools/eqcheck/tie_mode_pads.py < $< > $(EQUIV_DIR)/rcc_top/in/net.v
 	cp -r $(SYNTH_DIR)/rcc_top/stages $(EQUIV_DIR)/rcc_top/in/stages
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@PAD_LIB@|$(PAD_LIB)|' -e 's|@BANK_LIB@|$(BANK_LIB)|' \
 	  -e 's|@CAL_LIB@|$(CAL_LIB)|' -e "s|@PIPE_LIB@|$(PIPE_JOB_LIB)|" -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
