@@ -22,5 +22,9 @@ set_opt_config -keep_reset_gates 1
 
 # Left free, the tree builder spent up to 2.6 ns of skew on the core clock
 # (run t1 and the first tree of the widened ring), which hold repair then
-# paid for with delay cells. Skew is bounded as in the partition's tree.
-set tree_options {-max_skew 3%}
+# paid for with delay cells. Skew is bounded as in the partition's tree, given
+# as a share of the period, which is how the builder reads it. The builder
+# may not copy gates of the clock network: the stage takes the clock muxes'
+# test arms off for the build, and a copy of the SPI clock mux kept its test
+# arm undriven (sign-off structure check, run m3).
+set tree_options {-max_skew 3% -no_gate_clones}
