@@ -132,6 +132,13 @@ reason = "reset_n asserts at once and is released through a two-flop reset synch
 
 [[crossing]]
 scheme = "other"
+from   = ["link5_frame", "link8_frame"]
+to     = ["u_core.u_pipe0.scan_in", "u_core.u_pipe1.scan_in"]
+modes  = ["func"]
+reason = "each partition's scan_in is wired to the input pad of the chain that it heads and is read only while scan_en is high, which this mode holds low"
+
+[[crossing]]
+scheme = "other"
 from   = ["spi_cs_n"]
 reason = "spi_cs_n clears the SPI shift register and bit counter between frames, while spi_sclk is idle"
 
