@@ -8,7 +8,8 @@ step, recomputed its area, pin, timing, clock and power budgets, and reported
 only faults that it could show with a failing case. The plan was then fixed, and
 the fixes stand in the Emerson-RCC Specification and the Emerson-RCC Interface.
 A second reading of the fixed plan found five further cases, which are entered
-in section 2.
+in section 2. The floorplan changed after the first routing attempt, and the
+review of that change is in section 3.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the top testbench are named by their
@@ -252,7 +253,60 @@ each one is now in the specification, and each has its test.
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 
 
-3  Checked and found sound
+3  Review of the changed floorplan
+=================================
+
+The floorplan changed after run t1: the bank ring was widened to 235.2 µm
+channels, the inside holds the event store alone, the readout stands by the
+east pads, a one-word buffer sits beside each filter, each partition heads a
+scan chain, and ``LAT_MIN`` rose by one. The change was reviewed against the
+requirements and the plan in the same way, on the routed top of run t2 and the
+timing of both levels. Its findings are listed below.
+
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| No. | Failing case                       | Severity | Fix or reason for none           | Test or run                      |
++=====+====================================+==========+==================================+==================================+
+| 20  | **The partitions' scan inputs made | serious  | The functional constraints cut   | Sign-off slack and crossings of  |
+|     | a functional path.** With          |          | the path from the two pads to    | run m4.                          |
+|     | ``scan_in`` wired to               |          | the scan inputs, since           |                                  |
+|     | ``link5_frame`` and                |          | ``scan_en`` is held low, and     |                                  |
+|     | ``link8_frame``, the pad's 16.2 ns |          | the crossing is listed with its  |                                  |
+|     | input delay met the partition's    |          | reason. The shift mode times it. |                                  |
+|     | setup arc on ``scan_in``: -12.2 ns |          |                                  |                                  |
+|     | in functional mode.                |          |                                  |                                  |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| 21  | **Read pipeline places were out of | minor    | Specification section 4.3 gives  | Routed timing of run t2: 3.37,   |
+|     | date.** The request starts in the  |          | the places and lengths of run    | 0.55, 2.64 and 6.22 ns in hand.  |
+|     | east strip, about 1,880 µm of wire |          | t2. The bound holds with four    | Store testbench.                 |
+|     | from bank 6.                       |          | register steps.                  |                                  |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| 22  | **Read-data registers stand past   | minor    | None yet. The path meets setup   | Run t2, bank 4: 0.55 ns in hand. |
+|     | 60 µm.** 124 of 256 stand further, | (open)   | with a buffer at the pin; the    |                                  |
+|     | up to 394 µm at bank 0, because    |          | specification (section 4.4)      |                                  |
+|     | the store's region does not cover  |          | states the distance that was     |                                  |
+|     | every pin row.                     |          | found.                           |                                  |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| 23  | **The filter buffer was not        | minor    | Specification section 4.3 now    | All twelve runs of the top       |
+|     | specified.**                       |          | describes ``release_skid``.      | testbench.                       |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| 24  | **Chains 5 and 8 change domain     | minor    | Kept, and stated in section 6.4: | Scan shift of the placed and the |
+|     | three times.** They begin with the |          | a third lockup latch in each of  | routed top; floorplan check.     |
+|     | partition in ``clk_core``.         |          | those chains.                    |                                  |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| 25  | **Back-to-back fetches read one    | minor    | None found lost: the writes of   | ``latency`` run at ``LAT_MIN``.  |
+|     | bank eight times.** The store      | (open)   | R - 1 end about six cycles       | No proof (section 4.5).          |
+|     | model allows runs of four.         |          | before. Section 4.5 states the   |                                  |
+|     |                                    |          | gap.                             |                                  |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+
+The review found no fault in the buffer's order, latency, overflow count or
+reset, in the guard of ``LAT_MIN``, in the area and density inside and outside
+the ring, in the ``clk_bx`` insertion at the link registers (0.873 to 0.972 ns
+at the fast corner against the 1.00 ns budget), or in shift timing at 25 MHz
+(hold 0.02 ns in hand at the fast corner).
+
+
+4  Checked and found sound
 ==========================
 
 The review also checked the following and found them sound: the pad counts (22

@@ -287,13 +287,15 @@ share a slot, both end in 462 modulo 512, but their tags are 249 and 377.
 -----------------------------
 
 A hit released by a filter passes four register steps on its way into a bank,
-as listed below. Each crossing between the ring's centre and a bank gets a full
+as listed below. Each crossing between the filters and a bank gets a full
 cycle, as does the read of the 128-entry count table.
 
 +--------+--------------------------------+--------------------------------+------------------------------+
 | Edge   | Register                       | Place                          | Path into it                 |
 +========+================================+================================+==============================+
-| 0      | write request                  | write crossbar, ring centre    | filter release               |
+| 0      | write request                  | write crossbar, inside the     | filter release or the word   |
+|        |                                | ring by the south channel      | held beside the filter, and  |
+|        |                                |                                | the channel's wire           |
 +--------+--------------------------------+--------------------------------+------------------------------+
 | 1      | grant                          | bank slice                     | round-robin choice of the    |
 |        |                                |                                | bank and up to about 900 µm  |
@@ -304,6 +306,14 @@ cycle, as does the read of the 128-entry count table.
 +--------+--------------------------------+--------------------------------+------------------------------+
 | 3      | word in the SRAM               | bank macro                     | local                        |
 +--------+--------------------------------+--------------------------------+------------------------------+
+
+The crossbar's ready for a filter is made late in the cycle by the bank
+arbiters, and the filters stand outside the ring. A one-word buffer beside
+each filter (``release_skid``) therefore takes the filter's release. It
+passes the word straight through while the crossbar takes it, and holds a
+refused word, after which the filter is stopped for the cycles that the word
+waits. The filter sees a registered ready, and each port keeps its order. A
+word that the crossbar takes at once is not delayed.
 
 The count is read and incremented as the write moves from the grant register
 into the write register. The count table of a slice has one port, shared by
@@ -331,26 +341,31 @@ while its old write still waits therefore reads 0, and the old word lands above
 the new count, where it is never counted.
 
 A read from the readout to data registered back in the readout takes at most
-five core cycles at any bank. Each crossing between the ring's centre and a bank
-gets a full cycle, and the pipeline has four register steps, as listed below.
+five core cycles at any bank. The pipeline has four register steps, as listed
+below, and each wire between the readout in the east strip and a bank gets a
+full cycle. The places and lengths are those of run t2.
 
 +--------+--------------------------------+--------------------------------+------------------------------+
 | Edge   | Register                       | Place                          | Path into it                 |
 +========+================================+================================+==============================+
-| 0      | request (``rd_valid``,         | readout, ring centre           | fetch logic                  |
-|        | ``rd_slot``, ``rd_word``)      |                                |                              |
+| 0      | request (``rd_valid``,         | readout, east strip outside    | fetch logic                  |
+|        | ``rd_slot``, ``rd_word``)      | the ring                       |                              |
 +--------+--------------------------------+--------------------------------+------------------------------+
-| 1      | SRAM address and enable        | bank macro                     | up to about 940 µm of wire   |
-|        |                                |                                | and the bank's priority mux  |
+| 1      | SRAM address and enable        | bank macro                     | up to about 1,880 µm of wire |
+|        |                                |                                | (to bank 6) and the bank's   |
+|        |                                |                                | priority mux                 |
 +--------+--------------------------------+--------------------------------+------------------------------+
-| 2      | read data                      | bank slice, within 60 µm of    | SRAM clock-to-output         |
-|        |                                | the data pins                  | (section 4.4)                |
+| 2      | read data                      | bank slice, as near the data   | SRAM clock-to-output         |
+|        |                                | pins as placement allows       | (section 4.4)                |
 +--------+--------------------------------+--------------------------------+------------------------------+
-| 3      | return mux                     | ring centre                    | up to about 940 µm of wire   |
+| 3      | return mux                     | inside the ring                | up to about 940 µm of wire   |
 |        |                                |                                | and the 8-to-1 mux           |
 +--------+--------------------------------+--------------------------------+------------------------------+
-| 4      | read data in the readout       | readout                        | local                        |
+| 4      | read data in the readout       | readout                        | 665 to 810 µm of wire        |
 +--------+--------------------------------+--------------------------------+------------------------------+
+
+On the routed top of run t2 the steps meet setup at the slow corner with
+3.37 ns, 0.55 ns, 2.64 ns and 6.22 ns in hand.
 
 A readout read has priority over writes and does not wait. An assertion in the
 store and the store testbench check the bound at each of the eight banks, and
@@ -386,8 +401,13 @@ for the clock tree.
 | Left for the wire from the pin to the register     | 0.95 ns      |
 +----------------------------------------------------+--------------+
 
-The read data register is therefore placed within 60 µm of its data pin, and the
-clock tree balances the SRAM clock pins with the registers beside them. The
+The read data register should therefore stand within 60 µm of its data pin,
+and the clock tree balances the SRAM clock pins with the registers beside
+them. The placement of run t2 does not keep that distance: 124 of the 256
+read-data registers stand further away, up to 394 µm at bank 0, because the
+region of the store covers the inner square but not all of each pin row. The
+path still meets setup, 0.55 ns in hand at bank 4, with a buffer that the
+repair puts at the pin. The
 macro's address and data inputs need up to 0.85 ns of hold at the slow corner
 and 0.34 ns at the fast corner. A slice register that drives them from beside
 the macro therefore needs hold buffers, which the timing repair adds.
@@ -423,9 +443,13 @@ passes at ``LAT_MIN``.
 
 The wait bound of section 4.3, 19 cycles for the grant with four filters on one
 bank under reads and 22 cycles from the request to the SRAM, lies above both
-times. That bound allows a run of four reads after every free cycle, while a
-fetch reads one bank four times and moves on to the next. No case between the
-worst case found and that bound is known, and no proof yet covers the gap.
+times. That bound allows a run of four reads after every free cycle. Two fetches
+that follow each other can read one bank eight times in a row (triggers for
+bunches R - 2 and R read the slot of R - 1 back to back), which the model does
+not take. No lost hit is known from that case, because the writes of R - 1 to
+that bank end about six cycles before the reads begin. No case between the
+worst case found and the model's bound is known, and no proof yet covers the
+gap.
 
 ``LAT_MAX`` is 1,000. The slot of the older neighbour R - 1 opened
 ``LATENCY + 1`` ticks before the trigger and reopens 1,024 ticks after it
@@ -793,14 +817,21 @@ bits, and the tester holds ``reset_n`` high. Shifting then clears no register.
 6.4  Scan
 ---------
 
-All registers are on scan, in eight chains of 1,722 registers each with two
-lockup latches (run p7). Chain N enters on ``linkN_frame`` and leaves on
-``ro_data[N-1]``, selected by ``test_mode``. The chains are ordered by clock
-domain with a lockup latch at each change, and none ends on the first stage of a
-synchronizer. Each ``walk_pipe`` carries one chain segment through the scan
-ports of its RTL. At 25 MHz one load of the chains takes about 69 µs. The
-``spi_miso`` pad stays released in shift mode. The flow inserts the chains. The
-RTL has only the ports and the output muxes.
+All registers are on scan, in eight chains of 1,662 registers each (run p10).
+Chain N enters on ``linkN_frame`` and leaves on ``ro_data[N-1]``, selected by
+``test_mode``. The chains are ordered by clock domain with a lockup latch at
+each change, and none ends on the first stage of a synchronizer. A
+synchronizer's two stages stand next to each other in a chain, because its
+first stage may feed nothing but its second. Each ``walk_pipe`` carries one
+chain segment of 459 registers through the scan ports of its RTL, and heads a
+chain. Its ``scan_in`` is wired in the RTL to the input pad of that chain
+(``link5_frame`` for ``u_pipe0``, ``link8_frame`` for ``u_pipe1``), so the
+layout leaves the RTL's connection as it is. Chains 5 and 8 therefore begin in
+``clk_core``, pass through ``clk_bx`` and return to ``clk_core``, with three
+lockup latches each, and the other six chains have two. At 25 MHz one load of
+the chains takes about 66 µs. The ``spi_miso`` pad stays released in shift
+mode. The flow inserts the chains. The RTL has only the ports, the partitions'
+chain inputs and the output muxes.
 
 
 7  Power

@@ -27,4 +27,6 @@ The record of each run is in the file named in the first column.
    w1 (walk_pipe_finish)  walk_pipe  sign-off      +0.436    0         +0.089  0         0    49,738 um2 cells, GDS clean
    t1 (top_finish.rst)    rcc_top    global rte    -8.43     -4,750    -0.035  407k      --   stopped: ring not routable
    m1 (make_signoff.rst)  both       make signoff  -0.130    -0.596    -0.421  --        --   flat timing of the placed top; route stops
+   p10 (top_route.rst)    rcc_top    placed        0.000     0         --      --        --   widened ring, regions by unit; 1,318 nets cross the ring
+   t2 (top_route.rst)     rcc_top    routed        +0.539    0         +0.043  0         0    2,462,496 um2 design area; extracted by the flow
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
