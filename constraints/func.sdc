@@ -89,8 +89,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_bx]
 # Each partition's scan_in is wired to the input pad of the chain that it heads,
 # and the partition reads it only while scan_en is high. This mode holds
 # scan_en low, but the partition's timing view keeps the arc from scan_in, so
-# the path from the link frame pad is cut here; the shift mode times it.
-set_false_path -from [get_ports {link5_frame link8_frame}] \
+# the path from the link frame pad is bounded by one bunch period, as the link
+# inputs themselves are, in place of the core crossings' bound. The shift mode
+# times it against clk_core.
+set_max_delay 24.95 -ignore_clock_latency -from [get_ports {link5_frame link8_frame}] \
   -to [get_pins {u_core.u_pipe0/scan_in u_core.u_pipe1/scan_in}]
 
 # Register requests cross by a toggle and a two-flop synchronizer, with address and
