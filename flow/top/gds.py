@@ -30,29 +30,33 @@ METALS = [8, 10, 30, 50, 67]
 # Squares on a regular grid, as the kit's own fill draws them. Each metal
 # takes a large square where it fits, at the kit's spacing, and a small one
 # in what is left. The small squares stand closer (the kit allows 0.42 um),
-# so that they reach into the gaps between the cells' own Metal1.
+# so that they reach into the gaps between the cells' own Metal1. Metal2's
+# large squares stand closer as well: the router keeps most of Metal2 free,
+# and inside the bank ring Metal2 came to 24.4% of an 800 um window against
+# the kit's 25%.
 METAL_FILL = {
-    8:  {"large": 3.5, "small": 1.0, "space": 1.5, "small_space": 0.6},
-    10: {"large": 3.5, "small": 1.0, "space": 1.5, "small_space": 0.6},
-    30: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.6},
-    50: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.6},
-    67: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.6},
+    8:  {"large": 3.5, "small": 1.0, "space": 1.5, "small_space": 0.42},
+    10: {"large": 3.5, "small": 1.0, "space": 0.8, "small_space": 0.42},
+    30: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.42},
+    50: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.42},
+    67: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.42},
 }
 METAL_SPACE = 0.42          # MFil.c, fill to drawn metal
 METAL_TRANS_SPACE = 1.0     # MFil.d
 
 # Activ and GatPoly fill share the free area outside every cell in bands:
 # a row of Activ squares, then a row of GatPoly strips, each 1.2 um from the
-# other (AFil.c and GFil.d ask for 1.1).
-ACTIV_SIZE = 3.4
+# other (AFil.c and GFil.d ask for 1.1). The rows are equally tall, because
+# the cells alone give 31.3% Activ and 11.2% GatPoly against the kit's global
+# minimums of 35% and 15% (run t2), so the fill must bring both up.
+ACTIV_SIZE = 4.0
 ACTIV_PITCH = 4.6
 POLY_LENGTH = 5.0
-POLY_WIDTH = 1.4
-POLY_PITCH = 6.0
+POLY_WIDTH = 4.0
+POLY_PITCH = 5.8
 BAND_GAP = 1.2
 BAND_PITCH = ACTIV_SIZE + BAND_GAP + POLY_WIDTH + BAND_GAP
 CELL_MARGIN = 1.1           # AFil.c, GFil.d to the cells' own layers
-
 SRAM_MACROS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")
 KIT_PREFIXES = ("sg13g2_", "RM_IHPSG13_", "bondpad")
 SEAL_MARGIN = 2.0
