@@ -93,7 +93,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_bx]
 # inputs themselves are, in place of the core crossings' bound. The shift mode
 # times it against clk_core.
 set_max_delay 24.95 -ignore_clock_latency -from [get_ports {link5_frame link8_frame}] \
-  -to [get_pins {u_core.u_pipe0/scan_in u_core.u_pipe1/scan_in}]
+  -through [get_pins {u_core.u_pipe0/scan_in u_core.u_pipe1/scan_in}]
 
 # Register requests cross by a toggle and a two-flop synchronizer, with address and
 # data held for the whole frame. One core period bounds the held words.
