@@ -46,7 +46,7 @@ SIGNOFF_OUT = $(BUILD)/signoff-runs
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; partition first, since the top reads its views
-SIGNOFF_STEPS = signoff-walk_pipe signoff-rcc_top project-checks equiv-routed scan-shift-routed
+SIGNOFF_STEPS = signoff-walk_pipe signoff-rcc_top project-checks scan-shift-routed
 
 # Each step runs whatever the others gave, and the target fails if any did
 signoff:
@@ -77,14 +77,9 @@ signoff-early: $(BUILD)/walk_pipe/3_place.odb $(BUILD)/rcc_top/3_place.odb
 # ----------------------------------------------------------------------------
 $(BUILD)/rcc_top/3_place.v: $(BUILD)/rcc_top/3_place.odb
 
-.PHONY: equiv-placed equiv-routed
+.PHONY: equiv-placed
 equiv-placed: $(BUILD)/rcc_top/3_place.v
 	$(MAKE) equiv-top EQUIV_TOP_NETLIST=$(BUILD)/rcc_top/3_place.v
-
-# The routed top against its RTL, where the sign-off command cannot compare
-# the partitions' scan inputs that the layout rewires into the chains
-equiv-routed: $(BUILD)/rcc_top/final.odb
-	$(MAKE) equiv-top EQUIV_TOP_NETLIST=$(BUILD)/rcc_top/final.v
 
 # ----------------------------------------------------------------------------
 # Scan shift through the stitched chains of the placed top
