@@ -46,13 +46,14 @@ METAL_TRANS_SPACE = 1.0     # MFil.d
 
 # Activ and GatPoly fill share the free area outside every cell in bands:
 # a row of Activ squares, then a row of GatPoly strips, each 1.2 um from the
-# other (AFil.c and GFil.d ask for 1.1). The rows are equally tall, because
-# the cells alone give 31.3% Activ and 11.2% GatPoly against the kit's global
-# minimums of 35% and 15% (run t2), so the fill must bring both up.
+# other (AFil.c and GFil.d ask for 1.1). The cells alone give 31.3% Activ and
+# 11.2% GatPoly against the kit's global minimums of 35% and 15% (run t2), so
+# the fill must bring both up. With rows of equal height the chip came to
+# 35.45% Activ and 14.98% GatPoly (run m5); the GatPoly rows are now taller.
 ACTIV_SIZE = 4.0
 ACTIV_PITCH = 4.6
 POLY_LENGTH = 5.0
-POLY_WIDTH = 4.0
+POLY_WIDTH = 4.4
 POLY_PITCH = 5.8
 BAND_GAP = 1.2
 BAND_PITCH = ACTIV_SIZE + BAND_GAP + POLY_WIDTH + BAND_GAP
