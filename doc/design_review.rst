@@ -254,7 +254,7 @@ each one is now in the specification, and each has its test.
 
 
 3  Review of the changed floorplan
-=================================
+==================================
 
 The floorplan changed after run t1: the bank ring was widened to 235.2 µm
 channels, the inside holds the event store alone, the readout stands by the

@@ -48,11 +48,11 @@ None of ``rcc_top`` has been built yet, and the chip is not signed off.
 | sheet            |                        | Emerson-RCC Board Timing Sheet                 |
 +------------------+------------------------+------------------------------------------------+
 
-The die placed in run p4 is 2,764 µm square, against 2.45 mm planned, because
-the chip has far more cells than the 32,000 planned (Emerson-RCC Specification,
-sections 1.2 and 5.1). The netlists at a window depth of 8 will give a smaller
-die, which is not recorded yet. The outline is fixed at RTL freeze from the
-synthesized area.
+The die is 2,719 µm square, against 2.45 mm planned, because the chip has far
+more cells than the 32,000 planned (Emerson-RCC Specification, sections 1.2
+and 5.1). The outline was fixed at RTL freeze (commit 62b01be), with a core of
+1,956.48 x 1,958.04 µm. ``make signoff`` builds every view of the table; the
+GDS of the top is not signed off (section 5).
 
 
 2  Supplies and pads
@@ -171,18 +171,16 @@ and to the TDCs with known skew and counts it in the hold figure.
 5  Open items
 =============
 
-The chip is not signed off, and the items below are open:
+The chip is not signed off. The partition passes every check of the sign-off
+command, and the items below are open at the top (run m5):
 
-- the hand-off views of ``rcc_top`` in section 1, since the top has not been
-  routed yet,
-- the cell count, 56,691 cells over the chip against the 32,000 planned, with
-  a die of 2711 um in run p9,
-- the failed items of the first sign-off run of ``walk_pipe`` (coverage,
-  mutants, netlist simulation of the workload run and the run record),
-- the 10 pF load on the 16 mA output pads, which exceeds the capacitance limit
-  of the pad in the kit's Liberty view and is listed as an exception in the
-  sign-off configuration,
-- the scan shift simulation through all chains of the top's netlist,
-- a hit of the newer neighbour that can miss its event at the lowest latency
-  when four filters write one bank under reads (Emerson-RCC Specification,
-  section 4.5).
+- the global GatPoly density of the GDS, 14.983% against the kit's 15%,
+- the load of ``spi_miso``, 10 pF on the board and 0.24 pF of the pad itself,
+  beyond the delay tables of the kit's tri-state pads,
+- the layer rule of the sign-off command's routing check, which counts the
+  ports' shapes on the bond pads, with the project's own check of the routed
+  wiring in its place,
+- the ``clk_bx`` insertion at the link capture registers, up to 1.028 ns
+  against the specification's 1.00 ns (the link hold itself is met),
+- electromigration of the top, which the project's check cannot judge,
+- the cell count, 58,214 cells over the chip against the 32,000 planned.

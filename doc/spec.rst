@@ -8,8 +8,9 @@ links. It corrects each hit for time walk, drops dark noise and crosstalk, keeps
 the hits by bunch for up to 1,000 bunches and sends the hits of each accepted
 bunch and its two neighbours to the readout board. The core runs at 120.24 MHz,
 three times the 40.08 MHz bunch clock, and the chip takes all eight links at
-line rate. It has 56,691 standard cells over both levels and both partition
-copies (run p9), against the 32,000 that were planned, ten SRAMs and an 88-pad ring.
+line rate. It has 58,214 standard cells after synthesis over both levels and
+both partition copies (run m5), against the 32,000 that were planned, ten SRAMs
+and an 88-pad ring.
 
 What is seen at the pins and in the registers is given in the Emerson-RCC
 Interface, which is part of this specification. A figure from a synthesis,
@@ -94,9 +95,10 @@ multiplexers, and each bank slice came to share one count-table port between
 writes and reads. With the timing fixes of the commit "Shorten the long paths of
 the counters, settings, fill table and filter" the top level went from 55,228
 to 52,483 cells. Run p9, after the count-table change, placed 53,317 top cells,
-56,691 over the chip with both partition copies.
+56,691 over the chip with both partition copies. The frozen RTL synthesizes to
+54,840 top cells and 58,214 over the chip (run m5).
 
-The chip is thus about 64% above the 32,000 cells planned, and this miss is
+The chip is thus about 82% above the 32,000 cells planned, and this miss is
 open. Four parts account for nearly all of it. The fill table keeps its 3,072
 count bits in flip-flops, each with its own write enable and clear. Each hold
 window has a load multiplexer on every payload bit of every entry. The output
@@ -760,8 +762,10 @@ balanced with its insertion at the fast corner kept within 1.0 ns, which leaves
 0.85 ns of hold margin. A check of the project measures the insertion from the
 ``clk_bx`` pad to each of the 40 link capture registers against this budget.
 The skew of the port registers against their mean is left to the clocks check
-of the sign-off command. The top has no clock tree in a recorded run yet, so
-neither is measured. Setup is not at risk, because data that arrive 16.2 ns
+of the sign-off command, which passes. On the routed top of run m5 the
+insertion is 0.88 to 1.03 ns, and 18 of the 40 registers lie up to 28 ps over
+the budget. The link inputs meet hold in that sign-off run nonetheless, with
+the delay cells that hold repair puts on their paths. Setup is not at risk, because data that arrive 16.2 ns
 after the edge leave 8.75 ns, a third of the bunch period, for the pad, the wire
 and the setup. These need about 1.1 ns at the slow corner, besides the 0.6 ns
 uncertainty. The readout outputs leave ``clk_bx`` at the east pads and must be
@@ -995,27 +999,29 @@ seen to fail on a bad input kept with it.
 
 +------------------------------------+---------------------------------+------------------------------------+
 | Check                              | Script or testbench             | State                              |
-+====================================+=================================+====================================+
-| No control output unknown after    | ``tb/xcheck/``, four-state      | runs on the RTL in CI, netlist run |
-| reset                              | simulation                      | open                               |
 +------------------------------------+---------------------------------+------------------------------------+
-| Scan shift through all chains with | ``tb/scan/``                    | open, not yet run on the stitched  |
-| walking zeros and ones             |                                 | netlist of the top                 |
+| No control output unknown after    | ``tb/xcheck/``, four-state      | passes on the RTL in CI            |
+| reset                              | simulation                      |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | open until both levels are routed  |
-| modes, slow and fast corners       |                                 |                                    |
+| Scan shift through all chains with | ``tb/scan/``                    | passes on the placed top in CI     |
+| walking zeros and ones             |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Electromigration of the supply     | ``scripts/em_check.py``         | open until both levels are         |
-| grid                               |                                 | finished                           |
+| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes on the build of run m5 with |
+| modes, slow and fast corners       |                                 | the constraints of commit eea08cb  |
 +------------------------------------+---------------------------------+------------------------------------+
-| ``clk_bx`` insertion at the 40     | ``scripts/link_insertion.tcl``  | open until the top's clock tree is |
-| link capture registers, 1.00 ns    |                                 | routed                             |
+| Electromigration of the supply     | ``scripts/em_check.py``         | walk_pipe passes; the top's        |
+| grid                               |                                 | current file does not match its    |
+|                                    |                                 | layout (run m5), open              |
++------------------------------------+---------------------------------+------------------------------------+
+| ``clk_bx`` insertion at the 40     | ``scripts/link_insertion.tcl``  | worst 1.028 ns, 18 registers over  |
+| link capture registers, 1.00 ns    |                                 | (run m5), open                     |
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passed in run p7                   |
-| orientation, chains and layers     |                                 |                                    |
+| Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
+| orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
+| routed signal layers               |                                 | to Metal5 (run m5)                 |
 +------------------------------------+---------------------------------+------------------------------------+
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |
@@ -1027,22 +1033,21 @@ left to the clocks check of the sign-off command.
 8.5  Sign-off runs
 ------------------
 
-The first whole sign-off run of ``walk_pipe`` passed every layout, deck and
-timing check of the partition and failed the items below (commit "Add the first
-whole sign-off run of walk_pipe, as an excerpt"). No sign-off run of the top is
-recorded yet.
+Run m5 (``make signoff`` from a clean checkout) gave SIGNOFF PASS for
+``walk_pipe``, with every check and the recorded figures, and left the items
+below open at the top. Every other check of the top passed, among them slack
+in both modes at every corner, LVS, equivalence and the gate-level runs.
 
 +---------------------+------------------------------------------------------------+
 | Item                | Result                                                     |
 +=====================+============================================================+
-| coverage            | lines 75.5% and branches 82.9%, against 90%                |
+| electrical          | ``spi_miso`` at 10.24 pF against its pad's 10 pF tables    |
 +---------------------+------------------------------------------------------------+
-| mutants             | 19 of 30 caught, 63.3% against 85%                         |
+| routing             | the layer rule counts the ports' shapes on the bond pads   |
 +---------------------+------------------------------------------------------------+
-| gatesim             | workload run fails on the synthesized and final netlists   |
-|                     | with seeds 1 and 3, at event 49                            |
+| drc                 | GatPoly 14.983% of the die against 15%                     |
 +---------------------+------------------------------------------------------------+
-| record              | run not recorded in the sign-off table                     |
+| record              | no row for the top                                         |
 +---------------------+------------------------------------------------------------+
 
 
@@ -1088,6 +1093,6 @@ The figures of this specification come from the sources below.
 | Read bound of 5 cycles, 40.08 M hits/s     | store testbench, workload run of the top |
 |                                            | testbench                                |
 +--------------------------------------------+------------------------------------------+
-| Routed timing, IR drop and power of the    | not measured yet                         |
-| top, ``clk_bx`` insertion, core at depth 8 |                                          |
+| Routed timing, IR drop and power of the    | run m5 (``make signoff``)                |
+| top, ``clk_bx`` insertion, cell counts     |                                          |
 +--------------------------------------------+------------------------------------------+

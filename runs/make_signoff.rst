@@ -30,3 +30,121 @@ launched with the partition's real clock insertion against an ideal clock at
 the top. The scan shift simulation, run on the stitched chains of the placed
 top in CI, shifted walking zeros and ones through all eight chains with no
 error.
+
+=====================================================
+make signoff on the routed top (runs m2 to m5)
+=====================================================
+
+1  Runs stopped for a fix
+=========================
+
+Each of these runs started ``make signoff`` on a fresh clone with an empty
+build folder. Each was stopped once its reports named a fault that a change
+had to mend, and the next run started from the mended commit.
+
+.. table:: Runs m2 to m4
+
+   ====  =======  ===========================================================================
+   Run   Commit   What stopped it
+   ====  =======  ===========================================================================
+   m2    2237dae  the RTL then tied the partitions' scan inputs low, and the layout
+                  rewired them into the chains: the top's equiv and rtl checks found
+                  two macro inputs changed and 41 filter registers undecided
+   m3    fd5c7ec  walk_pipe: SIGNOFF OPEN on its record alone. Top: a copy of the SPI
+                  clock mux that the tree builder made kept its test arm undriven
+                  (structure), and the scan inputs, now wired to the chain input pads,
+                  put a clk_bx input on a clk_core pin (setup -9.27 ns, two unlisted
+                  crossings)
+   m4    6d88163  walk_pipe: SIGNOFF PASS (29 checks, with the recorded figures). Top:
+                  structure, crossings, equiv, slack (45 items), clocks and antenna
+                  passed, and electrical failed on the spi_miso load alone; the cut path
+                  into the scan inputs left those crossings unbounded (constrained).
+                  LVS, power and IR had not finished when the run was stopped
+   ====  =======  ===========================================================================
+
+A run of the sign-off command on the routed top of run t2 (the RTL of commit
+db34ff2, before the freeze) showed the design rule findings below, from the
+kit's decks. They led to the fill change of commit 0631a60.
+
+.. table:: Design rule findings on the routed top of run t2
+
+   ========================  ==============================================================
+   Rule                      Finding
+   ========================  ==============================================================
+   GFil.g                    GatPoly 13.3% of the die against 15%
+   M2Fil.h, M3Fil.h,         Metal2 22.5%, Metal3 24.5%, Metal5 23.7% in an 800 um window
+   M5Fil.h                   inside the bank ring, against 25%
+   metal1_pin_Offgrid        2,048 markers, vertices 1 nm off the 5 nm grid inside a cell
+                             of the calibration SRAM in the mirrored partition
+                             (RM_IHPSG13_1P_BLDRV$1)
+   Pad.fR_M2 to Pad.fR_TM2   the kit's recommended 7 um metal exit length at the pads,
+                             517 markers on Metal2 and 88 on each of the other layers
+   ========================  ==============================================================
+
+2  Run m5
+=========
+
+Run m5 ran ``make signoff`` on a fresh clone of commit 0631a60 with an empty
+build folder, at four threads. Both levels reached GDS within 15 minutes of
+the start, and the top's sign-off run took 67 minutes. The
+partition passed every check (SIGNOFF PASS). The top's verdict was FAIL,
+because its pending list still held a row for LVS, which passed; the checks
+themselves are summarized below.
+
+.. table:: Sign-off of the top in run m5
+
+   ===========  ==============================================================================
+   Check        Result
+   ===========  ==============================================================================
+   passed       design, size, structure, bench (40.08 M hits/s), coverage (99.43% of lines,
+                97.96% of branches), mutants (28 of 30, control 18 of 20), equiv, rtl,
+                gatesim (24 runs on both netlists), crossings, constrained, exceptions, sdc,
+                corners, parasitics, slack (45 items), clocks, placement, grid, antenna,
+                power, ir, macros, lvs, levels, goals (the outline fixed at RTL freeze)
+   open         electrical: spi_miso at 10.24 pF against its pad's 10 pF tables
+   open         routing: the layer rule counts the 69 ports' shapes on their bond pads
+   open         drc: GFil.g, GatPoly 14.983% of the die against 15%
+   open         record: no row for the top
+   ===========  ==============================================================================
+
+.. table:: Figures of the top in run m5
+
+   ====================================  ==================================
+   Figure                                Value
+   ====================================  ==================================
+   Setup, slow corner                    +0.416 ns (shift +16.05 ns)
+   Hold, fast corner                     +0.028 ns (slow corner +0.212 ns)
+   Static IR drop                        0.54% (6.5 mV)
+   Power, workload run                   58.1 mW
+   Cells after synthesis                 54,840 at the top
+   Placed cells                          70,435
+   Wire                                  6,043 mm on Metal2 to Metal5
+   Core, die                             1956.48 x 1958.04 um, 2719 um
+   ====================================  ==================================
+
+The project's checks then ran on the same build. Flat timing across both
+netlists failed, at -10.04 ns in the functional mode: the constraint that
+bounds the chain input pads' paths into the partitions named the partitions'
+scan inputs as endpoints, which they are not once the partition is flat, so
+the path into the partition's scan register took the core crossings' bound.
+Commit eea08cb bounds those paths through the pins instead. Flat timing on the
+build of run m5 with that constraint passed in both modes at both corners
+(functional setup +0.416 ns, hold +0.028 ns at the fast corner), and the
+sign-off command's slack, constrained, sdc and crossing checks on the same
+layout passed as in run m5. Because ``project-checks`` stops at its first
+failure, the other checks were run by hand on the build of run m5, with the
+results below.
+
+.. table:: Project checks on the build of run m5
+
+   ========================  ===============================================================
+   Check                     Result
+   ========================  ===============================================================
+   flat timing               passed with the constraint of commit eea08cb
+   clk_bx insertion          failed: 18 of 40 link registers over 1.00 ns, worst 1.028 ns
+   routed signal layers      passed: 70,281 nets wired on Metal1 to Metal5
+   pad list                  passed
+   electromigration          walk_pipe passed; rcc_top cannot be judged, since 16,102
+                             segments and vias of the current file match no shape of the
+                             routed DEF
+   ========================  ===============================================================
