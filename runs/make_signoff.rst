@@ -85,8 +85,9 @@ kit's decks. They led to the fill change of commit 0631a60.
 =========
 
 Run m5 ran ``make signoff`` on a fresh clone of commit 0631a60 with an empty
-build folder, at four threads. Both levels reached GDS within 15 minutes of
-the start, and the top's sign-off run took 67 minutes. The
+build folder, at four threads, and took 90 minutes of wall time. Both levels
+reached GDS within 15 minutes of the start, and the top's sign-off run took
+67 minutes. The target ended failed, as the steps below show. The
 partition passed every check (SIGNOFF PASS). The top's verdict was FAIL,
 because its pending list still held a row for LVS, which passed; the checks
 themselves are summarized below.
@@ -148,3 +149,11 @@ results below.
                              segments and vias of the current file match no shape of the
                              routed DEF
    ========================  ===============================================================
+
+The last two steps of the target ran in the run itself. The project's own
+equivalence job on the routed netlist ended undecided after ten minutes,
+with 1,144 registers of the netlist unpaired; it has since left ``make
+signoff``, since the sign-off command's equivalence and RTL checks pass on the
+same netlist. The scan shift through the routed netlists of both levels
+passed: walking zeros and ones came out of all eight chains of 1,662
+registers with no bit wrong.
