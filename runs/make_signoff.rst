@@ -157,3 +157,15 @@ signoff``, since the sign-off command's equivalence and RTL checks pass on the
 same netlist. The scan shift through the routed netlists of both levels
 passed: walking zeros and ones came out of all eight chains of 1,662
 registers with no bit wrong.
+
+3  Design rules with the taller GatPoly rows (run d1)
+=====================================================
+
+Run d1 streamed run m5's routed database to GDS again with the fill of
+commit 0a81460 (``flow/top/gds.py`` on run m5's ``routed.gds`` and seal ring)
+and ran the sign-off command's design rule check alone on it
+(``--only drc`` with ``layout_dir`` set to that GDS). The kit's density deck
+found no violation. Measured on the GDS, GatPoly covers 15.30% of the die and
+Activ 35.20%, against the kit's minimums of 15% and 35%. The check's other
+decks had not ended when this record was written, and their result is not
+claimed here.
