@@ -174,7 +174,9 @@ and to the TDCs with known skew and counts it in the hold figure.
 The chip is not signed off. The partition passes every check of the sign-off
 command, and the items below are open at the top (run m5):
 
-- the global GatPoly density of the GDS, 14.983% against the kit's 15%,
+- the design rules of a GDS from ``make signoff`` with the fill of commit
+  0a81460, which passed on run m5's routed database (run d1) but has not run
+  from a clean checkout,
 - the load of ``spi_miso``, 10 pF on the board and 0.24 pF of the pad itself,
   beyond the delay tables of the kit's tri-state pads,
 - the layer rule of the sign-off command's routing check, which counts the

@@ -1045,7 +1045,8 @@ in both modes at every corner, LVS, equivalence and the gate-level runs.
 +---------------------+------------------------------------------------------------+
 | routing             | the layer rule counts the ports' shapes on the bond pads   |
 +---------------------+------------------------------------------------------------+
-| drc                 | GatPoly 14.983% of the die against 15%                     |
+| drc                 | GatPoly 14.983% of the die against 15%; clean with the     |
+|                     | taller GatPoly fill rows of commit 0a81460 (run d1)        |
 +---------------------+------------------------------------------------------------+
 | record              | no row for the top                                         |
 +---------------------+------------------------------------------------------------+

@@ -164,8 +164,10 @@ registers with no bit wrong.
 Run d1 streamed run m5's routed database to GDS again with the fill of
 commit 0a81460 (``flow/top/gds.py`` on run m5's ``routed.gds`` and seal ring)
 and ran the sign-off command's design rule check alone on it
-(``--only drc`` with ``layout_dir`` set to that GDS). The kit's density deck
-found no violation. Measured on the GDS, GatPoly covers 15.30% of the die and
-Activ 35.20%, against the kit's minimums of 15% and 35%. The check's other
-decks had not ended when this record was written, and their result is not
-claimed here.
+(``--only drc`` with ``layout_dir`` set to that GDS), which took 50 minutes.
+Every item of the check passed; its verdict printed FAIL only because the
+pending list still held the row for GatPoly. Measured on the GDS, GatPoly
+covers 15.30% of the die and Activ 35.20%, against the kit's minimums of 15%
+and 35%. As in run m5, the check leaves out 984 markers of the kit's
+recommended pad exit rules where a bond pad meets its I/O cell, inside the
+kit's cells.
