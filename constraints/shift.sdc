@@ -30,7 +30,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Board
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 10.0 [get_ports {ro_data* ro_valid}]
+# The SPI master's input and trace: within the tri-state pad's tables, which end
+# at 10 pF with the pad's own capacitance
+set_load 5.0  [get_ports spi_miso]
 
 # ----------------------------------------------------------------------------
 # Tester interface on clk_core, timed at the pin

@@ -195,7 +195,10 @@ chip takes ``clk_bx`` and ``spi_sclk`` from it as well (section 13).
 
 Inputs are timed by their arrival at the pin after the rising edge of their
 clock at its pin, and outputs by the time at which they must be valid at the
-pin. Each output drives 10 pF. The figures below hold at all corners.
+pin. ``ro_data`` and ``ro_valid`` drive 10 pF. ``spi_miso`` is specified for a
+board load of at most 5 pF (the SPI master's input and its trace), which lies
+within the tri-state pad's characterized range of 10 pF with its own 0.24 pF.
+The figures below hold at all corners.
 
 +--------------------+----------+-----------+-----------+--------------------------------+
 | Port               | Clock    | Earliest  | Latest    | Board view                     |

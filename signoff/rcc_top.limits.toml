@@ -1,7 +1,7 @@
 # rcc_top: RICH hit concentrator chip, IHP SG13G2, 88-pad ring
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 52000                      # twice the top level's own estimate of 26,000; the two walk_pipe partitions are counted at their level
+cells = 52000                      # twice the top level's first estimate of 26,000; the two walk_pipe partitions are counted at their level
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -107,11 +107,17 @@ modes = ["shift"]
 input_ns = [2.0, 16.0]
 against = "pin"
 
-# Board drivers and loads
+# Board drivers and loads: the readout outputs drive 10 pF; the SPI net's
+# load is the board's, stated with the interface
+[[timing.port]]
+name = "ro_data*"
+load_ff = 10000
+[[timing.port]]
+name = "ro_valid"
+load_ff = 10000
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 10000
 
 [limits]
 ir_drop_pct = 2.0                  # the chip's 3% per rail, less the partition's 1%
@@ -127,3 +133,8 @@ density = true
 [[goal]]
 figure = "bench_hit_rate_mhz"
 min = 40.08
+
+# Outline fixed at RTL freeze: core 1956.48 x 1958.04 um at 52% utilization, die 2719 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7392961.0

@@ -105,7 +105,7 @@ reason = "the layout puts a lockup latch, open while its clock is low, where a s
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
 name   = ["g_ro_data*.u_pad.u_cell/pad", "u_pad_ro_valid.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
-reason = "the output pads' own capacitance limit lies below the board's 10 pF, while their delay tables reach beyond it, so the board load is held to the tables"
+reason = "the output pads' own capacitance limit lies below the board's load (10 pF on the readout outputs, 5 pF on spi_miso), while their delay tables reach beyond it, so the board load is held to the tables"
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs
