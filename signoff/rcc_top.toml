@@ -41,6 +41,15 @@ modes     = ["shift"]
 output_ns = [0.0, 12.0]
 
 # ----------------------------------------------------------------------------
+# Board load of the SPI data output
+# ----------------------------------------------------------------------------
+# The interface states the SPI master's input and trace as 5 pF, within the
+# tri-state pad's tables; the limits give the readout outputs' 10 pF alone.
+[[timing.port]]
+name    = "spi_miso"
+load_ff = 5000
+
+# ----------------------------------------------------------------------------
 # Pad views at each corner
 # ----------------------------------------------------------------------------
 [[corner]]
