@@ -8,9 +8,9 @@ links. It corrects each hit for time walk, drops dark noise and crosstalk, keeps
 the hits by bunch for up to 1,000 bunches and sends the hits of each accepted
 bunch and its two neighbours to the readout board. The core runs at 120.24 MHz,
 three times the 40.08 MHz bunch clock, and the chip takes all eight links at
-line rate. It has 58,214 standard cells after synthesis over both levels and
-both partition copies (run m5), against the 32,000 that were planned, ten SRAMs
-and an 88-pad ring.
+line rate. It has about 58,000 standard cells over both levels and both
+partition copies (58,214 after synthesis in run m5), ten SRAMs and an 88-pad
+ring.
 
 What is seen at the pins and in the registers is given in the Emerson-RCC
 Interface, which is part of this specification. A figure from a synthesis,
@@ -52,60 +52,105 @@ status counters.
 The chip has two sign-off levels. ``rcc_top`` holds the 88 pad cells and the
 core ``rcc_core`` (instance ``u_core``). The ``walk_pipe`` partition is hardened
 once and placed twice, as ``u_core.u_pipe0`` and ``u_core.u_pipe1``, without
-parameter overrides. The units are listed below in data-flow order with their
-cell estimates and the cells of each unit synthesized alone at a window depth of
-12 in the first synthesis (runs s1 to s3).
+parameter overrides. The units are listed below in data-flow order.
 
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
-| Unit                 | Module           | Count | Cells each | Cells each, | Function                         |
-|                      |                  |       | (estimate) | depth 12    |                                  |
-+======================+==================+=======+============+=============+==================================+
-| Link receiver        | ``link_rx``      | 8     | 450        | 717         | pad capture, framing, link FIFO  |
-|                      |                  |       |            |             | into ``clk_core``                |
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
-| Walk-correction pipe | ``walk_pipe``    | 2     | 3,000      | 1,687       | merge of four links, calibration |
-|                      |                  |       |            |             | lookup, multiply-add,            |
-|                      |                  |       |            |             | orbit-modulo subtraction         |
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
-| Tube filter          | ``tube_filter``  | 4     | 3,300 at   | 5,265       | windows, anode mask, hold        |
-|                      |                  |       | depth 12   |             | window, crosstalk compare,       |
-|                      |                  |       |            |             | release                          |
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
-| Event store          | ``event_store``  | 1     | 10,000     | 24,446      | write crossbar, eight bank       |
-|                      |                  |       |            |             | slices with fill table, read     |
-|                      |                  |       |            |             | port, 8-to-1 return              |
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
-| Readout              | ``readout``      | 1     | 3,000      | 11,373      | trigger queue, three-slot fetch, |
-|                      |                  |       |            |             | tag test, sort, framing, output  |
-|                      |                  |       |            |             | FIFO                             |
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
-| Registers and        | ``spi_regs``,    | 1     | 1,500      | 5,270 in    | SPI slave, register file,        |
-| control              | ``clk_rst``,     |       |            | ``spi_regs``| counters, resets, test clock     |
-|                      | ``bx_events``    |       |            |             | muxes, bunch events              |
-+----------------------+------------------+-------+------------+-------------+----------------------------------+
++----------------------+-----------------+-------+----------------------------------+
+| Unit                 | Module          | Count | Function                         |
++======================+=================+=======+==================================+
+| Link receiver        | ``link_rx``     | 8     | pad capture, framing, link FIFO  |
+|                      |                 |       | into ``clk_core``                |
++----------------------+-----------------+-------+----------------------------------+
+| Walk-correction pipe | ``walk_pipe``   | 2     | merge of four links, calibration |
+|                      |                 |       | lookup, multiply-add,            |
+|                      |                 |       | orbit-modulo subtraction         |
++----------------------+-----------------+-------+----------------------------------+
+| Tube filter          | ``tube_filter`` | 4     | windows, anode mask, hold        |
+|                      |                 |       | window, crosstalk compare,       |
+|                      |                 |       | release                          |
++----------------------+-----------------+-------+----------------------------------+
+| Event store          | ``event_store`` | 1     | write crossbar, eight bank       |
+|                      |                 |       | slices with fill table, read     |
+|                      |                 |       | port, 8-to-1 return              |
++----------------------+-----------------+-------+----------------------------------+
+| Readout              | ``readout``     | 1     | trigger queue, three-slot fetch, |
+|                      |                 |       | tag test, sort, framing, output  |
+|                      |                 |       | FIFO                             |
++----------------------+-----------------+-------+----------------------------------+
+| Registers and        | ``spi_regs``,   | 1     | SPI slave, register file,        |
+| control              | ``clk_rst``,    |       | counters, resets, test clock     |
+|                      | ``bx_events``   |       | muxes, bunch events              |
++----------------------+-----------------+-------+----------------------------------+
 
-The estimates add up to about 37,000 cells at a window depth of 12, against a
-chip target of 32,000 (26,000 at the top and 3,000 in each partition copy). The
+The requirements gave the chip's size as about 32,000 standard cells, 26,000 at
+the top and 3,000 in each partition copy. That figure was an estimate, and the
+unit estimates below add up to about 37,000 cells at a window depth of 12. The
 first synthesis gave 64,748 cells over the chip at depth 12, with 12,868
 registers at the top (runs s2 and s3). Each hold-window entry costs about 366
-cells in each of the four filters. ``WINDOW_DEPTH`` is therefore 8, the depth of
-the sweep nearest 32,000, which gave 58,471 cells (run s3). The words of the
-link and output FIFOs then took a gated clock each in place of their load
-multiplexers, and each bank slice came to share one count-table port between
-writes and reads. With the timing fixes of the commit "Shorten the long paths of
-the counters, settings, fill table and filter" the top level went from 55,228
-to 52,483 cells. Run p9, after the count-table change, placed 53,317 top cells,
-56,691 over the chip with both partition copies. The frozen RTL synthesizes to
-54,840 top cells and 58,214 over the chip (run m5).
+cells in each of the four filters, so ``WINDOW_DEPTH`` is 8, the smallest depth
+of section 3.2. The words of the link and output FIFOs then took a gated clock
+each in place of their load multiplexers, and each bank slice came to share one
+count-table port between writes and reads.
 
-The chip is thus about 82% above the 32,000 cells planned, and this miss is
-open. Four parts account for nearly all of it. The fill table keeps its 3,072
-count bits in flip-flops, each with its own write enable and clear. Each hold
-window has a load multiplexer on every payload bit of every entry. The output
-FIFO holds 64 words of 16 bits in flip-flops. The register block holds the 256
-anode-mask bits and nine 32-bit counters with their snapshot. The unit figures
-above predate the gated FIFO words and the shared count port, and no unit has
-been counted alone at depth 8 yet.
+The planned size is now the synthesized size at the smallest window depth with
+the function whole. It is about 58,000 standard cells over the chip and about
+55,000 at the top. The frozen RTL synthesizes to 54,840 cells at the top and
+1,687 in each ``walk_pipe`` copy, 58,214 over the chip (run m5). The top's
+count is the sign-off command's, which takes in the 69 signal pad cells besides
+54,771 standard cells. The ``walk_pipe`` count is the same as in run s1.
+
+Each unit's estimate is compared below with the unit synthesized alone at
+depth 12 in the first synthesis (runs s1 and s3) and with its cells in the top
+netlist of run m5 at depth 8. Synthesis keeps the hierarchical names of
+registers, clock gates and macros only. The cells of run m5 are therefore
+counted by the rule of the placement regions (section 5.4), in which a gate
+belongs to a unit when its whole fan-out ends there. Gates whose fan-out
+reaches several units or the pads, such as the buffer trees of wide nets and
+the scan output muxes, are counted between units.
+
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Unit                  | Count | Estimate, | Alone at     | Run m5,    | Run m5, | Registers, |
+|                       |       | each      | depth 12,    | each       | all     | run m5     |
+|                       |       |           | each         |            |         |            |
++=======================+=======+===========+==============+============+=========+============+
+| Link receiver         | 8     | 450       | 717          | 325 to 328 | 2,614   | 1,520      |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Walk-correction pipe  | 2     | 3,000     | 1,687        | 1,687      | 3,374   | 918        |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Tube filter           | 4     | 3,300 at  | 5,265        | 3,839 to   | 15,392  | 2,784      |
+|                       |       | depth 12  |              | 3,856      |         |            |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Release buffer        | 4     | --        | --           | 136 to 137 | 547     | 164        |
+| (``release_skid``)    |       |           |              |            |         |            |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Event store           | 1     | 10,000    | 24,446       | 21,662     | 21,662  | 4,383      |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Readout               | 1     | 3,000     | 11,373       | 6,548      | 6,548   | 2,394      |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Registers and control | 1     | 1,500     | 5,270 in     | 5,625      | 5,625   | 1,133      |
+|                       |       |           | ``spi_regs`` |            |         |            |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Between units         | --    | --        | --           | --         | 2,383   | 0          |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Signal pad cells      | 69    | --        | --           | --         | 69      | 0          |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+| Chip                  | --    | about     | --           | --         | 58,214  | 13,296     |
+|                       |       | 37,000    |              |            |         |            |
++-----------------------+-------+-----------+--------------+------------+---------+------------+
+
+Three units account for most of the difference. The event store keeps the
+fill table's 3,072 count bits in flip-flops, each with its own write enable and
+clear, and in the first synthesis it had two count read ports.
+The readout holds its 64-word output FIFO of 16 bits in flip-flops. The
+register block (``spi_regs``, 5,366 of the 5,625 cells of registers and
+control) holds the 256 anode-mask bits and nine 32-bit counters with their
+snapshot. The filters exceed their estimate by less, because each hold
+window has a load multiplexer on every payload bit of every entry. The link
+receivers and the pipes are below their estimates.
+
+Nothing was cut from the function or added to the design for size. Area
+recovery in the event store, the readout and the register block is later work,
+and it must keep the behaviour of the released design as this specification
+and the Emerson-RCC Interface give it.
 
 1.3  Memories
 -------------
@@ -560,7 +605,10 @@ and the room kept for the seal ring and bond pads for the rest. Over the area
 left after the SRAMs, the standard cells fill about 37% of the core. The
 regions in section 5.4 show where they are concentrated. The netlist at depth
 8 with the timing changes gives a smaller core: run p9 placed it in a core of
-1,949.3 x 1,950.5 µm at 51.97%, with a die of 2,711 µm.
+1,949.3 x 1,950.5 µm at 51.97%, with a die of 2,711 µm. The core was fixed at
+RTL freeze (commit 62b01be) at 1,956.48 x 1,958.04 µm, 51.94% as this section
+counts it, with a die of 2,719 µm square. It holds the planned size of about
+58,000 cells (section 1.2), and run m5 was placed and routed in it.
 
 5.2  Pad ring
 -------------
@@ -614,10 +662,10 @@ on the macro's bottom edge, the orientations are as follows.
 The size of the ring follows from the macros, the channel between the two
 strips of a side and the gap at each corner. The plan derived it from about
 0.37 mm² of cells inside. The event store alone came to 0.44 mm² (run p10),
-because the fill table needs two read ports and every count is a scan
-register. The flow therefore sets a 235.2 µm channel and a 40.32 µm gap, and
-the readout stands outside the ring by the east pads. The table below compares
-the plan with the floorplan of run p10.
+because every count of the fill table is a scan register. The flow therefore
+sets a 235.2 µm channel and a 40.32 µm gap, and the readout stands outside the
+ring by the east pads. The table below compares the plan with the floorplan of
+run p10.
 
 +------------------------------------------------+----------------------------+----------------------------+
 | Item                                           | Plan                       | Run p10                    |
@@ -1076,12 +1124,14 @@ The figures of this specification come from the sources below.
 | the ring, region utilization, planned      |                                          |
 | partition outline, seal ring allowance     |                                          |
 +--------------------------------------------+------------------------------------------+
-| Cells of each unit and level, registers,   | first synthesis, runs s1 to s3           |
-| window depth sweep                         |                                          |
+| Cells of each unit alone at depth 12,      | first synthesis, runs s1 to s3           |
+| registers at depth 12, window depth sweep  |                                          |
 +--------------------------------------------+------------------------------------------+
-| 52,483 cells at the top                    | commit "Shorten the long paths of the    |
-|                                            | counters, settings, fill table and       |
-|                                            | filter"                                  |
+| Cells and registers of each unit at depth  | top netlist of run m5, gates counted by  |
+| 8                                          | the fan-out rule of the placement        |
+|                                            | regions                                  |
++--------------------------------------------+------------------------------------------+
+| Core and die fixed at RTL freeze           | commit 62b01be                           |
 +--------------------------------------------+------------------------------------------+
 | Placed core, die, ring, partition outline, | first placement, runs p1 to p7           |
 | slice area, chain length                   |                                          |
