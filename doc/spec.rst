@@ -988,8 +988,11 @@ every asynchronous clear a falling edge. All twelve runs pass on the RTL from
 random start states 1 to 3, in the simulator and in four states. The workload
 run takes all eight links at line rate with no hit lost and measures 40.08 M
 hits/s (commit "Add the reference model, generated top cases and the top
-testbench"). No run of this testbench on the netlists of the top is recorded
-yet.
+testbench"). In run m5 the sign-off command's gate-level step passed all
+twelve runs (workload, window, crosstalk, calib, overflow, latency, busy, orbit,
+link_reset, core_reset, resets and spi) on the top's synthesized netlist and on
+its routed netlist, 24 runs in all, each from random start states 1 to 3 and
+from all ones, with both ``walk_pipe`` copies simulated from their RTL.
 
 8.2  Protocol models
 --------------------
