@@ -14,8 +14,9 @@ review of that change is in section 3.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the top testbench are named by their
 run name (for example the ``busy`` run), and every run named here exists and
-passes on the RTL (Emerson-RCC Specification, section 8.1). A test marked open
-does not exist yet or has not run.
+passes on the RTL and on the synthesized and routed netlists of the top (run
+m5, Emerson-RCC Specification, section 8.1). A test marked open does not exist
+yet or has not run.
 
 
 1  Review findings
@@ -115,8 +116,10 @@ The findings of the review are listed below, serious ones first.
 |     | 0101 through the chain that holds  |          | reset_n pad, after the           | and ones while reset_n is high,  |
 |     | the clk_core reset synchronizer    |          | synchronizers and the domain     | in ``tb/scan/``.                 |
 |     | cleared every clk_core register    |          | reset bits, and the tester holds |                                  |
-|     | whenever a 0 passed its output     |          | reset_n high (Specification,     | Open until it runs on the        |
-|     | stage.                             |          | section 6.3).                    | stitched netlist of the top.     |
+|     | whenever a 0 passed its output     |          | reset_n high (Specification,     | Passes on the stitched chains of |
+|     | stage.                             |          | section 6.3).                    | the placed top in CI, and        |
+|     |                                    |          |                                  | through the routed netlists of   |
+|     |                                    |          |                                  | both levels in run m5.           |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 8   | **The turned bank strips faced the | serious  | West pair R90, east pair R270,   | ``scripts/check_floorplan.py``   |
 |     | pads.** The SRAM pins are on the   |          | north pair R0, south pair MX     | in CI asserts that each strip's  |
@@ -129,28 +132,36 @@ The findings of the review are listed below, serious ones first.
 | 9   | **Cell area and core size were     | serious  | The store is re-estimated at     | Cell counts of the first         |
 |     | underestimated.** About 10,000     |          | 10,000 cells with the fill table | synthesis, runs s1 to s3. The    |
 |     | scan registers at 63.5 µm² take    |          | split over the bank slices. The  | store came to 24,446 cells alone |
-|     | 0.64 mm² alone, so the cells come  |          | cells are taken as 0.9 mm²,      | at depth 12. WINDOW_DEPTH is 8,  |
-|     | to about 0.9 mm², not 0.7, and a   |          | giving a core of 1.88 mm and a   | and the top has 52,483 cells     |
-|     | 1.78 mm core would run at 55 to    |          | die of 2.45 mm, and WINDOW_DEPTH | (commit "Shorten the long paths  |
-|     | 58%. The 1,024-slot fill table     |          | is expected to move toward 8     | of the counters, settings, fill  |
-|     | alone is 8,000 to 9,000 cells,     |          | (Specification, sections 1.2 and | table and filter"). The miss     |
-|     | against 6,000 planned for the      |          | 5.1).                            | against 32,000 stays open.       |
-|     | whole store.                       |          |                                  |                                  |
-|     |                                    |          |                                  | Utilization in                   |
-|     |                                    |          |                                  | ``scripts/check_floorplan.py``,  |
-|     |                                    |          |                                  | 51.94% in run p4 with a core of  |
-|     |                                    |          |                                  | 2,001 µm and a die of 2,764 µm.  |
+|     | 0.64 mm² alone, so the cells come  |          | cells are taken as 0.9 mm²,      | at depth 12.                     |
+|     | to about 0.9 mm², not 0.7, and a   |          | giving a core of 1.88 mm and a   |                                  |
+|     | 1.78 mm core would run at 55 to    |          | die of 2.45 mm, and WINDOW_DEPTH | Run m5: 58,214 cells over the    |
+|     | 58%. The 1,024-slot fill table     |          | is expected to move toward 8     | chip after synthesis, 21,662 of  |
+|     | alone is 8,000 to 9,000 cells,     |          | (Specification, sections 1.2 and | them in the store.               |
+|     | against 6,000 planned for the      |          | 5.1).                            |                                  |
+|     | whole store.                       |          |                                  | Utilization in                   |
+|     |                                    |          | The planned size is now the      | ``scripts/check_floorplan.py``.  |
+|     |                                    |          | synthesized size at WINDOW_DEPTH | The core was fixed at RTL freeze |
+|     |                                    |          | 8, about 58,000 cells over the   | at 1,956.48 x 1,958.04 µm,       |
+|     |                                    |          | chip, and the core was fixed at  | 51.94% as the plan counts it,    |
+|     |                                    |          | RTL freeze (Specification,       | with a die of 2,719 µm, and run  |
+|     |                                    |          | sections 1.2 and 5.1).           | m5 routed in it.                 |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 10  | **The south band could not hold    | serious  | A pinwheel ring about 1,143 µm   | Placement runs p4 to p7, with    |
 |     | its units beside a large ring.** A |          | across, with the bank slices     | 0.097 overflow in the density    |
 |     | ring 1,336 µm tall left 444 µm for |          | along the pin rows inside it.    | map. Slices along the pin rows   |
-|     | two 330 µm pipes, four filters and |          | The filters sit in the south     | were 100 to 122% full in run p6  |
-|     | four link receivers, 96% raw,      |          | band between the pipes and the   | and now share the ring's inside, |
-|     | while the inside of the ring was   |          | ring, and the utilization of     | which holds about 0.40 mm² at    |
-|     | 24% used.                          |          | each region is stated            | 65% against 0.42 mm² (open).     |
-|     |                                    |          | (Specification, sections 5.3 and |                                  |
-|     |                                    |          | 5.4).                            | Region utilization and a CI step |
-|     |                                    |          |                                  | that fails on overflow are open. |
+|     | two 330 µm pipes, four filters and |          | The filters sit in the south     | were 100 to 122% full in run p6. |
+|     | four link receivers, 96% raw,      |          | band between the pipes and the   |                                  |
+|     | while the inside of the ring was   |          | ring, and the utilization of     | Run p10: the store alone fills   |
+|     | 24% used.                          |          | each region is stated            | the ring's inside to 53.5%       |
+|     |                                    |          | (Specification, sections 5.3 and | within the halos before repair,  |
+|     |                                    |          | 5.4).                            | and each region's utilization    |
+|     |                                    |          |                                  | stands in Specification section  |
+|     |                                    |          | After run t1 the ring was        | 5.4. Runs t2 and m5 route with   |
+|     |                                    |          | widened to 1,300.1 µm and holds  | no overflow.                     |
+|     |                                    |          | the store alone (section 3).     |                                  |
+|     |                                    |          |                                  | A CI step that fails on          |
+|     |                                    |          |                                  | placement overflow does not      |
+|     |                                    |          |                                  | exist (open).                    |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 11  | **Differences across the orbit     | minor    | Every time difference, for the   | ``crosstalk`` run with a pair    |
 |     | wrap.** Hits at bunch L - 1 and    |          | window and for crosstalk, is     | across bunch zero.               |
@@ -159,12 +170,14 @@ The findings of the review are listed below, serious ones first.
 |     | taken as a plain 20-bit number.    |          |                                  |                                  |
 |     |                                    |          |                                  | ``tb/unit/tube_filter_tb.sv``.   |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 12  | **The longest crossing was         | minor    | Derived again as about 940 µm of | Open. No placed or routed timing |
-|     | understated.** The far data pin of |          | wire. One 8.316 ns cycle still   | of the return path is recorded,  |
-|     | a strip lies about 900 µm from the |          | covers it, with about 7.3 ns for | and the worst placed paths of    |
-|     | ring's centre, not 600 µm.         |          | the wire and the mux             | runs p4 to p7 lie in the fill    |
-|     |                                    |          | (Specification, sections 4.3 and | table.                           |
-|     |                                    |          | 5.3).                            |                                  |
+| 12  | **The longest crossing was         | minor    | Derived again as about 940 µm of | Routed timing of run t2: the     |
+|     | understated.** The far data pin of |          | wire. One 8.316 ns cycle still   | return step, up to about 940 µm  |
+|     | a strip lies about 900 µm from the |          | covers it, with about 7.3 ns for | of wire and the 8-to-1 mux,      |
+|     | ring's centre, not 600 µm.         |          | the wire and the mux             | meets setup with 2.64 ns in hand |
+|     |                                    |          | (Specification, sections 4.3 and | (Specification, section 4.3).    |
+|     |                                    |          | 5.3).                            | Sign-off slack of run m5 passes  |
+|     |                                    |          |                                  | at every corner.                 |
+|     |                                    |          |                                  |                                  |
 |     |                                    |          |                                  | ``tb/store_tb.sv`` for the cycle |
 |     |                                    |          |                                  | count, 5 cycles at every bank,   |
 |     |                                    |          |                                  | read by                          |
@@ -172,20 +185,28 @@ The findings of the review are listed below, serious ones first.
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 13  | **The clk_bx tree was called       | minor    | The tree spans the die, with its | Hold at the link pads at the     |
 |     | short.** It must reach the west,   |          | longest branch about 3 mm. Its   | fast corner in sign-off, and     |
-|     | south and east edges from the      |          | insertion at the fast corner is  | ``scripts/link_insertion.tcl``   |
+|     | south and east edges from the      | (open)   | insertion at the fast corner is  | ``scripts/link_insertion.tcl``   |
 |     | north pad.                         |          | budgeted at 1.0 ns against a     | at the 40 link capture registers |
 |     |                                    |          | limit of 1.85 ns set by the 2 ns | against the 1.00 ns budget.      |
 |     |                                    |          | link hold (Specification,        |                                  |
-|     |                                    |          | section 6.2).                    | Open until the top's clock tree  |
-|     |                                    |          |                                  | is routed.                       |
+|     |                                    |          | section 6.2).                    | Run m5: link hold is met in      |
+|     |                                    |          |                                  | sign-off, but the insertion is   |
+|     |                                    |          |                                  | 0.88 to 1.03 ns, and 18 of the   |
+|     |                                    |          |                                  | 40 registers lie over the        |
+|     |                                    |          |                                  | budget, worst 1.028 ns (open).   |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 14  | **The locked cell ceilings are     | minor    | No change. The ceilings are      | Cell counts of runs s1 to s3 in  |
-|     | twice the estimates.** Ceilings of |          | deliberate, because synthesis    | the table of runs. The top has   |
-|     | 52,000 cells at the top and 6,000  |          | settings alone move the count by | 52,483 cells (commit "Shorten    |
-|     | in each partition allow about      |          | half. The size is held by the    | the long paths of the counters,  |
-|     | twice the 32,000 cells planned.    |          | count of the first synthesis and | settings, fill table and         |
-|     |                                    |          | by WINDOW_DEPTH, and reported    | filter"), and the miss against   |
-|     |                                    |          | against 32,000.                  | 32,000 is open.                  |
+| 14  | **The locked cell ceilings are     | minor    | No change. The ceilings are      | Size check of run m5: 51,607     |
+|     | twice the estimates.** Ceilings of |          | deliberate, because synthesis    | cells at the top without buffers |
+|     | 52,000 cells at the top and 6,000  |          | settings alone move the count by | and ties against the 52,000      |
+|     | in each partition allow about      |          | half. The size is held by the    | planned (at most 78,000), and    |
+|     | twice the 32,000 cells planned.    |          | count of the first synthesis and | 1,591 in walk_pipe against 6,000 |
+|     |                                    |          | by WINDOW_DEPTH.                 | (at most 9,000).                 |
+|     |                                    |          |                                  |                                  |
+|     |                                    |          | With the planned size corrected  |                                  |
+|     |                                    |          | to about 58,000 cells            |                                  |
+|     |                                    |          | (Specification, section 1.2),    |                                  |
+|     |                                    |          | the top's 52,000 planned cells   |                                  |
+|     |                                    |          | lie near its synthesized count.  |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 
 2  Second reading
@@ -267,7 +288,7 @@ timing of both levels. Its findings are listed below.
 | No. | Failing case                       | Severity | Fix or reason for none           | Test or run                      |
 +=====+====================================+==========+==================================+==================================+
 | 20  | **The partitions' scan inputs made | serious  | The functional constraints cut   | Sign-off slack and crossings of  |
-|     | a functional path.** With          |          | the path from the two pads to    | run m4.                          |
+|     | a functional path.** With          |          | the path from the two pads to    | runs m4 and m5.                  |
 |     | ``scan_in`` wired to               |          | the scan inputs, since           |                                  |
 |     | ``link5_frame`` and                |          | ``scan_en`` is held low, and     |                                  |
 |     | ``link8_frame``, the pad's 16.2 ns |          | the crossing is listed with its  |                                  |
@@ -281,17 +302,17 @@ timing of both levels. Its findings are listed below.
 |     | from bank 6.                       |          | register steps.                  |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 22  | **Read-data registers stand past   | minor    | None yet. The path meets setup   | Run t2, bank 4: 0.55 ns in hand. |
-|     | 60 µm.** 124 of 256 stand further, | (open)   | with a buffer at the pin; the    |                                  |
-|     | up to 394 µm at bank 0, because    |          | specification (section 4.4)      |                                  |
+|     | 60 µm.** 124 of 256 stand further, | (open)   | with a buffer at the pin; the    | No distance on the routed top of |
+|     | up to 394 µm at bank 0, because    |          | specification (section 4.4)      | run m5 is recorded.              |
 |     | the store's region does not cover  |          | states the distance that was     |                                  |
 |     | every pin row.                     |          | found.                           |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 23  | **The filter buffer was not        | minor    | Specification section 4.3 now    | All twelve runs of the top       |
 |     | specified.**                       |          | describes ``release_skid``.      | testbench.                       |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 24  | **Chains 5 and 8 change domain     | minor    | Kept, and stated in section 6.4: | Scan shift of the placed and the |
-|     | three times.** They begin with the |          | a third lockup latch in each of  | routed top; floorplan check.     |
-|     | partition in ``clk_core``.         |          | those chains.                    |                                  |
+| 24  | **Chains 5 and 8 change domain     | minor    | Kept, and stated in section 6.4: | Scan shift of the placed top in  |
+|     | three times.** They begin with the |          | a third lockup latch in each of  | CI and of the routed top in run  |
+|     | partition in ``clk_core``.         |          | those chains.                    | m5, and the floorplan check.     |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 25  | **Back-to-back fetches read one    | minor    | None found lost: the writes of   | ``latency`` run at ``LAT_MIN``.  |
 |     | bank eight times.** The store      | (open)   | R - 1 end about six cycles       | No proof (section 4.5).          |
@@ -302,8 +323,9 @@ timing of both levels. Its findings are listed below.
 The review found no fault in the buffer's order, latency, overflow count or
 reset, in the guard of ``LAT_MIN``, in the area and density inside and outside
 the ring, in the ``clk_bx`` insertion at the link registers (0.873 to 0.972 ns
-at the fast corner against the 1.00 ns budget), or in shift timing at 25 MHz
-(hold 0.02 ns in hand at the fast corner).
+at the fast corner against the 1.00 ns budget on run t2), or in shift timing at
+25 MHz (hold 0.02 ns in hand at the fast corner). Run m5 later exceeded the
+insertion budget, as finding 13 gives.
 
 
 4  Checked and found sound
