@@ -128,12 +128,22 @@ read-bound-selftest:
 # ----------------------------------------------------------------------------
 # Pad list
 # ----------------------------------------------------------------------------
+PAD_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
 pads:
-	python3 scripts/gen_pads.py
+	python3 scripts/gen_pads.py --liberty $(PAD_LIBERTY)
 
 pads-check:
-	python3 scripts/gen_pads.py --check
+	python3 scripts/gen_pads.py --check --liberty $(PAD_LIBERTY)
 
-# A list with two leads swapped must be found out of date
+# A list with two leads swapped must be found out of date, and a library
+# whose VDD pad bonds to IOVDD must stop the list
 pads-selftest:
-	! python3 scripts/gen_pads.py --check --out $(CHECK_CASES)/pads/pads_swapped.rst
+	@out=$$(python3 scripts/gen_pads.py --check --liberty $(PAD_LIBERTY) \
+	  --out $(CHECK_CASES)/pads/pads_swapped.rst 2>&1); echo "$$out"; \
+	  echo "$$out" | grep -q "^FAIL pads: .*pads_swapped.rst is out of date" \
+	  || { echo "a pad list with two leads swapped was not refused"; exit 1; }
+	@out=$$(python3 scripts/gen_pads.py --check --liberty $(CHECK_CASES)/pads/io_rails_swapped.lib 2>&1); \
+	  echo "$$out"; echo "$$out" | grep -q "^FAIL pads: pin 11 VDD bonds to iovdd" \
+	  || { echo "a VDD pad bonded to IOVDD was not refused"; exit 1; }
+	@echo "pad list cases refused as expected"
