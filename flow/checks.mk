@@ -49,13 +49,17 @@ em-check:
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(EM_LEFS_$(LEVEL)) --ir $(BUILD)/signoff/$(LEVEL)/ir \
 	  --report $(BUILD)/signoff/$(LEVEL)/report.json
 
-# One strap and via: within the limit, one wire over it, one line cut short
+# A strap with its via and a ring via stack that the analysis splits into
+# groups of cuts: within the limit, one wire over it, one line cut short, the
+# split stack over its limit, and one wire where the layout has no metal
 EM_CASES = $(CHECK_CASES)/em_check
+EM_REFUSED = over:"Metal1 0.50000 mA against 0.44000 mA" garbled:"line 3 cannot be read" \
+             split_over:"Via1 0.40000 mA against 0.34656 mA" stray:"1 segments or vias match no shape"
 em-check-selftest:
 	@mkdir -p $(PROJECT_CHECKS)
 	python3 scripts/em_check.py --level strap --def $(EM_CASES)/strap.def \
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --ir $(EM_CASES)/ok > /dev/null
-	@for case in over:"Metal1 0.50000 mA against 0.44000 mA" garbled:"line 3 cannot be read"; do \
+	@for case in $(EM_REFUSED); do \
 	  name=$${case%%:*}; message=$${case#*:}; \
 	  if python3 scripts/em_check.py --level strap --def $(EM_CASES)/strap.def \
 	       --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --ir $(EM_CASES)/$$name > $(PROJECT_CHECKS)/em_$$name.log 2>&1; then \

@@ -79,7 +79,7 @@ def lef_blocks(path):
         yield word, name, statements
 
 
-def read_tech(path):
+def read_tech(path, units):
     """Layers in stack order with their type and limit, and the LEF's fixed vias."""
     layers = []
     vias = {}
@@ -96,15 +96,15 @@ def read_tech(path):
                                          % (path, name, " ".join(words)))
                     layer["limit"] = float(words[2])
         elif kind == "VIA":
-            via = {"cuts": defaultdict(list), "area_in_dbu": False}
+            via = {"rects": []}
             vias[name] = via
             via_layer = None
             for words in statements:
                 if words[0] == "LAYER":
                     via_layer = words[1]
                 elif words[0] == "RECT":
-                    x0, y0, x1, y1 = (float(value) for value in words[-4:])
-                    via["cuts"][via_layer].append(abs(x1 - x0) * abs(y1 - y0))
+                    x0, y0, x1, y1 = (round(float(value) * units) for value in words[-4:])
+                    via["rects"].append((via_layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
                 elif words[0] in ("VIARULE", "POLYGON"):
                     via["unreadable"] = words[0]
     return layers, vias
@@ -137,8 +137,8 @@ def read_macros(paths, units, cut_layers):
                 elif pin and words and words[0] == "RECT" and port_layer and port_layer not in cut_layers:
                     x0, y0, x1, y1 = (round(float(value) * units) for value in words[-4:])
                     macro["pins"][pin].append((port_layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
-                elif pin and words and words[0] == "POLYGON":
-                    raise Unreadable("%s: pin %s of %s is a polygon" % (path, pin, name))
+                elif pin and words and words[0] in ("POLYGON", "VIA"):
+                    raise Unreadable("%s: pin %s of %s has a %s" % (path, pin, name, words[0]))
             if macro["size"] is None:
                 raise Unreadable("%s: macro %s has no SIZE" % (path, name))
     return macros
@@ -190,39 +190,65 @@ def points(words, start):
     return found, index
 
 
-def read_def_vias(statements, tech_vias, layer_names):
+def rule_via(name, words):
+    """Cut and enclosure rectangles of a via that a VIARULE generates."""
+    def values(key, count, default=None):
+        if key not in words:
+            if default is None:
+                raise Unreadable("via %s has no %s" % (name, key))
+            return default
+        at = words.index(key)
+        return [int(word) for word in words[at + 1:at + 1 + count]]
+
+    cut_x, cut_y = values("CUTSIZE", 2)
+    spacing_x, spacing_y = values("CUTSPACING", 2)
+    enclosure = values("ENCLOSURE", 4)
+    rows, columns = values("ROWCOL", 2, [1, 1])
+    origin_x, origin_y = values("ORIGIN", 2, [0, 0])
+    offsets = values("OFFSET", 4, [0, 0, 0, 0])
+    at = words.index("LAYERS")
+    bottom, cut, top = words[at + 1:at + 4]
+
+    width = columns * cut_x + (columns - 1) * spacing_x
+    height = rows * cut_y + (rows - 1) * spacing_y
+    left = origin_x - width // 2
+    low = origin_y - height // 2
+    rects = []
+    for row in range(rows):
+        for column in range(columns):
+            x0 = left + column * (cut_x + spacing_x)
+            y0 = low + row * (cut_y + spacing_y)
+            rects.append((cut, x0, y0, x0 + cut_x, y0 + cut_y))
+    for layer, (enclose_x, enclose_y), (offset_x, offset_y) in ((bottom, enclosure[0:2], offsets[0:2]),
+                                                                (top, enclosure[2:4], offsets[2:4])):
+        rects.append((layer, left - enclose_x + offset_x, low - enclose_y + offset_y,
+                      left + width + enclose_x + offset_x, low + height + enclose_y + offset_y))
+    return rects
+
+
+def read_def_vias(statements, tech_vias):
     vias = {}
     for statement in statements:
         words = statement.split()
         if not words or words[0] != "-":
             continue
         name = words[1]
-        via = {"cuts": defaultdict(list)}
         if "PATTERN" in words or "POLYGON" in words:
             raise Unreadable("via %s uses a PATTERN or POLYGON" % name)
         if "CUTSIZE" in words:
-            at = words.index("CUTSIZE")
-            cut_area = int(words[at + 1]) * int(words[at + 2])
-            cut = words[words.index("LAYERS") + 2]
-            rows, columns = 1, 1
-            if "ROWCOL" in words:
-                at = words.index("ROWCOL")
-                rows, columns = int(words[at + 1]), int(words[at + 2])
-            via["cuts"][cut] = [cut_area] * (rows * columns)
-            via["area_in_dbu"] = True
-        else:
-            index = 2
-            while index < len(words):
-                if words[index] == "RECT":
-                    layer = words[index + 1]
-                    corners, index = points(words, index + 2)
-                    (x0, y0), (x1, y1) = corners
-                    if layer_names.get(layer) == "CUT":
-                        via["cuts"][layer].append(abs(x1 - x0) * abs(y1 - y0))
-                    continue
-                index += 1
-            via["area_in_dbu"] = True
-        vias[name] = via
+            vias[name] = {"rects": rule_via(name, words)}
+            continue
+        rects = []
+        index = 2
+        while index < len(words):
+            if words[index] == "RECT":
+                layer = words[index + 1]
+                corners, index = points(words, index + 2)
+                (x0, y0), (x1, y1) = corners
+                rects.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                continue
+            index += 1
+        vias[name] = {"rects": rects}
     for name, via in tech_vias.items():
         if name not in vias:
             vias[name] = via
@@ -336,10 +362,10 @@ class Shapes:
     def __init__(self):
         self.bins = defaultdict(list)
 
-    def add(self, layer, x0, y0, x1, y1):
+    def add(self, layer, x0, y0, x1, y1, *payload):
         for bx in range(x0 // BIN, x1 // BIN + 1):
             for by in range(y0 // BIN, y1 // BIN + 1):
-                self.bins[layer, bx, by].append((x0, y0, x1, y1))
+                self.bins[layer, bx, by].append((x0, y0, x1, y1) + payload)
 
     def near(self, layer, x0, y0, x1, y1):
         found = set()
@@ -387,6 +413,27 @@ def segment_width(shapes, layer, a, b):
     return narrowest
 
 
+def owning_array(arrays, index, cut, a, b):
+    """The via array that a via item of the current table belongs to, or None.
+
+    An item's nodes lie at the via's origin, at its cuts or on the metal beside
+    them. The array whose cuts the item's span meets owns it, one that holds
+    both nodes first, then the one with the nearest origin."""
+    low_x, high_x = sorted((a[0], b[0]))
+    low_y, high_y = sorted((a[1], b[1]))
+    middle = ((a[0] + b[0]) / 2.0, (a[1] + b[1]) / 2.0)
+    best = None
+    for x0, y0, x1, y1, number in index.near(cut, low_x, low_y, high_x, high_y):
+        if x0 > high_x or x1 < low_x or y0 > high_y or y1 < low_y:
+            continue
+        holds = all(x0 <= x <= x1 and y0 <= y <= y1 for x, y in (a, b))
+        origin = arrays[number]["origin"]
+        rank = (not holds, abs(origin[0] - middle[0]) + abs(origin[1] - middle[1]), number)
+        if best is None or rank < best:
+            best = rank
+    return None if best is None else best[2]
+
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
@@ -417,11 +464,11 @@ def main():
             raise Unreadable("no current tables (*.current.csv) in %s" % options.ir)
 
         units, sections = def_sections(options.def_file)
-        layers, tech_vias = read_tech(options.tech_lef)
+        layers, tech_vias = read_tech(options.tech_lef, units)
         kind = {layer["name"]: layer["type"] for layer in layers}
         limit = {layer["name"]: layer["limit"] for layer in layers}
         stack = [layer["name"] for layer in layers if layer["type"] in ("ROUTING", "CUT")]
-        vias = read_def_vias(sections.get("VIAS", []), tech_vias, kind)
+        vias = read_def_vias(sections.get("VIAS", []), tech_vias)
         nets = read_special_nets(sections["SPECIALNETS"], vias)
         pin_shapes = read_pins(sections.get("PINS", []), nets)
         components = read_components(sections.get("COMPONENTS", []))
@@ -461,25 +508,51 @@ def main():
                     bx, by = ORIENT[orient](x1, y1, width, height)
                     shapes.add(layer, int(round(x + min(ax, bx))), int(round(y + min(ay, by))),
                                int(round(x + max(ax, bx))), int(round(y + max(ay, by))))
-        placed_vias = defaultdict(list)
-        via_shapes = Shapes()
+        arrays = []
+        array_index = Shapes()
+        at_origin = {}
         for name, (x, y) in net["vias"]:
             via = vias[name]
             if via.get("unreadable"):
                 print("FAIL em: via %s is given by %s, which this check does not read" % (name, via["unreadable"]))
                 failed = True
                 continue
-            for cut, areas in via["cuts"].items():
-                if kind.get(cut) != "CUT":
-                    continue
-                scale = 1.0 / units / units if via.get("area_in_dbu", True) else 1.0
-                placed_vias[cut, x, y].append([area * scale for area in areas])
-                via_shapes.add(cut, x, y, x, y)
+            cuts = defaultdict(list)
+            for layer, x0, y0, x1, y1 in via["rects"]:
+                if kind.get(layer) == "CUT":
+                    cuts[layer].append((x + x0, y + y0, x + x1, y + y1))
+                elif kind.get(layer) == "ROUTING":
+                    shapes.add(layer, x + x0, y + y0, x + x1, y + y1)
+            # Vias stacked at one origin on one cut layer are one array
+            for cut, rects in cuts.items():
+                if (cut, x, y) not in at_origin:
+                    at_origin[cut, x, y] = len(arrays)
+                    arrays.append({"cut": cut, "origin": (x, y), "cuts": set(), "items": []})
+                arrays[at_origin[cut, x, y]]["cuts"].update(rects)
+        for number, array in enumerate(arrays):
+            x, y = array["origin"]
+            box = [min([x] + [r[0] for r in array["cuts"]]), min([y] + [r[1] for r in array["cuts"]]),
+                   max([x] + [r[2] for r in array["cuts"]]), max([y] + [r[3] for r in array["cuts"]])]
+            array_index.add(array["cut"], *box, number)
 
         worst = defaultdict(lambda: (0.0, 0.0, 0.0, ""))
         counts = defaultdict(int)
         offenders = []
         unmatched = []
+
+        def judge(item, current_ma, capacity, place, rows=1):
+            if limit[item] is None:
+                print("FAIL em: the technology LEF gives %s no DCCURRENTDENSITY" % item)
+                limit[item] = 0.0
+                return True
+            use = current_ma / capacity if capacity > 0 else float("inf")
+            counts[item] += rows
+            if use > worst[item][2]:
+                worst[item] = (current_ma, capacity, use, place)
+            if use > 1.0:
+                offenders.append((use, net_name, item, current_ma, capacity, place))
+            return False
+
         with open(table, newline="") as handle:
             reader = csv.reader(handle)
             header = next(reader, None)
@@ -504,48 +577,57 @@ def main():
 
                 place = "(%.3f, %.3f)-(%.3f, %.3f)" % (a[0] / units, a[1] / units, b[0] / units, b[1] / units)
                 if layer0 == layer1:
-                    item = layer0
                     width = segment_width(shapes, layer0, a, b)
                     if width is None:
                         unmatched.append("%s %s" % (layer0, place))
                         continue
-                    capacity = limit[layer0] * width / units if limit[layer0] is not None else None
-                else:
-                    lower, upper = sorted((layer0, layer1), key=stack.index)
-                    between = stack[stack.index(lower) + 1:stack.index(upper)]
-                    if len(between) != 1 or kind[between[0]] != "CUT":
-                        unmatched.append("%s-%s %s" % (layer0, layer1, place))
-                        continue
-                    item = between[0]
-                    arrays = placed_vias.get((item, a[0], a[1]), []) + placed_vias.get((item, b[0], b[1]), [])
-                    if not arrays:
-                        # The solver may put a via's nodes off its centre, on the
-                        # wires above and below; take the vias between the two nodes.
-                        low_x, high_x = sorted((a[0], b[0]))
-                        low_y, high_y = sorted((a[1], b[1]))
-                        for x, y, _, _ in via_shapes.near(item, low_x, low_y, high_x, high_y):
-                            if low_x <= x <= high_x and low_y <= y <= high_y:
-                                arrays += placed_vias[item, x, y]
-                    if not arrays:
-                        unmatched.append("%s %s" % (item, place))
-                        continue
-                    capacity = limit[item] * sum(sum(areas) for areas in arrays) if limit[item] is not None else None
-                if capacity is None:
-                    print("FAIL em: the technology LEF gives %s no DCCURRENTDENSITY" % item)
-                    failed = True
-                    limit[item] = 0.0
+                    capacity = (limit[layer0] or 0.0) * width / units
+                    failed |= judge(layer0, current_ma, capacity, place)
                     continue
-                use = current_ma / capacity if capacity > 0 else float("inf")
-                counts[item] += 1
-                if use > worst[item][2]:
-                    worst[item] = (current_ma, capacity, use, place)
-                if use > 1.0:
-                    offenders.append((use, net_name, item, current_ma, capacity, place))
+
+                lower, upper = sorted((layer0, layer1), key=stack.index)
+                between = stack[stack.index(lower) + 1:stack.index(upper)]
+                if len(between) != 1 or kind[between[0]] != "CUT":
+                    unmatched.append("%s-%s %s" % (layer0, layer1, place))
+                    continue
+                owner = owning_array(arrays, array_index, between[0], a, b)
+                if owner is None:
+                    unmatched.append("%s %s" % (between[0], place))
+                    continue
+                arrays[owner]["items"].append((a, b, current_ma, place))
+
+        # The analysis splits a long via array into groups of cuts, one item
+        # each, whose share of the cuts the table does not give; such an array
+        # is held to its limit as a whole, as one it keeps whole.
+        split = [0, 0]
+        heaviest = (0.0, "")
+        for array in arrays:
+            items = array["items"]
+            if not items:
+                continue
+            area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in array["cuts"]) / float(units * units)
+            capacity = (limit[array["cut"]] or 0.0) * area
+            if len(items) == 1:
+                place = items[0][3]
+            else:
+                split[0] += 1
+                split[1] += len(items)
+                place = "array at (%.3f, %.3f), %d items" % (array["origin"][0] / units, array["origin"][1] / units,
+                                                              len(items))
+                if capacity > 0:
+                    even = max(item[2] for item in items) * len(items) / capacity
+                    heaviest = max(heaviest, (even, "%s %s" % (array["cut"], max(items, key=lambda item: item[2])[3])))
+            failed |= judge(array["cut"], sum(item[2] for item in items), capacity, place, len(items))
 
         for item in sorted(counts, key=stack.index):
             current_ma, capacity, use, place = worst[item]
             print("%-6s %-10s %8d %12.5f %12.5f %9.2f %s" % (net_name, item, counts[item], current_ma, capacity,
                                                            100.0 * use, place))
+        if split[0]:
+            print("%-6s %d via items in %d arrays that the analysis splits, each array judged as a whole;"
+                  % (net_name, split[1], split[0]))
+            print("%-6s not judged: with an even share of its array's cuts the heaviest item is at %.2f%%, %s"
+                  % (net_name, 100.0 * heaviest[0], heaviest[1]))
         if unmatched:
             print("FAIL em: %s: %d segments or vias match no shape of the layout, such as %s"
                   % (net_name, len(unmatched), "; ".join(unmatched[:3])))
