@@ -184,5 +184,4 @@ command, and the items below are open at the top (run m5):
   wiring in its place,
 - the ``clk_bx`` insertion at the link capture registers, up to 1.028 ns
   against the specification's 1.00 ns (the link hold itself is met),
-- electromigration of the top, which the project's check cannot judge,
 - the cell count, 58,214 cells over the chip against the 32,000 planned.

@@ -1060,9 +1060,8 @@ seen to fail on a bad input kept with it.
 | Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes on the build of run m5 with |
 | modes, slow and fast corners       |                                 | the constraints of commit eea08cb  |
 +------------------------------------+---------------------------------+------------------------------------+
-| Electromigration of the supply     | ``scripts/em_check.py``         | walk_pipe passes; the top's        |
-| grid                               |                                 | current file does not match its    |
-|                                    |                                 | layout (run m5), open              |
+| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m5),    |
+| grid                               |                                 | worst item at 43.4% of its limit   |
 +------------------------------------+---------------------------------+------------------------------------+
 | ``clk_bx`` insertion at the 40     | ``scripts/link_insertion.tcl``  | worst 1.028 ns, 18 registers over  |
 | link capture registers, 1.00 ns    |                                 | (run m5), open                     |
@@ -1077,6 +1076,60 @@ seen to fail on a bad input kept with it.
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
+
+The electromigration check reads the current table that the sign-off IR
+analysis writes for each supply net, with one item for each wire segment or
+via and its static current. Each item is held to the DC current density limit
+of the technology LEF, given per um of width on a metal layer and per um² of
+cut area on a via layer. A wire item takes the width of the narrowest metal
+under it among the net's wires, pins, macro pins and via enclosures. A via
+item belongs to the via array whose cuts its span meets. The analysis keeps a
+short via array whole but splits a long one into groups of cuts, one item
+each, with nodes at the cuts rather than at the via's origin. In run m5 it
+kept the 4 um arrays of the grid whole and split the 10 um stacks from Metal1
+to TopMetal1 under the core ring and the ring's TopVia2 arrays. The table
+does not give the share of cuts in each group, so a split array is judged as
+a whole, with the sum of its items held to the limit on all its cuts, as for
+an array kept whole. The spread of current over the cuts of one array is
+therefore not judged. The check fails on an item over its limit, on an item
+that matches no metal or via of the layout, and on an input that it cannot
+read.
+
+The table below gives the worst item of each layer in run m5, on either
+supply net, as a share of its limit. No item is over its limit. On the top,
+29,710 via items fall in 5,505 split arrays. With an even share of its
+array's cuts the heaviest of them would be at 60.3% (Via4 of the ring stack
+at x = 371.12 um, y = 1387.26 um), which is reported but not judged.
+
++------------+-------------+---------------+
+| Layer      | ``rcc_top`` | ``walk_pipe`` |
++============+=============+===============+
+| Metal1     | 43.4%       | 4.4%          |
++------------+-------------+---------------+
+| Via1       | 35.3%       | 15.9%         |
++------------+-------------+---------------+
+| Metal2     | 2.0%        | no item       |
++------------+-------------+---------------+
+| Via2       | 35.3%       | 15.9%         |
++------------+-------------+---------------+
+| Metal3     | 9.5%        | no item       |
++------------+-------------+---------------+
+| Via3       | 35.3%       | 15.9%         |
++------------+-------------+---------------+
+| Metal4     | 9.5%        | 0.2%          |
++------------+-------------+---------------+
+| Via4       | 35.3%       | 15.9%         |
++------------+-------------+---------------+
+| Metal5     | 9.5%        | 0.2%          |
++------------+-------------+---------------+
+| TopVia1    | 6.6%        | 2.3%          |
++------------+-------------+---------------+
+| TopMetal1  | 18.8%       | 0.0%          |
++------------+-------------+---------------+
+| TopVia2    | 2.6%        | no item       |
++------------+-------------+---------------+
+| TopMetal2  | 3.3%        | no item       |
++------------+-------------+---------------+
 
 The skew of the port registers against their mean is not a project check. It is
 left to the clocks check of the sign-off command.
