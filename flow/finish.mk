@@ -1,12 +1,12 @@
 # ============================================================================
-# finish.mk : walk_pipe clock tree, routing, GDS, views and sign-off
+# finish.mk : walk_pipe clock tree, routing, ECO, GDS, views and sign-off
 # ============================================================================
 
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CAL_SRAM     := RM_IHPSG13_1P_512x64_c2_bm_bist
 PIPE_CORNERS := slow typ fast
 
-.PHONY: cts-walk_pipe route-walk_pipe final-walk_pipe gds-walk_pipe signoff-walk_pipe
+.PHONY: cts-walk_pipe route-walk_pipe eco-walk_pipe final-walk_pipe gds-walk_pipe signoff-walk_pipe
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final database
@@ -17,11 +17,16 @@ $(PIPE_DIR)/4_cts.odb: $(PIPE_DIR)/3_place.odb flow/walk_pipe/cts.tcl $(PIPE_FLO
 $(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/4_cts.odb flow/walk_pipe/route.tcl $(PIPE_FLOW)
 	$(call layout_stage,$(PIPE_ENV),flow/walk_pipe/route.tcl)
 
-$(PIPE_DIR)/final.odb: $(PIPE_DIR)/5_route.odb flow/walk_pipe/finish.tcl $(PIPE_FLOW)
+# Timing repair and any change script in eco/ on the routed database
+$(PIPE_DIR)/6_eco.odb: $(PIPE_DIR)/5_route.odb flow/walk_pipe/eco.tcl $(PIPE_FLOW) $(wildcard eco/walk_pipe.tcl)
+	$(call layout_stage,$(PIPE_ENV),flow/walk_pipe/eco.tcl)
+
+$(PIPE_DIR)/final.odb: $(PIPE_DIR)/6_eco.odb flow/walk_pipe/finish.tcl $(PIPE_FLOW)
 	$(call layout_stage,$(PIPE_ENV),flow/walk_pipe/finish.tcl)
 
 cts-walk_pipe: $(PIPE_DIR)/4_cts.odb
 route-walk_pipe: $(PIPE_DIR)/5_route.odb
+eco-walk_pipe: $(PIPE_DIR)/6_eco.odb
 final-walk_pipe: $(PIPE_DIR)/final.odb
 
 # ---------------------------------------------------------------------------

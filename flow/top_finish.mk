@@ -1,5 +1,5 @@
 # ============================================================================
-# top_finish.mk : rcc_top clock trees, routing, GDS and sign-off
+# top_finish.mk : rcc_top clock trees, routing, ECO, GDS and sign-off
 # ============================================================================
 
 IO_GDS       := $(PLATFORM_DIR)/gds/sg13g2_io.gds
@@ -7,7 +7,7 @@ BOND_GDS     := $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 BANK_SRAM    := RM_IHPSG13_1P_512x32_c2_bm_bist
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts-rcc_top grt-rcc_top route-rcc_top final-rcc_top gds-rcc_top signoff-rcc_top
+.PHONY: cts-rcc_top grt-rcc_top route-rcc_top eco-rcc_top final-rcc_top gds-rcc_top signoff-rcc_top
 
 # ---------------------------------------------------------------------------
 # Clock trees, routing and final database
@@ -21,12 +21,17 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/top/grt.tcl $(TOP_FLOW)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_FLOW)
 	$(call layout_stage,$(TOP_ENV),flow/top/route.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/top/finish.tcl $(TOP_FLOW)
+# Timing repair and any change script in eco/ on the routed database
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb flow/top/eco.tcl $(TOP_FLOW) $(wildcard eco/rcc_top.tcl)
+	$(call layout_stage,$(TOP_ENV),flow/top/eco.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb flow/top/finish.tcl $(TOP_FLOW)
 	$(call layout_stage,$(TOP_ENV),flow/top/finish.tcl)
 
 cts-rcc_top: $(TOP_DIR)/4_cts.odb
 grt-rcc_top: $(TOP_DIR)/5_1_grt.odb
 route-rcc_top: $(TOP_DIR)/5_route.odb
+eco-rcc_top: $(TOP_DIR)/6_eco.odb
 final-rcc_top: $(TOP_DIR)/final.odb
 
 # ---------------------------------------------------------------------------

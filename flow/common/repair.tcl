@@ -16,9 +16,10 @@ proc report_slack {title} {
 # Hold is repaired in the functional mode and then once for each test port,
 # given with the value it takes ("free" for no case value) on top of those
 # before it. Every test port is held low in the functional constraints, and
-# is set low again at the end, the last port first.
-proc repair_hold_in_modes {margin test_steps} {
-  repair_timing -hold -hold_margin $margin
+# is set low again at the end, the last port first. Further options go to
+# each repair.
+proc repair_hold_in_modes {margin test_steps args} {
+  repair_timing -hold -hold_margin $margin {*}$args
   set changed {}
   foreach {port value} $test_steps {
     unset_case_analysis [get_ports $port]
@@ -26,7 +27,7 @@ proc repair_hold_in_modes {margin test_steps} {
       set_case_analysis $value [get_ports $port]
     }
     set changed [linsert $changed 0 $port $value]
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$args
   }
   foreach {port value} $changed {
     if {$value ne "free"} {

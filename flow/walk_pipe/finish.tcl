@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/walk_pipe/settings.tcl
 source $::env(FLOW_DIR)/common/stage.tcl
 set corners {slow fast}
-set previous_stage 5_route
+set previous_stage 6_eco
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
 set_propagated_clock [all_clocks]
