@@ -1,0 +1,24 @@
+# ============================================================================
+# finish_eco.tcl : place-and-route tool settings for the ECO stage
+# ============================================================================
+
+# The stage ends judged on legal placement, routed nets, the router's own
+# markers and antennas; timing is judged on the extracted final layout
+check_run {placement routed route_violations antennas}
+
+# Two corners are loaded; the closing checks time the first (slow)
+check_run -allow STA-1556
+check_run -allow STA-9764
+
+# The technology LEF's enclosure preferences, density and current rules are
+# read but judged by no routing step; the sign-off decks judge them
+check_run -allow DRT-9890
+
+# Repairs would take out port buffers that gain no time; sign-off wants one
+# at every port that switches
+set_opt_config -keep_port_buffers 1
+
+# Hold repair mends only the ends under the margin: the earlier stages
+# already padded the ends that the tool judges open to coupling, and padding
+# them again on every run would leave no ECO without new cells
+set hold_options {-hold_missed_only}
