@@ -31,4 +31,5 @@ The record of each run is in the file named in the first column.
    t2 (top_route.rst)     rcc_top    routed        +0.539    0         +0.043  0         0    2,462,496 um2 design area; extracted by the flow
    m5 (make_signoff.rst)  both       make signoff  +0.416    0         +0.028  0         1    sign-off figures; DRC: GatPoly 14.983%
    d1 (make_signoff.rst)  rcc_top    GDS, DRC      --        --        --      --        0    m5 refilled: GatPoly 15.30%, Activ 35.20%
+   e1 (eco.rst)           rcc_top    ECO           +0.416    0         +0.080  --        --   m5 + 14 hold buffers; slack check only
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
