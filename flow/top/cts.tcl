@@ -143,6 +143,57 @@ foreach name $clock_muxes {
 }
 
 # ---------------------------------------------------------------------------
+# Link capture registers off the tree
+# ---------------------------------------------------------------------------
+# The 2 ns hold of the link inputs stands against the clk_bx insertion at the
+# capture registers. Balanced with the rest of clk_bx, they sat 11 buffers
+# deep (1.03 ns after the pad at the fast corner, run m5). They are taken off
+# for the build and get a trunk of their own below.
+proc capture_registers {port} {
+  set pad   [[ord::get_db_block] findInst [pad_of_port $port]]
+  set found {}
+  set nets  [list [[$pad findITerm p2c] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $inst eq $pad} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set link_ports     [lsearch -all -inline $bond_order link*]
+set capture_groups {}
+set capture_root   NULL
+foreach port $link_ports {
+  set link [lindex [regexp -inline {^link(\d+)_} $port] 1]
+  foreach inst [capture_registers $port] {
+    set pin [$inst findITerm CLK]
+    if {$capture_root eq "NULL"} {
+      set capture_root [$pin getNet]
+    } elseif {[$pin getNet] ne $capture_root} {
+      error "clock tree: [plain_name [$inst getName]] is not on the capture clock net [$capture_root getName]"
+    }
+    dict lappend capture_groups $link $pin
+    $pin disconnect
+  }
+}
+set captures [llength [concat {*}[dict values $capture_groups]]]
+if {$captures != [llength $link_ports]} {
+  error "clock tree: $captures link capture registers found for [llength $link_ports] link inputs"
+}
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer takes
@@ -159,11 +210,101 @@ set tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter \
   -buf_list $tree_buffers {*}$tree_options
 
+proc trunk_buffer_named {name master net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc trunk_buffer {master net x y} {
+  set name "link_trunk_$::trunk_cells"
+  incr ::trunk_cells
+  return [trunk_buffer_named $name $master $net $x $y]
+}
+
 # Test arms back on the clk_core pad
 foreach entry $test_arms {
   lassign $entry pin net
   $pin connect $net
 }
+
+# In shift the SPI registers take clk_core through the SPI mux's test arm and
+# a tree of a few levels. They came 1.18 ns ahead of the core tree's mean at
+# the slow corner (run m5), against the port skew limit of 1.2 ns. Two
+# buffers on the test arm, which only shift uses, bring them nearer.
+set spi_arm [[$block findInst u_core.u_clk_rst.u_spi_mux.u_cell] findITerm A1]
+set arm_net [$spi_arm getNet]
+lassign [$spi_arm getAvgXY] found arm_x arm_y
+$spi_arm disconnect
+set arm_net [trunk_buffer_named spi_arm_delay_0 sg13g2_buf_2 $arm_net $arm_x $arm_y]
+set arm_net [trunk_buffer_named spi_arm_delay_1 sg13g2_buf_2 $arm_net $arm_x $arm_y]
+$spi_arm connect $arm_net
+
+# ---------------------------------------------------------------------------
+# Link capture trunk
+# ---------------------------------------------------------------------------
+# From a root beside the clk_bx clock mux, chains of buffers run to the link
+# capture registers at the west and south pad bands, with a repeater at least
+# every trunk_hop microns on the longest.
+set trunk_master sg13g2_buf_16
+set leaf_master  sg13g2_buf_8
+set trunk_hop    600
+set trunk_cells  0
+
+# A chain of a given number of buffers from one point to another, first
+# across, then up or down
+proc trunk_chain {master net from to steps} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set net [trunk_buffer $master $net $x $y]
+  }
+  return $net
+}
+
+set bx_mux   [$block findInst u_core.u_clk_rst.u_bx_mux.u_cell]
+set mux_xy   [$bx_mux getLocation]
+
+# One root beside the mux keeps the mux's own load small
+set trunk_root [trunk_buffer $trunk_master $capture_root {*}$mux_xy]
+
+# Each link gets a chain of its own with as many buffers as the farthest
+# link needs, so that the near links are not early: the capture registers are
+# port registers, timed against the mean arrival of all clk_bx registers.
+set units    [$block getDefUnits]
+set farthest 0
+dict for {link pins} $capture_groups {
+  lassign [centre_of $pins] x y
+  set distance [expr {(abs($x - [lindex $mux_xy 0]) + abs($y - [lindex $mux_xy 1])) / double($units)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+set steps [expr {max(1, int(ceil($farthest / $trunk_hop)))}]
+dict for {link pins} $capture_groups {
+  set place [centre_of $pins]
+  set net   [trunk_chain $trunk_master $trunk_root $mux_xy $place $steps]
+  set leaf  [trunk_buffer $leaf_master $net {*}$place]
+  foreach pin $pins {
+    $pin connect $leaf
+  }
+}
+puts "clock tree: a chain of $steps buffers to each link, the farthest [format %.0f $farthest] um from the mux"
+puts "clock tree: $trunk_cells trunk cells for $captures link capture registers"
 
 # ---------------------------------------------------------------------------
 # Bank clock pins on their leaves
