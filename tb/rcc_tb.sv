@@ -597,6 +597,57 @@ module rcc_tb;
     $display("FIGURE hit_rate_mhz %0.4f", rate);
   endtask
 
+  // Store figures, kept by the store monitor where the design view has an event store
+  int store_monitors       = 0;
+  int read_clear_count     = 0;
+  int read_clear_worst     = 0;
+  int read_contended_count = 0;
+  int read_contended_worst = 0;
+  int read_reset_count     = 0;
+  int read_run_worst       = 0;
+  int read_runs_eight      = 0;
+  int read_runs_met        = 0;
+  int read_run_margin      = 1 << 30;
+  int store_writes         = 0;
+  int store_write_worst    = 0;
+  int store_overflows      = 0;
+  int store_late_writes    = 0;
+  int store_margin         = 1 << 30;
+
+  task automatic print_store_figures();
+    if (store_monitors == 0) begin
+      $display("rcc_tb: note: no event store to monitor in this view of the design");
+      return;
+    end
+    $display("rcc_tb: store reads: %0d without contention, worst %0d core cycles; %0d contended, worst %0d; %0d met by the store's reset",
+             read_clear_count, read_clear_worst, read_contended_count, read_contended_worst,
+             read_reset_count);
+    if (read_clear_count > 0) begin
+      $display("FIGURE read_bound_cycles %0d", read_clear_worst);
+    end
+    if (read_contended_count > 0) begin
+      $display("FIGURE read_bound_contended_cycles %0d", read_contended_worst);
+    end
+    $display("rcc_tb: longest run of reads on one bank: %0d", read_run_worst);
+    if (read_runs_eight > 0) begin
+      $display("rcc_tb: %0d runs of eight reads on one bank, %0d with a write of the bank waiting",
+               read_runs_eight, read_runs_met);
+      if (read_run_margin < (1 << 30)) begin
+        $display("FIGURE read_run_margin_cycles %0d", read_run_margin);
+      end
+    end
+    $display("rcc_tb: store writes: %0d landed, worst wait %0d core cycles from the port request to the SRAM; %0d overflows; %0d landed after a read of their slot",
+             store_writes, store_write_worst, store_overflows, store_late_writes);
+    if (store_writes > 0) begin
+      $display("FIGURE write_wait_cycles %0d", store_write_worst);
+    end
+    if (store_margin < (1 << 30)) begin
+      $display("rcc_tb: smallest margin from a landing to a read of its slot: %0d core cycles",
+               store_margin);
+      $display("FIGURE write_read_margin_cycles %0d", store_margin);
+    end
+  endtask
+
   task automatic check_rules(input int first);
     logic [31:0] triggers;
     logic [31:0] truncated;
@@ -827,6 +878,7 @@ module rcc_tb;
                event_count - observed, event_cycle[observed], event_text(observed));
       errors++;
     end
+    print_store_figures();
     $display("rcc_tb: %0d events and %0d words seen, %0d expected events; pipeline delays that fit: %06h",
              event_count, obs_count, event_index, scenarios);
     $display("rcc_tb: %0d event mismatches, %0d read mismatches, %0d other errors", event_errors,
