@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : walk cases, reset unknowns and scan shift checks
+# checks.mk : walk cases, reset unknowns, store monitor and scan shift
 # ============================================================================
 CHECKS_DIR  ?= $(BUILD)/checks
 NETLIST     ?=
@@ -72,6 +72,27 @@ xcheck-selftest:
 	@echo "RTL without the ro_valid reset caught as expected"
 
 # ----------------------------------------------------------------------------
+# Store monitor of the top testbench
+# ----------------------------------------------------------------------------
+# A copy of the RTL whose store answers a cycle late must fail the workload run
+# on the monitor's read bound
+.PHONY: read-bound-top-selftest
+READ_BOUND_BAD = $(CHECKS_DIR)/read_bound/late_return
+read-bound-top-selftest:
+	@rm -rf $(READ_BOUND_BAD)
+	@mkdir -p $(READ_BOUND_BAD)
+	cp -r rtl $(READ_BOUND_BAD)/rtl
+	patch -s -p1 -d $(READ_BOUND_BAD) < tests/cases/read_bound/late_return.patch
+	-$(SIM) --threads $(SIM_THREADS) -nospecify --seed $(SIM_SEED) $(addprefix $(READ_BOUND_BAD)/,$(RTL_FILES)) \
+	  $(KIT_MODELS) $(TOP_BENCH_FILES) $(STORE_MONITOR) --top rcc_tb +test=workload +period_ns=8.316 \
+	  > $(READ_BOUND_BAD).log 2>&1
+	@grep -m 2 "store monitor" $(READ_BOUND_BAD).log
+	@grep -q "store monitor: read of bank [0-7] from edge [0-9]* took 6 cycles without contention" $(READ_BOUND_BAD).log \
+	  && test "$$(tail -n 1 $(READ_BOUND_BAD).log)" = "BENCH FAIL" \
+	  || { echo "a store that answers a cycle late was not caught"; exit 1; }
+	@echo "store that answers a cycle late caught as expected"
+
+# ----------------------------------------------------------------------------
 # Scan shift through the stitched chains
 # ----------------------------------------------------------------------------
 .PHONY: scan-shift scan-shift-selftest
@@ -124,4 +145,4 @@ scan-shift-selftest:
 	done
 
 .PHONY: checks-selftest
-checks-selftest: walk-cases-selftest xcheck-selftest scan-shift-selftest
+checks-selftest: walk-cases-selftest xcheck-selftest read-bound-top-selftest scan-shift-selftest
