@@ -8,7 +8,7 @@ THREADS ?= 4
 help:
 	@echo "make ci            continuous-integration steps, as .ci/run runs them"
 	@echo "make unit          unit and store testbenches in the simulator"
-	@echo "make bench-sim     top testbench runs in the simulator"
+	@echo "make bench-sim     top testbench runs in the simulator, with the store monitor"
 	@echo "make model         Murphi models of the event store (outside CI)"
 	@echo "make synth         synthesis of walk_pipe and rcc_top"
 	@echo "make place-rcc_top layout of both levels through placement"
@@ -96,7 +96,8 @@ scan-shift-routed: $(BUILD)/rcc_top/final.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS = signoff-bench unit read-bound model-test cases-check walk-cases-check pads-check \
+CI_STEPS = signoff-bench unit read-bound read-bound-top bench-run-latency bench-random model-test \
+           cases-check walk-cases-check pads-check \
            checks-selftest em-check-selftest link-insertion-selftest read-bound-selftest pads-selftest \
            test-check-floorplan xcheck-rtl \
            place-rcc_top check-floorplan scan-shift-placed equiv-placed signoff-early

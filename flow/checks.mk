@@ -120,6 +120,13 @@ READ_BOUND_LOG ?= $(BUILD)/sim/store/store_tb.log
 read-bound: store-tb
 	python3 scripts/read_bound.py $(READ_BOUND_LOG)
 
+# The same bound at the top, from the store monitor in the workload run
+TOP_READ_BOUND_LOG ?= $(BUILD)/sim/top/workload.log
+
+.PHONY: read-bound-top
+read-bound-top: bench-run-workload
+	python3 scripts/read_bound.py $(TOP_READ_BOUND_LOG)
+
 # Six cycles, no figure, a log cut short: each must fail
 read-bound-selftest:
 	@for case in over missing cut_short; do \
