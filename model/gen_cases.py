@@ -9,6 +9,7 @@ Usage: python3 model/gen_cases.py [--out DIR] [--only NAME ...] [--check]
 
 import argparse
 import itertools
+import math
 import os
 import random
 import re
@@ -34,6 +35,15 @@ SPI_MARGIN = 6
 RESET_TICK = 12
 FIRST_CYCLE = 16
 
+# Clock and frame times in ns. A record at cycle c acts at the clk_bx falling
+# edge before rising edge c, which comes half a period later. Rising sclk edge
+# k of a frame comes 50 + 100 (k - 1) ns after the frame starts.
+BX_NS = 24.95
+BX_PS = 24950
+CORE_THIRD_PS = 2772
+RESET_N_NS = 100
+SCLK_EDGE_NS = {16: 1550.0, 17: 1650.0, 18: 1750.0, 24: 2350.0, 40: 3950.0}
+
 # Pipeline delays tried: the delay from the last nibble to the tube filter.
 DELAYS = list(range(-1, 11))
 MAX_VARIANTS = 2
@@ -53,6 +63,7 @@ OP_SPI_CUT = 0x32
 OP_SPI_LONG = 0x33
 OP_FIGURE = 0x34
 OP_RULES = 0x35
+OP_SPI_LATE = 0x36
 OP_RESET_N = 0x40
 OP_BX_PAUSE = 0x41
 OP_END = 0x7F
@@ -140,6 +151,13 @@ class Case:
         raise CaseError("%s: no trigger for bunch %d within %d cycles of %d"
                         % (self.name, requested, within, after))
 
+    def cleared(self, cycle):
+        """Bunch-zero and trigger at the pins that reset_n clears before they
+        reach the readout: the model never sees them, so an event from
+        them is an error."""
+        self.ops.append((cycle, OP_BXZ, 0))
+        self.ops.append((cycle, OP_TRIG, 0))
+
     def bxz(self, cycle):
         self.ops.append((cycle, OP_BXZ, 0))
         self.stim.append((cycle, "bxz"))
@@ -158,9 +176,17 @@ class Case:
         self.spi_free = start + SPI_FRAME
         return start
 
-    def write(self, address, data, cycle=None, lands=True):
+    def write(self, address, data, cycle=None, lands=True, delay_ps=0):
+        """A write frame; delay_ps (below two bunch clocks) moves its start
+        after the falling clk_bx edge."""
         start = self._spi_start(cycle)
-        self.ops.append((start, OP_SPI_WRITE, (address << 16) | data))
+        if delay_ps:
+            if not 0 < delay_ps < 2 * BX_PS:
+                raise CaseError("%s: frame delay %d ps" % (self.name, delay_ps))
+            self.ops.append((start, OP_PARAM, delay_ps))
+            self.ops.append((start, OP_SPI_LATE, (address << 16) | data))
+        else:
+            self.ops.append((start, OP_SPI_WRITE, (address << 16) | data))
         if not lands:
             return start
         self.stim.append((start + SPI_WRITE_TICK, "write", address, data))
@@ -223,6 +249,8 @@ class Case:
         if follow is not None:
             last_edge_ns = release_ns + 1.0 + 3950.0
             self.stim.append((cycle + int(last_edge_ns / 24.95) + 1, "write", follow[0], follow[1]))
+            if follow[0] == model.LATENCY and self.shadow.registers.accepts(*follow):
+                self.latency = follow[1]
             self.shadow.write(follow[0], follow[1])
             self.spi_free = cycle + int((release_ns + 1.0 + 4100.0) / 24.95) + 2
 
@@ -383,6 +411,48 @@ def read_all_counters(case, names=None):
     for name in names or model.COUNTERS:
         pairs[name] = case.read_counter(name)
     return pairs
+
+
+def first_edge_after(cycle, ns):
+    """Cycle of the first rising clk_bx edge later than ns after the falling
+    edge before cycle."""
+    position = (ns - BX_NS / 2) / BX_NS
+    edge = math.floor(position) + 1
+    if min(edge - position, position - math.floor(position)) * BX_NS < 0.3:
+        raise CaseError("%.3f ns after the edge before cycle %d meets a clk_bx edge" % (ns, cycle))
+    return cycle + edge
+
+
+def reset_n_at(case, cycle, delay_ps, follow=None):
+    """reset_n at its minimum length from delay_ps after the falling clk_bx
+    edge before cycle; returns the third rising clk_bx edge after the release,
+    the first whose bunch event is taken."""
+    case.reset_n(cycle + delay_ps // BX_PS, delay_ps % BX_PS, RESET_N_NS, follow)
+    return first_edge_after(cycle, delay_ps / 1000.0 + RESET_N_NS) + 2
+
+
+def first_bunches(case, third):
+    """Bunch-zero and trigger at the third clk_bx edge after a reset, and a
+    trigger two bunches later. The core is not synchronized for LATENCY
+    bunches, so both give flagged headers whose R shows how many bunches the
+    core counted from the zero."""
+    case.bxz(third)
+    case.trig(third)
+    case.trig(third + 2)
+
+
+def twelve_hits(case, cycle, channel_base=0):
+    """Four hits in each of three bunches from the eight links; returns the
+    middle bunch."""
+    bunch = case.bunch_at(cycle + 7 + 3) - 4
+    for offset in range(3):
+        for index in range(4):
+            link = 2 * index if offset != 1 else 2 * index + 1
+            start = cycle + (8 if offset == 2 else 0) + index
+            case.word(start, link, model.link_word(
+                (channel_base + 3 * offset + index) % 32, (bunch - 1 + offset) % case.orbit,
+                (53 * (offset * 4 + index) + 11) & 0xFF, 10 * index + offset + 1))
+    return bunch % case.orbit
 
 
 def sparse_traffic(case, first, last, links=range(8), spacing=24, avoid=(), ages=(1, 6),
@@ -1352,8 +1422,106 @@ def case_resets(depth):
     case.read_counter("HITS_IN")
     case.read_counter("DROP_WINDOW")
     case.read(model.LATENCY)
+
+    reset_n_across_bunch_events(case)
+    reset_n_across_readout(case)
+    reset_n_across_register_write(case)
+    reset_n_across_register_read(case)
+    core_reset_across_bunch_events(case)
     case.end(case.spi_free + 100)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Resets stepped across the crossings of bunch events, readout and registers
+# ----------------------------------------------------------------------------
+# Each reset is stepped by a third of a core cycle, so that it meets every
+# cycle of the transfer in turn. After reset_n the first bunch-zero and trigger
+# come at the third clk_bx edge, the first readout word is their header, and a
+# write in the frame that starts 1 ns after the release is read back.
+def reset_n_across_bunch_events(case):
+    """reset_n from the falling edge before a bunch-zero and trigger are
+    captured until they have reached the core, three bunch clocks."""
+    for step in range(27):
+        start = case.spi_free + 8
+        case.cleared(start)
+        third = reset_n_at(case, start, step * CORE_THIRD_PS, (model.XTALK_INTERVAL, 300 + step))
+        first_bunches(case, third)
+        case.read(model.XTALK_INTERVAL)
+
+
+def reset_n_across_readout(case):
+    """reset_n while a full event leaves through the output FIFO, at nine
+    phases of a bunch clock about its eighth and ninth words."""
+    case.write(model.LATENCY, 40)
+    for step in range(18):
+        zero = case.spi_free + 4
+        case.bxz(zero)
+        requested = twelve_hits(case, zero + 4, channel_base=step)
+        trigger = case.trigger_for(requested, zero + 42)
+        case.trig(trigger)
+        case.policy(trigger, trigger, "optional")
+        delay = (19 + step // 9) * BX_PS + (step % 9) * CORE_THIRD_PS
+        third = reset_n_at(case, trigger, delay, (model.LATENCY, 40))
+        first_bunches(case, third)
+        case.read(model.LATENCY)
+
+
+def reset_n_across_register_write(case):
+    """reset_n from 1 ns after the 40th sclk edge of a write frame across
+    the request's crossing into clk_core and its acknowledge. The register
+    keeps its reset value whether the write landed before the reset or not."""
+    for step in range(22):
+        frame = case.write(model.FINE_LO, 0x55, lands=False)
+        delay = int(SCLK_EDGE_NS[40] * 1000) + 1000 + step * CORE_THIRD_PS
+        reset_n_at(case, frame, delay, (model.XTALK_INTERVAL, 400 + step))
+        case.read(model.FINE_LO)
+        case.read(model.XTALK_INTERVAL)
+
+
+def reset_n_across_register_read(case):
+    """reset_n from 1 ns after the 16th sclk edge of a read frame across
+    the request's crossing, and about the sclk edges that take the
+    acknowledge and load the data. The rest of the cut frame is ignored."""
+    delays = [SCLK_EDGE_NS[16] + 1.0 + step * CORE_THIRD_PS / 1000.0 for step in range(18)]
+    delays += [SCLK_EDGE_NS[17] - 10.0, SCLK_EDGE_NS[17] + 10.0,
+               SCLK_EDGE_NS[18] - 10.0, SCLK_EDGE_NS[18] + 10.0]
+    for step, delay_ns in enumerate(delays):
+        frame = case.spi_free
+        case.read(model.ID, check=False)
+        case.reset_n(frame + int(delay_ns * 1000) // BX_PS, int(delay_ns * 1000) % BX_PS, RESET_N_NS)
+        case.write(model.XTALK_INTERVAL, 500 + step)
+        case.read(model.XTALK_INTERVAL)
+
+
+def core_reset_across_bunch_events(case):
+    """core_reset set and cleared by frames moved by a third of a core cycle
+    at a time over two bunch clocks. A trigger meets the set from three
+    clk_bx edges before to two after the 40th sclk edge, and a bunch-zero and
+    trigger meet the clear from one to six edges after it. From the fifth
+    edge on the bunch-zero must synchronize the core, as a link word is
+    taken by then. Before that either outcome is allowed, and a later trigger
+    shows which one the core took."""
+    case.write(model.LATENCY, 40)
+    case.bxz(case.spi_free + 2)
+    for step in range(54):
+        phase = (step % 18) * CORE_THIRD_PS
+        after = (1, 3, 5)[step // 18]
+        start = case.spi_free
+        near_set = first_edge_after(start, SCLK_EDGE_NS[40] + phase / 1000.0) + after - 4
+        case.trig(near_set)
+        case.policy(near_set, near_set, "unsync_alt")
+        case.write(model.CONTROL, model.CONTROL_CORE_RESET, delay_ps=phase)
+        start = case.spi_free
+        case.write(model.CONTROL, 0, delay_ps=phase)
+        zero = first_edge_after(start, SCLK_EDGE_NS[40] + phase / 1000.0) + after - 1
+        probe = zero + case.latency + 3
+        case.bxz(zero)
+        case.trig(zero)
+        case.trig(probe)
+        if after < 5:
+            case.policy(zero, probe, "unsync_alt")
+        case.spi_free = max(case.spi_free, probe + 8)
 
 
 def case_spi(depth):

@@ -28,6 +28,7 @@ module rcc_tb;
   localparam logic [7:0] OP_SPI_LONG  = 8'h33;
   localparam logic [7:0] OP_FIGURE    = 8'h34;
   localparam logic [7:0] OP_RULES     = 8'h35;
+  localparam logic [7:0] OP_SPI_LATE  = 8'h36;
   localparam logic [7:0] OP_RESET_N   = 8'h40;
   localparam logic [7:0] OP_BX_PAUSE  = 8'h41;
   localparam logic [7:0] OP_END       = 8'h7F;
@@ -396,6 +397,14 @@ module rcc_tb;
             automatic logic [31:0] frame_argument = argument;
             automatic int frame_bits = int'(param);
             spi_frame(1'b1, frame_argument[30:16], frame_argument[15:0], frame_bits, -1);
+          join_none
+          OP_SPI_LATE: fork
+            automatic logic [31:0] frame_argument = argument;
+            automatic real frame_delay_ns = real'(param) / 1000.0;
+            begin
+              #(frame_delay_ns);
+              spi_frame(1'b1, frame_argument[30:16], frame_argument[15:0], 40, -1);
+            end
           join_none
           OP_SPI_LONG: fork
             automatic logic [31:0] frame_argument = argument;
