@@ -957,6 +957,16 @@ def case_latency(depth):
         for before in load_patterns():
             event_under_load(case, cycle, before, split)
             cycle += 65
+
+    # Two fetches back to back on one bank: the trigger for R - 2 reads the
+    # slot of R - 1 last and the trigger for R reads it first, eight reads in
+    # a row, while all four filters write that slot. Two earlier triggers
+    # queue the fetch for R - 2 and read the same bank as the writes of R - 1
+    # begin, and a hit of R - 2 in each tube holds up the ports.
+    for crowded in (False, True):
+        for before in back_to_back_patterns():
+            event_under_load(case, cycle, before, False, crowded)
+            cycle += 65
     case.spi_free = max(case.spi_free, cycle + 20)
     for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "TRIGGERS"):
         case.read_counter(name)
@@ -964,14 +974,18 @@ def case_latency(depth):
     return case
 
 
-def event_under_load(case, trigger, before, split):
+def event_under_load(case, trigger, before, split, crowded=False):
     """Twelve hits in bunches R - 1, R and R + 1 of the trigger's event at the
     present latency, each bunch released in one of the three ticks before the
     trigger, and earlier triggers 'before' ticks ahead whose reads meet those
     writes. The hits of R + 1 reach their filters at the upper age edge, from
     all four tubes, or from two tubes with two hits each when 'split'. One
     hit in each of bunches R - 13 to R - 2 gives the earlier events words
-    that a read beside a waiting write must not disturb."""
+    that a read beside a waiting write must not disturb. When 'crowded',
+    bunch R - 2 has a hit in each tube instead, released a tick before those
+    of R - 1 and queued ahead of them at the four ports. The earlier events
+    are then empty, which keeps the output FIFO from truncating the loaded
+    one."""
     hi_eff = max(case.shadow.registers.hi_eff(tube) for tube in range(4))
     requested = (case.bunch_at(trigger) - case.latency) % case.orbit
     last_newest = trigger - (case.latency - hi_eff) - 1
@@ -993,9 +1007,13 @@ def event_under_load(case, trigger, before, split):
         words.append((last_newest - 7, link, model.link_word(
             3 + 8 * index if split else 3, (requested + 1) % case.orbit, 200 - 17 * index,
             40 + index)))
+    if crowded:
+        for index, link in enumerate(other_links):
+            words.append((last_newest - 17, link, model.link_word(
+                22, (requested - 2) % case.orbit, 70 + 37 * index, 90 + index)))
 
     # Earlier bunches, each on the first link free a few ticks after its own
-    for offset in range(2, 14):
+    for offset in range(2, 2 if crowded else 14):
         bunch = (requested - offset) % case.orbit
         first = trigger - case.latency - offset - 5
         placed = False
@@ -1025,6 +1043,14 @@ def load_patterns():
     patterns += [pair for pair in itertools.combinations(range(13, 4, -1), 2)]
     patterns += [three for three in itertools.combinations(range(13, 7, -1), 3)]
     patterns += [(4, 3, 2), (5, 3, 1), (6, 5, 4), (7, 6, 5), (9, 7, 5), (11, 9, 7)]
+    return patterns
+
+
+def back_to_back_patterns():
+    """Ticks by which earlier triggers lead the loaded event's trigger, with
+    the trigger for R - 2 among them."""
+    patterns = [(2,)] + [(ahead, 2) for ahead in range(13, 2, -1)]
+    patterns += [(first, second, 2) for first in range(13, 3, -1) for second in range(first - 1, 2, -1)]
     return patterns
 
 
