@@ -416,7 +416,9 @@ On the routed top of run t2 the steps meet setup at the slow corner with
 
 A readout read has priority over writes and does not wait. An assertion in the
 store and the store testbench check the bound at each of the eight banks, and
-the testbench measures 5 cycles at every bank.
+the testbench measures 5 cycles at every bank. In the top testbench the store
+monitor times every read of the twelve runs and measures 5 cycles, with and
+without contention (section 8.1).
 
 4.4  SRAM read path
 -------------------
@@ -493,10 +495,39 @@ bank under reads and 22 cycles from the request to the SRAM, lies above both
 times. That bound allows a run of four reads after every free cycle. Two fetches
 that follow each other can read one bank eight times in a row (triggers for
 bunches R - 2 and R read the slot of R - 1 back to back), which the model does
-not take. No lost hit is known from that case, because the writes of R - 1 to
-that bank end about six cycles before the reads begin. No case between the
-worst case found and the model's bound is known, and no proof yet covers the
-gap.
+not take.
+
+The ``latency`` run therefore holds 134 events in which the trigger for R - 2
+comes two ticks ahead of the loaded trigger at ``LAT_MIN``, while all four
+filters write the slot of R - 1. Up to two earlier triggers queue the first of
+the two fetches and read the same bank as the writes of R - 1 begin, and half
+of the events add a hit of R - 2 in every tube, queued ahead of R - 1 at the
+ports. No hit is lost in any of the run's 1,000 events. The store monitor
+(section 8.1) gives the figures below for the whole run (``make
+bench-run-latency``, commit "Latency run: two fetches back to back on the bank
+of R - 1 at LAT_MIN").
+
++------------------------------------------------+--------------------------------+
+| Figure                                         | Value                          |
++================================================+================================+
+| Worst write wait, port request to the SRAM     | 13 core cycles                 |
++------------------------------------------------+--------------------------------+
+| Bound of the pipeline model, request to SRAM   | 22 core cycles                 |
++------------------------------------------------+--------------------------------+
+| Runs of eight reads on one bank                | 228                            |
++------------------------------------------------+--------------------------------+
+| Last landing in the slot before the first of   | 3 core cycles or more          |
+| eight reads                                    |                                |
++------------------------------------------------+--------------------------------+
+| Smallest margin from a landing to a read of    | 2 core cycles (a write of R)   |
+| its slot, any read                             |                                |
++------------------------------------------------+--------------------------------+
+| Writes that landed after a read of their slot  | 0                              |
++------------------------------------------------+--------------------------------+
+
+The margins are thin, and the worst wait found lies 9 cycles under the model's
+bound. No proof covers that gap, and the directed cases are evidence, not a
+bound. The gap stays open.
 
 ``LAT_MAX`` is 1,000. The slot of the older neighbour R - 1 opened
 ``LATENCY + 1`` ticks before the trigger and reopens 1,024 ticks after it
@@ -961,7 +992,9 @@ counters over SPI. Its twelve runs are listed below.
 | latency        | accept rules of ``LATENCY``, triggers at ``LAT_MIN`` and at  |
 |                | 1,000 with hits at the window's upper bound, 478 events at   |
 |                | ``LAT_MIN`` with all four filters writing each event's slots |
-|                | while earlier fetches read the same banks                    |
+|                | while earlier fetches read the same banks, 134 events in     |
+|                | which two fetches read the bank of R - 1 eight times in a    |
+|                | row (section 4.5)                                            |
 +----------------+--------------------------------------------------------------+
 | busy           | ``ro_busy`` held long, truncated headers, full trigger       |
 |                | queue, lost triggers and their count in the next header,     |
@@ -976,7 +1009,9 @@ counters over SPI. Its twelve runs are listed below.
 +----------------+--------------------------------------------------------------+
 | resets         | each reset at the shortest length that the ports allow,      |
 |                | together, from a random start state, at each word of an      |
-|                | event, and an access in the first cycle after each           |
+|                | event, and an access in the first cycle after each;          |
+|                | ``reset_n`` stepped across the bunch event, readout and      |
+|                | register crossings, ``core_reset`` across the bunch events   |
 +----------------+--------------------------------------------------------------+
 | spi            | frames, accept rules, counter snapshots, a short frame, a    |
 |                | frame right after ``reset_n``                                |
@@ -993,6 +1028,141 @@ twelve runs (workload, window, crosstalk, calib, overflow, latency, busy, orbit,
 link_reset, core_reset, resets and spi) on the top's synthesized netlist and on
 its routed netlist, 24 runs in all, each from random start states 1 to 3 and
 from all ones, with both ``walk_pipe`` copies simulated from their RTL.
+
+The store monitor (``tb/store_monitor.sv``) binds into the event store and
+follows its read and write handshakes. Because it reaches inside the design,
+the sign-off command runs the testbench without it, and the testbench then
+prints a note in place of the store figures. The project's simulator runs it
+with every run (``make bench-sim``, ``make bench-run-NAME``). A read is timed
+from the edge that registers the readout's request (edge 0 in section 4.3) to
+the edge at which the readout registers the store's answer, both edges
+counted, as in the store testbench. A read is contended when a write of its
+bank stands in the crossbar's grant, the bank's grant register or its write
+register in the cycle in which the read takes the SRAM or in the next, in
+which it looks up the count. Contended reads are counted apart, and reads met
+by the store's reset are left out. The monitor fails a run on a read over 5
+cycles, contended or not, on a read that gets no answer and on a write that
+lands after a read of its slot. It also gives the worst write wait from the
+port request to the SRAM and the smallest margin from a landing to a read of
+the same slot. The figures of the twelve runs (``make bench-sim``, commit
+"Latency run: two fetches back to back on the bank of R - 1 at LAT_MIN") are
+listed below.
+
++----------------+--------------+--------------+--------------+--------------+--------------+
+| Run            | Reads        | Contended    | Reads met by | Worst read   | Worst write  |
+|                | without      | reads        | the store's  | (core        | wait (core   |
+|                | contention   |              | reset        | cycles)      | cycles)      |
++================+==============+==============+==============+==============+==============+
+| workload       | 21,540       | 0            | 0            | 5            | 6            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| window         | 738          | 30           | 0            | 5            | 5            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| crosstalk      | 756          | 0            | 0            | 5            | 6            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| calib          | 360          | 0            | 0            | 5            | 3            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| overflow       | 48           | 0            | 0            | 5            | 3            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| latency        | 11,243       | 757          | 0            | 5            | 13           |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| busy           | 612          | 0            | 0            | 5            | 6            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| orbit          | 394          | 26           | 0            | 5            | 7            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| link_reset     | 784          | 164          | 0            | 5            | 7            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| core_reset     | 812          | 17           | 35           | 5            | 6            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| resets         | 1,048        | 0            | 128          | 5            | 6            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+| spi            | 260          | 148          | 0            | 5            | 8            |
++----------------+--------------+--------------+--------------+--------------+--------------+
+
+Every one of the 38,595 reads without contention and of the 1,142 contended
+reads took 5 core cycles. CI checks the figure of the workload run with
+``scripts/read_bound.py`` (``make read-bound-top``) and runs the latency run
+with the monitor (``make bench-run-latency``). The monitor was seen to fail
+the workload run on a copy of the RTL whose store answers a cycle late
+(``make checks-selftest``).
+
+The resets run steps each reset by a third of a core cycle across the
+crossings that it reaches, as listed below. ``reset_n`` lasts its minimum of
+100 ns. After each ``reset_n``, a bunch-zero and trigger at the third
+``clk_bx`` edge after the release and a trigger two bunches later must give
+flagged headers whose R shows the bunches counted from that zero, the first
+of them must be the first word on ``ro_data``, and a write in the frame that
+starts 1 ns after the release is read back.
+
++-----------------------------+---------------------+-------+-----------------------------------+
+| Crossing                    | Reset, placed       | Steps | Checked after the reset           |
++=============================+=====================+=======+===================================+
+| bunch events, ``clk_bx`` to | ``reset_n``, from   | 27    | the bunch-zero and trigger met by |
+| ``clk_core``                | the falling edge    |       | the reset never give an event     |
+|                             | before a bunch-zero |       |                                   |
+|                             | and trigger are     |       |                                   |
+|                             | captured, over      |       |                                   |
+|                             | three bunch clocks  |       |                                   |
++-----------------------------+---------------------+-------+-----------------------------------+
+| readout words, ``clk_core`` | ``reset_n``, at     | 18    | the cut event is dropped whole,   |
+| to ``clk_bx``               | nine phases about   |       | and no stale word follows         |
+|                             | the eighth and      |       |                                   |
+|                             | ninth word of a     |       |                                   |
+|                             | full event          |       |                                   |
++-----------------------------+---------------------+-------+-----------------------------------+
+| register request and        | ``reset_n``, from   | 22    | the register written by the frame |
+| acknowledge of a write      | 1 ns after the 40th |       | met by the reset holds its reset  |
+| frame                       | ``spi_sclk`` edge   |       | value                             |
++-----------------------------+---------------------+-------+-----------------------------------+
+| register request and        | ``reset_n``, from   | 22    | the next frame's write is read    |
+| acknowledge of a read frame | 1 ns after the 16th |       | back                              |
+|                             | edge, and about the |       |                                   |
+|                             | 17th and 18th       |       |                                   |
++-----------------------------+---------------------+-------+-----------------------------------+
+| bunch events into the       | ``core_reset``, set | 54    | a trigger at the set gives a full |
+| bunch counters              | and cleared by the  |       | event or a flagged header; a      |
+|                             | shortest pair of    |       | bunch-zero from the fifth         |
+|                             | frames, moved over  |       | ``clk_bx`` edge after the         |
+|                             | two bunch clocks    |       | clearing frame's 40th edge        |
+|                             |                     |       | synchronizes the core             |
++-----------------------------+---------------------+-------+-----------------------------------+
+
+All steps pass (``make bench-run-resets``, commit "Resets run: reset_n and
+core_reset stepped across the bunch event, readout and register crossings"),
+and the run passes from random start states 1 to 3 with the whole chip in two
+states (``make bench-random``). Every trigger at the set of ``core_reset``
+gave a flagged header. Three edges before the 40th ``spi_sclk`` edge, its
+fetch met the reset; one edge before, 8 of 18 triggers came in the reset;
+two edges after, all did. A bunch-zero at the first ``clk_bx`` edge after the
+clearing frame's 40th edge synchronized the core in 10 of 18 phases, and one
+at the third or the fifth edge in all 18.
+
+The items below are open.
+
+- The Interface gives no ``clk_bx`` edge after the write that clears
+  ``core_reset`` from which a bunch-zero acts. The run requires it from the
+  fifth edge on, close to the five ``clk_bx`` cycles after which link words
+  are taken, and found it acting from the third.
+- ``core_reset`` and ``link_reset`` last at least 1 µs, but two SPI frames
+  make no pulse shorter than about 4.1 µs. The top testbench gives each the
+  shortest pulse that SPI makes, and only the unit testbenches give shorter
+  ones.
+- Neither domain reset reaches the three crossings above, because their
+  FIFOs and the register handshake are cleared by ``reset_n`` alone.
+  ``core_reset`` is stepped across the bunch events where they reach the
+  bunch counters, and ``link_reset`` is stepped across no crossing but the
+  link words.
+- The register request of a write crosses within 50 ns of the 40th
+  ``spi_sclk`` edge, while ``spi_cs_n`` is still low, and a read's
+  acknowledge crosses inside its frame. The ``reset_n`` steps across them
+  therefore start with ``spi_cs_n`` low, which the Interface, section 11.2,
+  does not allow for the minimum length.
+- The reference model counts the output FIFO's room without the 25 words that
+  an earlier fetch holds until its header is written. With three fetches
+  ahead carrying hits, it expected full events where the chip, as the
+  Interface, section 8.3, states, sent 3 truncated headers. The directed
+  cases of section 4.5 keep the earlier events empty to stay clear of this.
+- The random start states of ``make bench-random`` cover the resets run
+  only.
 
 8.2  Protocol models
 --------------------
@@ -1068,6 +1238,10 @@ seen to fail on a bad input kept with it.
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
++------------------------------------+---------------------------------+------------------------------------+
+| Read bound of 5 cycles in the top  | ``scripts/read_bound.py`` on    | 5 cycles over 21,540 reads without |
+| testbench                          | the store monitor's workload    | contention                         |
+|                                    | run                             |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
 | orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
@@ -1199,6 +1373,10 @@ The figures of this specification come from the sources below.
 +--------------------------------------------+------------------------------------------+
 | Read bound of 5 cycles, 40.08 M hits/s     | store testbench, workload run of the top |
 |                                            | testbench                                |
++--------------------------------------------+------------------------------------------+
+| Reads and write waits of the top runs,     | store monitor of the top testbench,      |
+| write wait of 13 cycles, margins of 2 and  | ``make bench-sim``                       |
+| 3 cycles, reset outcomes                   |                                          |
 +--------------------------------------------+------------------------------------------+
 | Routed timing, IR drop and power of the    | run m5 (``make signoff``)                |
 | top, ``clk_bx`` insertion, cell counts     |                                          |
