@@ -7,15 +7,17 @@ THREADS      ?= 4
 PROJECT_CHECKS = $(BUILD)/checks
 CHECK_CASES    = tests/cases
 
-.PHONY: flat-timing em-check link-insertion read-bound pads pads-check
-.PHONY: flat-timing-selftest em-check-selftest link-insertion-selftest read-bound-selftest pads-selftest
+.PHONY: flat-timing em-check link-insertion clock-tree read-bound pads pads-check
+.PHONY: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest
+.PHONY: pads-selftest
 .PHONY: project-checks project-checks-selftest
 
-project-checks: flat-timing link-insertion read-bound pads-check routed-layers
+project-checks: flat-timing link-insertion clock-tree read-bound pads-check routed-layers
 	$(MAKE) em-check LEVEL=walk_pipe
 	$(MAKE) em-check LEVEL=rcc_top
 
-project-checks-selftest: flat-timing-selftest em-check-selftest link-insertion-selftest read-bound-selftest pads-selftest
+project-checks-selftest: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest \
+                         read-bound-selftest pads-selftest
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -70,47 +72,116 @@ em-check-selftest:
 	done
 
 # ----------------------------------------------------------------------------
-# clk_bx insertion at the link capture registers
+# Routed chip in the timer, every mode and corner
 # ----------------------------------------------------------------------------
-# The specification's 1.00 ns budget holds at the fast corner, so only the fast
-# extraction of both levels is read. A run passes only on its closing line.
+# The partition is read as a hierarchical instance with its own extraction.
+# A session passes only on its closing line.
 PIPE_EXTRACTED = $(BUILD)/signoff/walk_pipe/parasitics
 TOP_EXTRACTED  = $(BUILD)/signoff/rcc_top/parasitics
-LINK_INSERTION = $(PROJECT_CHECKS)/link_insertion
+TIMED_MODES    = func shift
+TIMED_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Arguments: SDC, top netlist, top parasitics, registers expected, log
-define link_insertion_run
-SDC=$(1) TOP_NETLIST=$(2) TOP_SPEF=$(3) LINK_REGISTERS=$(4) \
-  sta -no_splash -threads $(THREADS) -exit scripts/link_insertion.tcl > $(5) 2>&1
+# Arguments: script, mode, corner, SDC, top netlist, top parasitics, partition
+# netlist, partition parasitics, target table, log
+define clock_session
+MODE=$(2) CORNER=$(3) SDC=$(4) TOP_NETLIST=$(5) TOP_SPEF=$(6) PIPE_NETLIST=$(7) PIPE_SPEF=$(8) \
+  TARGETS=$(9) sta -no_splash -threads $(THREADS) -exit scripts/$(1).tcl > $(10) 2>&1
 endef
+
+# Arguments: exit status, log, closing line
+define session_passed
+test $(1) -eq 0 && tail -n 1 $(2) | grep -qx "$(3)"
+endef
+
+# ----------------------------------------------------------------------------
+# Clock insertion at the link capture registers
+# ----------------------------------------------------------------------------
+# Each mode and corner has its own budget. The link registers take clk_bx in
+# func and clk_core through the clock muxes' test arm in shift.
+LINK_INSERTION = $(PROJECT_CHECKS)/link_insertion
+LINK_BUDGETS   = constraints/link_insertion.csv
 
 link-insertion:
 	@mkdir -p $(LINK_INSERTION)
-	@test -s $(BUILD)/rcc_top/final.v -a -s $(TOP_EXTRACTED)/fast_1p32V_m40C.spef \
-	  || { echo "LINK INSERTION FAIL: rcc_top has no routed netlist and fast extraction ($(BUILD)/rcc_top/final.v, $(TOP_EXTRACTED)/fast_1p32V_m40C.spef), so its finished clk_bx tree cannot be measured"; exit 1; }
-	@PIPE_NETLIST=$(BUILD)/walk_pipe/final.v PIPE_SPEF=$(PIPE_EXTRACTED)/fast_1p32V_m40C.spef \
-	  $(call link_insertion_run,constraints/func.sdc,$(BUILD)/rcc_top/final.v,$(TOP_EXTRACTED)/fast_1p32V_m40C.spef,40,$(LINK_INSERTION)/rcc_top_fast.log); \
-	  status=$$?; sed -n '/^clk_bx insertion/,$$p' $(LINK_INSERTION)/rcc_top_fast.log; grep "^Error" $(LINK_INSERTION)/rcc_top_fast.log; \
-	  test $$status -eq 0 && tail -n 1 $(LINK_INSERTION)/rcc_top_fast.log | grep -qx "LINK INSERTION PASS" \
-	  || { echo "LINK INSERTION FAIL: see $(LINK_INSERTION)/rcc_top_fast.log"; exit 1; }
+	@status=0; \
+	for mode in $(TIMED_MODES); do for corner in $(TIMED_CORNERS); do \
+	  log=$(LINK_INSERTION)/$${mode}_$$corner.log; \
+	  LINK_REGISTERS=40 $(call clock_session,link_insertion,$$mode,$$corner,constraints/$$mode.sdc,$(BUILD)/rcc_top/final.v,$(TOP_EXTRACTED)/$$corner.spef,$(BUILD)/walk_pipe/final.v,$(PIPE_EXTRACTED)/$$corner.spef,$(LINK_BUDGETS),$$log); \
+	  code=$$?; \
+	  if $(call session_passed,$$code,$$log,LINK INSERTION PASS); then \
+	    sed -n '/insertion at the link/,/^clock pad/p' $$log; \
+	  else \
+	    grep "insertion at the link\|^Error" $$log; tail -n 1 $$log; status=1; \
+	  fi; \
+	done; done; \
+	test $$status -eq 0 || { echo "LINK INSERTION FAIL: see $(LINK_INSERTION)"; exit 1; }
+	@echo "LINK INSERTION PASS"
 
 # A top stand-in with one link register behind eight clock buffers, then the
-# same without parasitics and with the real top's count of registers
+# same without parasitics, with the real top's count of registers, at the slow
+# corner in shift through the clock mux, and at a corner with no budget
 LINK_INSERTION_CASES = $(CHECK_CASES)/link_insertion
 link-insertion-selftest:
 	@mkdir -p $(PROJECT_CHECKS)
-	@for case in late:3:rcc_top_late_link.spef:"1 of 3 link capture registers over the 1.00 ns budget, worst 1\.[0-9]* ns at u_core.u_link1.data_pad_reg\[1\]/CLK" \
-	             unextracted:3:missing.spef:"TOP_SPEF .* is missing or empty" \
-	             short:40:rcc_top_late_link.spef:"3 link capture registers found, 40 expected"; do \
-	  name=$${case%%:*}; rest=$${case#*:}; count=$${rest%%:*}; rest=$${rest#*:}; spef=$${rest%%:*}; message=$${rest#*:}; \
+	@for case in late:func:fast_1p32V_m40C:3:rcc_top_late_link.spef:$(LINK_BUDGETS):"1 of 3 link capture registers over the 1.00 ns budget, worst 1\.[0-9]* ns at u_core.u_link1.data_pad_reg\[1\]/CLK" \
+	             unextracted:func:fast_1p32V_m40C:3:missing.spef:$(LINK_BUDGETS):"TOP_SPEF .* is missing or empty" \
+	             short:func:fast_1p32V_m40C:40:rcc_top_late_link.spef:$(LINK_BUDGETS):"3 link capture registers found, 40 expected" \
+	             shift_slow:shift:slow_1p08V_125C:3:rcc_top_late_link.spef:$(LINK_BUDGETS):"1 of 3 link capture registers over the 0.99 ns budget, worst [0-9.]* ns at u_core.u_link1.data_pad_reg\[1\]/CLK" \
+	             unbudgeted:func:typ_1p20V_25C:3:rcc_top_late_link.spef:$(LINK_INSERTION_CASES)/budgets_fast.csv:"no budget in .* for func mode at typ_1p20V_25C"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; \
+	  count=$${rest%%:*}; rest=$${rest#*:}; spef=$${rest%%:*}; rest=$${rest#*:}; budgets=$${rest%%:*}; message=$${rest#*:}; \
 	  log=$(PROJECT_CHECKS)/link_insertion_$$name.log; \
-	  if $(call link_insertion_run,$(LINK_INSERTION_CASES)/rcc_top_late_link.sdc,$(LINK_INSERTION_CASES)/rcc_top_late_link.v,$(LINK_INSERTION_CASES)/$$spef,$$count,$$log); then \
+	  if LINK_REGISTERS=$$count $(call clock_session,link_insertion,$$mode,$$corner,$(LINK_INSERTION_CASES)/rcc_top_late_link_$$mode.sdc,$(LINK_INSERTION_CASES)/rcc_top_late_link.v,$(LINK_INSERTION_CASES)/$$spef,,,$$budgets,$$log); then \
 	    echo "link insertion case $$name passed"; exit 1; \
 	  fi; \
 	  grep -q "$$message" $$log || { tail -n 5 $$log; echo "link insertion case $$name failed for another reason"; exit 1; }; \
 	  echo "link insertion case $$name refused as expected"; \
 	done
 	@sed -n '/^register/,/^$$/p' $(PROJECT_CHECKS)/link_insertion_late.log
+
+# ----------------------------------------------------------------------------
+# Skew and insertion of every clock
+# ----------------------------------------------------------------------------
+CLOCK_TREE         = $(PROJECT_CHECKS)/clock_tree
+CLOCK_TREE_TARGETS = constraints/clock_tree.csv
+
+clock-tree:
+	@mkdir -p $(CLOCK_TREE)
+	@status=0; rm -f $(CLOCK_TREE)/figures.txt; \
+	for mode in $(TIMED_MODES); do for corner in $(TIMED_CORNERS); do \
+	  log=$(CLOCK_TREE)/$${mode}_$$corner.log; \
+	  $(call clock_session,clock_tree,$$mode,$$corner,constraints/$$mode.sdc,$(BUILD)/rcc_top/final.v,$(TOP_EXTRACTED)/$$corner.spef,$(BUILD)/walk_pipe/final.v,$(PIPE_EXTRACTED)/$$corner.spef,$(CLOCK_TREE_TARGETS),$$log); \
+	  code=$$?; \
+	  sed -n '/^Clock trees/,/^$$/p' $$log | grep -v "^CLOCK figures\|^$$"; \
+	  grep "^CLOCK figures" $$log >> $(CLOCK_TREE)/figures.txt; \
+	  $(call session_passed,$$code,$$log,CLOCK TREE PASS) || { grep "^  \|^Error" $$log; tail -n 1 $$log; status=1; }; \
+	done; done; \
+	test $$status -eq 0 || { echo "CLOCK TREE FAIL: see $(CLOCK_TREE)"; exit 1; }
+	@echo "CLOCK TREE PASS"
+
+# A small top with a partition: within its own targets, then with one clk_bx
+# leaf on a long wire, without the partition's parasitics, with a clock net
+# left out of the top's, and with the functional clock muxes set to test
+CLOCK_TREE_CASES = $(CHECK_CASES)/clock_tree
+clock-tree-selftest:
+	@mkdir -p $(PROJECT_CHECKS)
+	@log=$(PROJECT_CHECKS)/clock_tree_good.log; \
+	  $(call clock_session,clock_tree,func,typ_1p20V_25C,$(CLOCK_TREE_CASES)/rcc_top_func.sdc,$(CLOCK_TREE_CASES)/rcc_top.v,$(CLOCK_TREE_CASES)/rcc_top.spef,$(CLOCK_TREE_CASES)/walk_pipe.v,$(CLOCK_TREE_CASES)/walk_pipe.spef,$(CLOCK_TREE_CASES)/targets.csv,$$log); \
+	  code=$$?; $(call session_passed,$$code,$$log,CLOCK TREE PASS) || { tail -n 5 $$log; echo "clock tree stand-in did not pass"; exit 1; }
+	@sed -n '/^Clock trees/,/^$$/p' $(PROJECT_CHECKS)/clock_tree_good.log | grep -v "^CLOCK figures"
+	@for case in late:rcc_top_func.sdc:rcc_top_late.spef:walk_pipe.spef:"clk_bx skew [0-9.]* ns over its 0.10 ns target" \
+	             unextracted:rcc_top_func.sdc:rcc_top.spef:missing.spef:"PIPE_SPEF .* is missing or empty" \
+	             partial:rcc_top_func.sdc:rcc_top_partial.spef:walk_pipe.spef:"clock nets without parasitics at 1 drivers (clk_bx_leaf_buf/X)" \
+	             no_sinks:rcc_top_test_muxes.sdc:rcc_top.spef:walk_pipe.spef:"spi_sclk reaches no register or SRAM clock pin"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; top_spef=$${rest%%:*}; rest=$${rest#*:}; \
+	  pipe_spef=$${rest%%:*}; message=$${rest#*:}; \
+	  log=$(PROJECT_CHECKS)/clock_tree_$$name.log; \
+	  if $(call clock_session,clock_tree,func,typ_1p20V_25C,$(CLOCK_TREE_CASES)/$$sdc,$(CLOCK_TREE_CASES)/rcc_top.v,$(CLOCK_TREE_CASES)/$$top_spef,$(CLOCK_TREE_CASES)/walk_pipe.v,$(CLOCK_TREE_CASES)/$$pipe_spef,$(CLOCK_TREE_CASES)/targets.csv,$$log); then \
+	    echo "clock tree case $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "$$message" $$log || { tail -n 5 $$log; echo "clock tree case $$name failed for another reason"; exit 1; }; \
+	  echo "clock tree case $$name refused as expected"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Five-cycle read bound of the store

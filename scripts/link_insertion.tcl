@@ -1,70 +1,24 @@
 # ============================================================================
-# link_insertion.tcl : clk_bx insertion at the link capture registers
+# link_insertion.tcl : clock insertion at the link capture registers
 # ============================================================================
 
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set budget 1.00
-set problems {}
+set check "LINK INSERTION"
+source [file join [file dirname [info script]] clock_session.tcl]
 
-proc stop {reason} {
-  puts "LINK INSERTION FAIL: $reason"
-  exit 1
+# The mode's row names the clock of the link capture registers
+set budgets [need TARGETS]
+set row [target_row $budgets ""]
+if {$row eq ""} {
+  stop "no budget in $budgets for $mode mode at $corner"
 }
-
-proc need {variable} {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    stop "$variable is not set"
-  }
-  if {![file isfile $::env($variable)] || [file size $::env($variable)] == 0} {
-    stop "$variable $::env($variable) is missing or empty"
-  }
-  return $::env($variable)
-}
-
-# ----------------------------------------------------------------------------
-# Libraries, fast corner
-# ----------------------------------------------------------------------------
-# The kit's SRAM views have no -40 C corner, so the fast corner takes -55 C.
-read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $sram_dir/lib/${master}_fast_1p32V_m55C.lib
-}
-
-# ----------------------------------------------------------------------------
-# Netlists and parasitics
-# ----------------------------------------------------------------------------
-set top_netlist [need TOP_NETLIST]
-set top_spef [need TOP_SPEF]
-set sdc [need SDC]
-set pipe_given [expr {[info exists ::env(PIPE_NETLIST)] && $::env(PIPE_NETLIST) ne ""}]
-
-read_verilog $top_netlist
-if {$pipe_given} {
-  read_verilog [need PIPE_NETLIST]
-}
-if {![link_design rcc_top]} {
-  stop "rcc_top does not link"
-}
-
-read_spef $top_spef
-set pipes [get_cells -quiet -hierarchical -filter "ref_name == walk_pipe"]
-if {[llength $pipes] > 0 && !$pipe_given} {
-  stop "the top holds the partition but PIPE_NETLIST is not set"
-}
-foreach pipe $pipes {
-  read_spef -path [get_full_name $pipe] [need PIPE_SPEF]
-}
-
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+set link_clock [dict get $row clock]
+set budget [dict get $row max_insertion_ns]
 
 # ----------------------------------------------------------------------------
 # Link capture registers
 # ----------------------------------------------------------------------------
-# Scan inputs are left out. The chains enter on the link pads, but their scan
-# inputs are idle in functional mode.
+# Scan inputs are left out, so both modes measure the same 40 registers. The
+# chains enter on the link frame pads, at chain heads elsewhere in the trees.
 set link_clock_pins {}
 foreach port [get_ports -quiet {link*}] {
   foreach endpoint [get_fanout -from $port -flat -endpoints_only] {
@@ -95,7 +49,7 @@ if {$found == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics on the clk_bx tree
+# Parasitics on the tree
 # ----------------------------------------------------------------------------
 # Only the wires from the clock pad to the capture registers must be fully
 # annotated. The ports and the board side of the pads carry no layout wire.
@@ -118,49 +72,29 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {[llength $unannotated] > 0} {
-  lappend problems "[llength $unannotated] clk_bx tree pins without full parasitics ([lrange $unannotated 0 2])"
+  lappend problems "[llength $unannotated] $link_clock tree pins without full parasitics ([lrange $unannotated 0 2])"
 }
 
-# ----------------------------------------------------------------------------
-# Arrivals
-# ----------------------------------------------------------------------------
-# Arrivals are read from pins only once the timer has run
-report_checks -path_delay min -group_path_count 1 > /dev/null
-
-# Insertion counts from the clock pad's core side to the register's clock pin.
-# The late arrival is taken, with the 5% derate of the SDC, because a late
-# clock edge eats the link hold.
-proc pad_arrival {clock} {
-  set pin [get_pins -quiet u_pad_$clock.u_cell/p2c]
-  if {$pin eq ""} {
-    stop "no clock pad pin u_pad_$clock.u_cell/p2c"
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    stop "no $clock arrival at its pad"
-  }
-  return $arrival
-}
-
-proc insertion {pin pad} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+proc insertion {pin clock pad} {
+  set arrival [rising_arrival $pin $clock]
+  if {$arrival eq ""} {
     return ""
   }
   return [expr {$arrival - $pad}]
 }
 
 # ----------------------------------------------------------------------------
-# clk_bx at the link capture registers
+# Insertion at the link capture registers
 # ----------------------------------------------------------------------------
-set bx_pad [pad_arrival clk_bx]
+# The late arrival is taken, because a late clock edge eats the link hold
+set link_pad [pad_arrival $link_clock]
 set rows {}
 foreach pin $link_clock_pins {
   set name [get_full_name $pin]
   set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
-  set value [insertion $pin $bx_pad]
-  if {$clocks ne "clk_bx" || $value eq ""} {
-    lappend problems "$name is clocked by {$clocks}, not by clk_bx alone"
+  set value [expr {$clocks eq $link_clock ? [insertion $pin $link_clock $link_pad] : ""}]
+  if {$value eq ""} {
+    lappend problems "$name is clocked by {$clocks}, not by $link_clock alone"
     continue
   }
   lappend rows [list $name $value]
@@ -168,8 +102,8 @@ foreach pin $link_clock_pins {
 set rows [lsort -real -decreasing -index 1 $rows]
 
 puts ""
-puts "clk_bx insertion at the link capture registers, fast corner"
-puts [format "clock pad arrival %.3f ns, budget %.2f ns, %d registers" $bx_pad $budget [llength $rows]]
+puts "$link_clock insertion at the link capture registers, $mode mode, $corner"
+puts [format "clock pad arrival %.3f ns, budget %.2f ns, %d registers" $link_pad $budget [llength $rows]]
 puts ""
 puts [format "%-60s %12s" register insertion_ns]
 set over 0
@@ -195,13 +129,13 @@ set srams [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
 if {[llength $srams] > 0} {
   set core_pad [pad_arrival clk_core]
   puts ""
-  puts "clk_core insertion at the SRAMs and their registers, fast corner (information)"
+  puts "clk_core insertion at the SRAMs and their registers, $mode mode, $corner (information)"
   puts [format "clock pad arrival %.3f ns" $core_pad]
   puts ""
   puts [format "%-60s %8s %9s %9s %9s %9s" macro clock_ns registers min_ns mean_ns max_ns]
   foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
     set clock_pin [get_pins -quiet -of_objects $sram -filter "name == A_CLK"]
-    set macro_value [insertion $clock_pin $core_pad]
+    set macro_value [insertion $clock_pin clk_core $core_pad]
     set inputs [get_pins -quiet -of_objects $sram -filter "direction == input && is_register_clock == 0"]
     set outputs [get_pins -quiet -of_objects $sram -filter "direction == output"]
     set beside {}
@@ -224,7 +158,7 @@ if {[llength $srams] > 0} {
       if {[get_cells -of_objects $pin] eq $sram} {
         continue
       }
-      set value [insertion $pin $core_pad]
+      set value [insertion $pin clk_core $core_pad]
       if {$value ne ""} {
         lappend values $value
       }

@@ -8,15 +8,18 @@ from pathlib import Path
 
 LINK = r"u_core\.u_link1\."
 STORE = r"u_core\.u_store\."
+MUX = r"u_core\.u_clk_rst\.u_bx_mux\.u_cell"
 
 # Net, total capacitance in pF, branch resistance in ohm, driver pin, load pins
-NETS = [("clk_bx_pad", 0.020, 10.0, r"u_pad_clk_bx\.u_cell:p2c", ["clk_bx_root_buf:A"]),
+NETS = [("clk_bx_pad", 0.020, 10.0, r"u_pad_clk_bx\.u_cell:p2c", [MUX + ":A0"]),
+        ("test_mode_pad", 0.010, 10.0, r"u_pad_test_mode\.u_cell:p2c", [MUX + ":S"]),
+        ("clk_bx_muxed", 0.010, 10.0, MUX + ":X", ["clk_bx_root_buf:A"]),
         ("clk_bx_root", 0.030, 15.0, "clk_bx_root_buf:X",
          [LINK + "frame_pad_reg:CLK", LINK + r"data_pad_reg\[0\]:CLK", "clk_bx_late_buf0:A"])]
 for stage in range(8):
     load = f"clk_bx_late_buf{stage + 1}:A" if stage < 7 else LINK + r"data_pad_reg\[1\]:CLK"
     NETS.append((f"clk_bx_late[{stage}]", 0.040, 75.0, f"clk_bx_late_buf{stage}:X", [load]))
-NETS += [("clk_core_pad", 0.020, 10.0, r"u_pad_clk_core\.u_cell:p2c", ["clk_core_root_buf:A"]),
+NETS += [("clk_core_pad", 0.030, 10.0, r"u_pad_clk_core\.u_cell:p2c", ["clk_core_root_buf:A", MUX + ":A1"]),
          ("clk_core_root", 0.040, 20.0, "clk_core_root_buf:X",
           [STORE + "address_reg:CLK", STORE + "u_macro:A_CLK", STORE + "read_reg:CLK"])]
 
@@ -38,6 +41,7 @@ HEADER = """*SPEF "IEEE 1481-1998"
 *PORTS
 clk_bx I
 clk_core I
+test_mode I
 link1_frame I
 link1_data[0] I
 link1_data[1] I

@@ -1,13 +1,16 @@
 // ============================================================================
 // rcc_top_late_link.v : top stand-in with one late link register
 // ============================================================================
-module rcc_top (clk_bx, clk_core, link1_frame, link1_data);
+module rcc_top (clk_bx, clk_core, test_mode, link1_frame, link1_data);
  input clk_bx;
  input clk_core;
+ input test_mode;
  input link1_frame;
  input [1:0] link1_data;
 
  wire clk_bx_pad;
+ wire clk_bx_muxed;
+ wire test_mode_pad;
  wire clk_bx_root;
  wire [7:0] clk_bx_late;
  wire clk_core_pad;
@@ -23,13 +26,17 @@ module rcc_top (clk_bx, clk_core, link1_frame, link1_data);
  // Clock pads
  sg13g2_IOPadIn \u_pad_clk_bx.u_cell  (.pad(clk_bx), .p2c(clk_bx_pad));
  sg13g2_IOPadIn \u_pad_clk_core.u_cell  (.pad(clk_core), .p2c(clk_core_pad));
+ sg13g2_IOPadIn \u_pad_test_mode.u_cell  (.pad(test_mode), .p2c(test_mode_pad));
+
+ // Test arm: clk_core in shift
+ sg13g2_mux2_1 \u_core.u_clk_rst.u_bx_mux.u_cell  (.A0(clk_bx_pad), .A1(clk_core_pad), .S(test_mode_pad), .X(clk_bx_muxed));
 
  // Link pads and their capture registers
  sg13g2_IOPadIn \u_pad_link1_frame.u_cell  (.pad(link1_frame), .p2c(frame_pad));
  sg13g2_IOPadIn \g_link1_data[0].u_pad.u_cell  (.pad(link1_data[0]), .p2c(data_pad[0]));
  sg13g2_IOPadIn \g_link1_data[1].u_pad.u_cell  (.pad(link1_data[1]), .p2c(data_pad[1]));
 
- sg13g2_buf_4 clk_bx_root_buf (.A(clk_bx_pad), .X(clk_bx_root));
+ sg13g2_buf_4 clk_bx_root_buf (.A(clk_bx_muxed), .X(clk_bx_root));
  sg13g2_dfrbpq_1 \u_core.u_link1.frame_pad_reg  (.CLK(clk_bx_root), .D(frame_pad), .RESET_B(1'b1), .Q(frame_captured));
  sg13g2_dfrbpq_1 \u_core.u_link1.data_pad_reg[0]  (.CLK(clk_bx_root), .D(data_pad[0]), .RESET_B(1'b1), .Q(data_captured[0]));
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# rcc_top_late_link.sdc : clocks and link inputs of the stand-in
+# rcc_top_func.sdc : stand-in clocks, functional mode
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 create_clock -name clk_core -period 8.316 [get_ports clk_core]
 create_clock -name clk_bx   -period 24.95 [get_ports clk_bx]
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -17,13 +18,12 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode: the test muxes pass clk_bx and spi_sclk
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
 # Board
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-
-# ----------------------------------------------------------------------------
-# Link inputs, timed at the pin
-# ----------------------------------------------------------------------------
-set link_inputs [get_ports {link*}]
-set_input_delay -clock clk_bx -max 16.2 $link_inputs
-set_input_delay -clock clk_bx -min 2.0  $link_inputs
