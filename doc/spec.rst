@@ -811,45 +811,72 @@ their test enable driven in shift.
 bunch event capture at the north and the output registers at the east. Its tree
 therefore spans the die. The longest branch, from pin 77 to the far ends of the
 south and west sides, runs about 3.0 mm. Because the link inputs may change 2.0
-ns after the edge at the pin, the tree's insertion to the capture registers at
-the fast corner is limited as derived below. The pad delays are read from the
-kit's Liberty view of sg13g2_IOPadIn at the fast corner.
+ns after the edge at the pin, the tree's insertion to the capture registers is
+limited as derived below. In shift mode the same registers take ``clk_core``
+through the test arm of the clock mux, and the tester's inputs also hold 2.0 ns
+after the edge at the pin, so the same limits apply. The pad delays are read
+from the kit's Liberty views of sg13g2_IOPadIn at 0.12 ns input transition and
+0.024 pF, the first point of their tables.
 
-+--------------------------------------------------------+--------------------------------+
-| Item                                                   | Time                           |
-+========================================================+================================+
-| Earliest link data change at the pin                   | 2.00 ns                        |
-+--------------------------------------------------------+--------------------------------+
-| Input pad, rising, fast corner, less 5% OCV            | 0.05 ns                        |
-+--------------------------------------------------------+--------------------------------+
-| Earliest data at the capture register                  | 2.05 ns                        |
-+--------------------------------------------------------+--------------------------------+
-| Hold uncertainty                                       | 0.05 ns                        |
-+--------------------------------------------------------+--------------------------------+
-| Latest clock edge allowed at the register              | 2.00 ns                        |
-+--------------------------------------------------------+--------------------------------+
-| Clock pad, rising, fast corner                         | 0.05 ns                        |
-+--------------------------------------------------------+--------------------------------+
-| Largest insertion after the clock pad, with 5% OCV     | 2.00 / 1.05 - 0.05 = 1.85 ns   |
-+--------------------------------------------------------+--------------------------------+
-| Insertion budget at the fast corner                    | 1.00 ns                        |
-+--------------------------------------------------------+--------------------------------+
++--------------------------------------------------------+------------+------------+------------+
+| Item                                                   | Slow       | Typical    | Fast       |
++========================================================+============+============+============+
+| Earliest link data change at the pin                   | 2.00 ns    | 2.00 ns    | 2.00 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Input pad, rising, less 5% OCV                         | 0.12 ns    | 0.08 ns    | 0.05 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Earliest data at the capture register                  | 2.12 ns    | 2.08 ns    | 2.05 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Hold uncertainty                                       | 0.05 ns    | 0.05 ns    | 0.05 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Latest clock edge allowed at the register              | 2.07 ns    | 2.03 ns    | 2.00 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Clock pad, rising                                      | 0.13 ns    | 0.08 ns    | 0.05 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Largest insertion after the clock pad, with 5% OCV     | 1.84 ns    | 1.85 ns    | 1.85 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Hold margin                                            | 0.85 ns    | 0.85 ns    | 0.85 ns    |
++--------------------------------------------------------+------------+------------+------------+
+| Insertion budget                                       | 0.99 ns    | 1.00 ns    | 1.00 ns    |
++--------------------------------------------------------+------------+------------+------------+
 
-The capture register's hold time is negative in the kit's Liberty view and is
-taken as 0. The capture registers sit beside their pads, and the tree is
-balanced with its insertion at the fast corner kept within 1.0 ns, which leaves
-0.85 ns of hold margin. A check of the project measures the insertion from the
-``clk_bx`` pad to each of the 40 link capture registers against this budget.
+The largest insertion is the latest clock edge divided by 1.05, less the clock
+pad (2.00 / 1.05 - 0.05 = 1.85 ns at the fast corner). The capture register's
+hold time for rising data is negative at every corner in the kit's Liberty view
+(-0.24, -0.15 and -0.10 ns at its smallest slews) and is taken as 0. Falling
+data leave the pad at least 0.25 ns later, more than the hold of up to 0.15 ns
+that falling data need. The capture registers sit beside their pads, and
+each budget keeps 0.85 ns of hold margin.
+
+Note that the three limits are nearly equal, because the 2.0 ns at the pin does
+not scale with the corner, while a tree is about twice as slow at the slow
+corner as at the fast one. A tree that meets 1.00 ns at the fast corner
+therefore takes about 2.0 ns at the slow corner, over its 1.84 ns limit, and
+the link hold at the slow and typical corners is then met only with the delay
+cells that hold repair puts on the link paths. The budgets of the slow and
+typical corners are not met by any tree that spans the die (section 6.5).
+
+A check of the project measures the insertion from the clock pad to each of the
+40 link capture registers in both modes at every corner against these budgets.
 The skew of the port registers against their mean is left to the clocks check
-of the sign-off command, which passes. On the routed top of run m5 the
-insertion is 0.88 to 1.03 ns, and 18 of the 40 registers lie up to 28 ps over
-the budget. The link inputs meet hold in that sign-off run nonetheless, with
-the delay cells that hold repair puts on their paths. Setup is not at risk, because data that arrive 16.2 ns
-after the edge leave 8.75 ns, a third of the bunch period, for the pad, the wire
-and the setup. These need about 1.1 ns at the slow corner, besides the 0.6 ns
-uncertainty. The readout outputs leave ``clk_bx`` at the east pads and must be
-valid 12 ns after the edge, of which the 16 mA pad into 10 pF takes about 4.3 ns
-at the slow corner.
+of the sign-off command, which passes. The insertion on the routed top of run
+m5 is given below. The link inputs meet hold in that sign-off run at every
+corner nonetheless, with the delay cells that hold repair puts on their paths.
+
++----------------------+----------------------+----------------------+----------------------+
+| Mode, clock          | Slow                 | Typical              | Fast                 |
++======================+======================+======================+======================+
+| func, ``clk_bx``     | 2.256 to 2.348 ns    | 1.445 to 1.507 ns    | 0.984 to 1.028 ns,   |
+|                      |                      |                      | 18 registers over    |
++----------------------+----------------------+----------------------+----------------------+
+| shift, ``clk_core``  | 2.407 to 2.499 ns    | 1.595 to 1.656 ns    | 1.130 to 1.175 ns    |
++----------------------+----------------------+----------------------+----------------------+
+
+Setup is not at risk, because data that arrive 16.2 ns after the edge leave 8.75
+ns, a third of the bunch period, for the pad, the wire and the setup. These need
+about 1.1 ns at the slow corner, besides the 0.6 ns uncertainty. The readout
+outputs leave ``clk_bx`` at the east pads and must be valid 12 ns after the
+edge, of which the 16 mA pad into 10 pF takes about 4.3 ns at the slow corner.
 
 6.3  Resets and their minimum lengths
 -------------------------------------
@@ -916,6 +943,113 @@ the chains takes about 66 µs. The ``spi_miso`` pad stays released in shift
 mode. The flow inserts the chains. The RTL has only the ports, the partitions'
 chain inputs and the output muxes.
 
+
+6.5  Clock tree targets
+-----------------------
+
+Each clock tree is held to a skew and an insertion target at every corner. Skew
+is the spread of the late clock arrivals over all register and SRAM clock pins
+of the clock, the partitions' own registers included. Insertion is the latest
+arrival after the core side of the clock's pad. Both are taken with the 5%
+derate of the constraints.
+
+The skew targets follow from the shortest path between two registers, a scan
+register's output wired straight into the next register's scan input. Within
+the skew below, such a path meets its hold without delay cells. The
+clock-to-output time is that of sg13g2_sdfrbpq_1 at 0.0966 ns clock slew and
+0.0234 pF in the kit's Liberty views, and the hold time of the scan input is
+negative and taken as 0.
+
++-----------------------------------------------+------------+------------+------------+
+| Item                                          | Slow       | Typical    | Fast       |
++===============================================+============+============+============+
+| Clock-to-output, less 5% OCV                  | 0.413 ns   | 0.272 ns   | 0.187 ns   |
++-----------------------------------------------+------------+------------+------------+
+| Hold uncertainty                              | 0.05 ns    | 0.05 ns    | 0.05 ns    |
++-----------------------------------------------+------------+------------+------------+
+| Skew target                                   | 0.36 ns    | 0.22 ns    | 0.13 ns    |
++-----------------------------------------------+------------+------------+------------+
+
+``clk_core`` also carries the read path's allowance of 0.10 ns between each SRAM
+clock pin and the registers beside it at the slow corner (section 4.4). The
+tree meets it by hanging each macro on a leaf among those registers, within the
+skew target of the whole tree. The project's clock tree check does not measure
+it. The link insertion check lists each macro against the registers beside it
+for information.
+
+The insertion targets follow from the hold of 2.0 ns at the pins. The links
+reach the ``clk_bx`` tree, and in shift mode the tester's inputs reach the chain
+heads, which are registers of the ``clk_bx`` tree and of the partitions on
+``clk_core``. Section 6.2 bounds both trees to 1.00 ns at the fast corner. A
+tree is slower at the other corners by the ratio of its buffers' delays. The
+kit's sg13g2_buf_8 takes 0.241, 0.168 and 0.119 ns at 0.0966 ns slew and 0.1872
+pF, a ratio of 2.0 and 1.4 to the fast corner, which sets the targets at 2.00
+and 1.40 ns. At the slow corner this is over the 1.84 ns that the link hold
+allows, so there the link and tester inputs need delay cells on their paths.
+``spi_sclk`` takes the same targets. Its 100 ns period leaves setup far from
+any tree, and its inputs' hold of 0 ns at the pin needs delay cells whatever
+the tree.
+
+In shift mode the ``clk_bx`` and ``spi_sclk`` trees hang from the ``clk_core``
+pad through the test arms of the clock muxes and are not balanced against
+``clk_core``. The lockup latch at each change of domain in the chains takes up
+their offset, up to half the shift period. The skew of shift mode over all
+sinks is therefore held only to the insertion target, and within each domain
+the tree is the functional one.
+
+The targets of ``clk_core`` are given below with the figures of run m5, on its
+routed and extracted layout.
+
++-------+---------+-------------+------------------+------------+------------------+
+| Mode  | Corner  | Skew target | Skew, m5         | Insertion  | Insertion, m5    |
+|       |         |             |                  | target     |                  |
++=======+=========+=============+==================+============+==================+
+| func  | slow    | 0.36 ns     | 0.749 ns, over   | 2.00 ns    | 2.524 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| func  | typical | 0.22 ns     | 0.472 ns, over   | 1.40 ns    | 1.581 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| func  | fast    | 0.13 ns     | 0.314 ns, over   | 1.00 ns    | 1.055 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| shift | slow    | 2.00 ns     | 1.538 ns         | 2.00 ns    | 2.545 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| shift | typical | 1.40 ns     | 1.038 ns         | 1.40 ns    | 1.684 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| shift | fast    | 1.00 ns     | 0.745 ns         | 1.00 ns    | 1.194 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+
+The targets of ``clk_bx`` are given below.
+
++-------+---------+-------------+------------------+------------+------------------+
+| Mode  | Corner  | Skew target | Skew, m5         | Insertion  | Insertion, m5    |
+|       |         |             |                  | target     |                  |
++=======+=========+=============+==================+============+==================+
+| func  | slow    | 0.36 ns     | 0.178 ns         | 2.00 ns    | 2.395 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| func  | typical | 0.22 ns     | 0.111 ns         | 1.40 ns    | 1.535 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+| func  | fast    | 0.13 ns     | 0.078 ns         | 1.00 ns    | 1.047 ns, over   |
++-------+---------+-------------+------------------+------------+------------------+
+
+The targets of ``spi_sclk`` are given below.
+
++-------+---------+-------------+------------------+------------+------------------+
+| Mode  | Corner  | Skew target | Skew, m5         | Insertion  | Insertion, m5    |
+|       |         |             |                  | target     |                  |
++=======+=========+=============+==================+============+==================+
+| func  | slow    | 0.36 ns     | 0.008 ns         | 2.00 ns    | 1.122 ns         |
++-------+---------+-------------+------------------+------------+------------------+
+| func  | typical | 0.22 ns     | 0.007 ns         | 1.40 ns    | 0.707 ns         |
++-------+---------+-------------+------------------+------------+------------------+
+| func  | fast    | 0.13 ns     | 0.007 ns         | 1.00 ns    | 0.467 ns         |
++-------+---------+-------------+------------------+------------+------------------+
+
+In run m5 the ``clk_core`` skew comes from two places. The registers alone
+spread over 0.469 ns at the slow corner, and the clock pin of bank 7 arrives
+0.34 ns ahead of the earliest register beside it. Five other banks arrive 0.16
+to 0.21 ns after theirs, over the read path's 0.10 ns. The ``clk_core`` pad
+also drives 0.39 pF of wire to the test arms of both clock muxes, which slows
+the pad by about 0.3 ns at the slow corner. The insertion counts from the pad
+and leaves that out, but in shift mode it adds to the clock pad of section 6.2.
 
 7  Power
 ========
@@ -1233,8 +1367,14 @@ seen to fail on a bad input kept with it.
 | Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m5),    |
 | grid                               |                                 | worst item at 43.4% of its limit   |
 +------------------------------------+---------------------------------+------------------------------------+
-| ``clk_bx`` insertion at the 40     | ``scripts/link_insertion.tcl``  | worst 1.028 ns, 18 registers over  |
-| link capture registers, 1.00 ns    |                                 | (run m5), open                     |
+| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | over the budget in both modes at   |
+| capture registers, both modes,     |                                 | every corner, worst 1.028 ns at    |
+| each corner's budget               |                                 | the fast corner in func (run m5),  |
+|                                    |                                 | open                               |
++------------------------------------+---------------------------------+------------------------------------+
+| Skew and insertion of every clock, | ``scripts/clock_tree.tcl``      | ``clk_core`` skew and insertion    |
+| both modes, all three corners      |                                 | and ``clk_bx`` insertion over      |
+|                                    |                                 | their targets (run m5), open       |
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
@@ -1347,6 +1487,7 @@ The figures of this specification come from the sources below.
 +--------------------------------------------+------------------------------------------+
 | Planned core and die, ring and channel     | derived here from the figures above and  |
 | sizes, read path budget, hold budget,      | the estimates below                      |
+| clock tree targets,                        |                                          |
 | latency range, span clamp, fetch start     |                                          |
 | bound of 38 cycles                         |                                          |
 +--------------------------------------------+------------------------------------------+
@@ -1379,5 +1520,8 @@ The figures of this specification come from the sources below.
 | 3 cycles, reset outcomes                   |                                          |
 +--------------------------------------------+------------------------------------------+
 | Routed timing, IR drop and power of the    | run m5 (``make signoff``)                |
-| top, ``clk_bx`` insertion, cell counts     |                                          |
+| top, cell counts                           |                                          |
++--------------------------------------------+------------------------------------------+
+| Clock skew and insertion of run m5         | ``make clock-tree`` and ``make           |
+|                                            | link-insertion`` on run m5's build       |
 +--------------------------------------------+------------------------------------------+
