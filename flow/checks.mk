@@ -160,8 +160,9 @@ clock-tree:
 	@echo "CLOCK TREE PASS"
 
 # A small top with a partition: within its own targets, then with one clk_bx
-# leaf on a long wire, without the partition's parasitics, with a clock net
-# left out of the top's, and with the functional clock muxes set to test
+# leaf on a long wire, against a short clk_core insertion target, without the
+# partition's parasitics, with a clock net left out of the top's, and with the
+# functional clock muxes set to test
 CLOCK_TREE_CASES = $(CHECK_CASES)/clock_tree
 clock-tree-selftest:
 	@mkdir -p $(PROJECT_CHECKS)
@@ -169,14 +170,15 @@ clock-tree-selftest:
 	  $(call clock_session,clock_tree,func,typ_1p20V_25C,$(CLOCK_TREE_CASES)/rcc_top_func.sdc,$(CLOCK_TREE_CASES)/rcc_top.v,$(CLOCK_TREE_CASES)/rcc_top.spef,$(CLOCK_TREE_CASES)/walk_pipe.v,$(CLOCK_TREE_CASES)/walk_pipe.spef,$(CLOCK_TREE_CASES)/targets.csv,$$log); \
 	  code=$$?; $(call session_passed,$$code,$$log,CLOCK TREE PASS) || { tail -n 5 $$log; echo "clock tree stand-in did not pass"; exit 1; }
 	@sed -n '/^Clock trees/,/^$$/p' $(PROJECT_CHECKS)/clock_tree_good.log | grep -v "^CLOCK figures"
-	@for case in late:rcc_top_func.sdc:rcc_top_late.spef:walk_pipe.spef:"clk_bx skew [0-9.]* ns over its 0.10 ns target" \
-	             unextracted:rcc_top_func.sdc:rcc_top.spef:missing.spef:"PIPE_SPEF .* is missing or empty" \
-	             partial:rcc_top_func.sdc:rcc_top_partial.spef:walk_pipe.spef:"clock nets without parasitics at 1 drivers (clk_bx_leaf_buf/X)" \
-	             no_sinks:rcc_top_test_muxes.sdc:rcc_top.spef:walk_pipe.spef:"spi_sclk reaches no register or SRAM clock pin"; do \
+	@for case in late:rcc_top_func.sdc:rcc_top_late.spef:walk_pipe.spef:targets.csv:"clk_bx skew [0-9.]* ns over its 0.10 ns target" \
+	             deep:rcc_top_func.sdc:rcc_top.spef:walk_pipe.spef:targets_shallow.csv:"clk_core insertion [0-9.]* ns over its 0.20 ns target" \
+	             unextracted:rcc_top_func.sdc:rcc_top.spef:missing.spef:targets.csv:"PIPE_SPEF .* is missing or empty" \
+	             partial:rcc_top_func.sdc:rcc_top_partial.spef:walk_pipe.spef:targets.csv:"clock nets without parasitics at 1 drivers (clk_bx_leaf_buf/X)" \
+	             no_sinks:rcc_top_test_muxes.sdc:rcc_top.spef:walk_pipe.spef:targets.csv:"spi_sclk reaches no register or SRAM clock pin"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; top_spef=$${rest%%:*}; rest=$${rest#*:}; \
-	  pipe_spef=$${rest%%:*}; message=$${rest#*:}; \
+	  pipe_spef=$${rest%%:*}; rest=$${rest#*:}; targets=$${rest%%:*}; message=$${rest#*:}; \
 	  log=$(PROJECT_CHECKS)/clock_tree_$$name.log; \
-	  if $(call clock_session,clock_tree,func,typ_1p20V_25C,$(CLOCK_TREE_CASES)/$$sdc,$(CLOCK_TREE_CASES)/rcc_top.v,$(CLOCK_TREE_CASES)/$$top_spef,$(CLOCK_TREE_CASES)/walk_pipe.v,$(CLOCK_TREE_CASES)/$$pipe_spef,$(CLOCK_TREE_CASES)/targets.csv,$$log); then \
+	  if $(call clock_session,clock_tree,func,typ_1p20V_25C,$(CLOCK_TREE_CASES)/$$sdc,$(CLOCK_TREE_CASES)/rcc_top.v,$(CLOCK_TREE_CASES)/$$top_spef,$(CLOCK_TREE_CASES)/walk_pipe.v,$(CLOCK_TREE_CASES)/$$pipe_spef,$(CLOCK_TREE_CASES)/$$targets,$$log); then \
 	    echo "clock tree case $$name passed"; exit 1; \
 	  fi; \
 	  grep -q "$$message" $$log || { tail -n 5 $$log; echo "clock tree case $$name failed for another reason"; exit 1; }; \
