@@ -33,14 +33,20 @@ METALS = [8, 10, 30, 50, 67]
 # so that they reach into the gaps between the cells' own Metal1. Metal2's
 # large squares stand closer as well: the router keeps most of Metal2 free,
 # and inside the bank ring Metal2 came to 24.4% of an 800 um window against
-# the kit's 25%.
+# the kit's 25%. Metal5's squares stand as close, since the same window held
+# 24.99% of Metal5 (run m6).
 METAL_FILL = {
     8:  {"large": 3.5, "small": 1.0, "space": 1.5, "small_space": 0.42},
-    10: {"large": 3.5, "small": 1.0, "space": 0.8, "small_space": 0.42},
+    10: {"large": 3.5, "small": 1.0, "space": 0.8, "small_space": 0.42, "passes": 4},
     30: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.42},
     50: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.42},
-    67: {"large": 4.0, "small": 1.0, "space": 2.0, "small_space": 0.42},
+    67: {"large": 4.0, "small": 1.0, "space": 0.8, "small_space": 0.42},
 }
+# Small squares go down in up to four passes on grids offset by half a pitch,
+# so that they also take the narrow strips between routed wires. Metal2 needs
+# them: in the window over the bank ring's north-west corner the single grid
+# left Metal2 at 24.3% (run m6).
+SMALL_OFFSETS = [(0.0, 0.0), (0.5, 0.0), (0.0, 0.5), (0.5, 0.5)]
 METAL_SPACE = 0.42          # MFil.c, fill to drawn metal
 METAL_TRANS_SPACE = 1.0     # MFil.d
 
@@ -49,9 +55,11 @@ METAL_TRANS_SPACE = 1.0     # MFil.d
 # other (AFil.c and GFil.d ask for 1.1). The cells alone give 31.3% Activ and
 # 11.2% GatPoly against the kit's global minimums of 35% and 15% (run t2), so
 # the fill must bring both up. With rows of equal height the chip came to
-# 35.45% Activ and 14.98% GatPoly (run m5); the GatPoly rows are now taller.
+# 35.45% Activ and 14.98% GatPoly (run m5); the GatPoly rows are now taller,
+# and the Activ squares stand 0.5 um apart: run m6's layout came to 35.18%
+# Activ with 0.6 um and 35.24% with 0.5 um (run f1).
 ACTIV_SIZE = 4.0
-ACTIV_PITCH = 4.6
+ACTIV_PITCH = 4.5
 POLY_LENGTH = 5.0
 POLY_WIDTH = 4.4
 POLY_PITCH = 5.8
@@ -78,12 +86,13 @@ def layer_region(layout, cell, key, box):
     return region & db.Region(box)
 
 
-def grid_boxes(layout, tile, size, pitch_x, pitch_y, offset_y=0.0):
+def grid_boxes(layout, tile, size, pitch_x, pitch_y, offset_y=0.0, offset_x=0.0):
     """Squares of a grid at the origin whose lower left lies in the box."""
     boxes = db.Region()
     px, py, oy = um(layout, pitch_x), um(layout, pitch_y), um(layout, offset_y)
+    ox = um(layout, offset_x)
     sx, sy = um(layout, size[0]), um(layout, size[1])
-    x0 = -(-tile.left // px) * px
+    x0 = -(-(tile.left - ox) // px) * px + ox
     y0 = -(-(tile.bottom - oy) // py) * py + oy
     y = y0
     while y < tile.top:
@@ -157,7 +166,13 @@ def fill_tile(job):
         placed = grid_boxes(layout, around, (large, large), pitch, pitch).inside(free)
         left = free - placed.sized(um(layout, rule["small_space"]))
         pitch = rule["small"] + rule["small_space"]
-        small = grid_boxes(layout, tile, (rule["small"], rule["small"]), pitch, pitch).inside(left)
+        small = db.Region()
+        for offset_x, offset_y in SMALL_OFFSETS[:rule.get("passes", 1)]:
+            grid = grid_boxes(layout, around, (rule["small"], rule["small"]), pitch, pitch,
+                              offset_y * pitch, offset_x * pitch)
+            found = grid.inside(left)
+            small += found
+            left -= found.sized(um(layout, rule["small_space"]))
         shapes[(metal, FILL)] = starting_in(placed, tile) + starting_in(small, tile)
 
     # Activ and GatPoly, outside every cell
