@@ -44,9 +44,12 @@ SIGNOFF_OUT = $(BUILD)/signoff-runs
 
 .PHONY: signoff signoff-bench signoff-early
 
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks; partition first, since the top reads its views
-SIGNOFF_STEPS = signoff-walk_pipe signoff-rcc_top project-checks scan-shift-routed
+# Every level from a clean checkout to GDS, then the sign-off command, the
+# project's own checks one by one and the hand-off views; partition first,
+# since the top reads its views
+SIGNOFF_STEPS = signoff-walk_pipe signoff-rcc_top \
+                flat-timing link-insertion clock-tree read-bound pads-check routed-layers read-path \
+                em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
 
 # Each step runs whatever the others gave, and the target fails if any did
 signoff:

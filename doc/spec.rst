@@ -835,9 +835,9 @@ from the kit's Liberty views of sg13g2_IOPadIn at 0.12 ns input transition and
 +--------------------------------------------------------+------------+------------+------------+
 | Largest insertion after the clock pad, with 5% OCV     | 1.84 ns    | 1.85 ns    | 1.85 ns    |
 +--------------------------------------------------------+------------+------------+------------+
-| Hold margin                                            | 0.85 ns    | 0.85 ns    | 0.85 ns    |
+| Hold margin kept                                       | none       | none       | 0.85 ns    |
 +--------------------------------------------------------+------------+------------+------------+
-| Insertion budget                                       | 0.99 ns    | 1.00 ns    | 1.00 ns    |
+| Insertion budget                                       | 1.84 ns    | 1.85 ns    | 1.00 ns    |
 +--------------------------------------------------------+------------+------------+------------+
 
 The largest insertion is the latest clock edge divided by 1.05, less the clock
@@ -845,16 +845,27 @@ pad (2.00 / 1.05 - 0.05 = 1.85 ns at the fast corner). The capture register's
 hold time for rising data is negative at every corner in the kit's Liberty view
 (-0.24, -0.15 and -0.10 ns at its smallest slews) and is taken as 0. Falling
 data leave the pad at least 0.25 ns later, more than the hold of up to 0.15 ns
-that falling data need. The capture registers sit beside their pads, and
-each budget keeps 0.85 ns of hold margin.
+that falling data need.
 
-Note that the three limits are nearly equal, because the 2.0 ns at the pin does
-not scale with the corner, while a tree is about twice as slow at the slow
-corner as at the fast one. A tree that meets 1.00 ns at the fast corner
-therefore takes about 2.0 ns at the slow corner, over its 1.84 ns limit, and
-the link hold at the slow and typical corners is then met only with the delay
-cells that hold repair puts on the link paths. The budgets of the slow and
-typical corners are not met by any tree that spans the die (section 6.5).
+At the fast corner the budget keeps 0.85 ns of hold margin, so that the
+insertion stays well under its limit where the tree is shortest. At the slow
+and typical corners the budget is the limit itself: the link inputs must meet
+their hold there without delay cells on their paths. The three limits are
+nearly equal, because the 2.0 ns at the pin does not scale with the corner,
+while a tree of small buffers is about 2.3 times as slow at the slow corner as
+at the fast one. The ``clk_bx`` tree that balances the capture registers with
+the other 1,464 registers of the clock reached them after 1.03 ns at the fast
+corner and 2.35 ns at the slow corner (run m5). The capture registers therefore
+take ``clk_bx`` from a trunk of their own (section 6.5), a chain of four large
+buffers from the clock mux to each link, whose delay is mostly wire and scales
+less with the corner.
+
+The trunk cannot make the capture registers arbitrarily early. They are port
+registers, and the sign-off command holds every port register of a clock
+within 3% of its period (0.75 ns for ``clk_bx``) of the mean arrival of all
+registers of that clock. At the slow corner the capture registers must
+therefore be reached no more than 0.75 ns before the mean of the ``clk_bx``
+tree, about 2.66 ns from the pin, which sets the trunk's depth.
 
 A check of the project measures the insertion from the clock pad to each of the
 40 link capture registers in both modes at every corner against these budgets.
@@ -970,10 +981,16 @@ negative and taken as 0.
 | Skew target                                   | 0.36 ns    | 0.22 ns    | 0.13 ns    |
 +-----------------------------------------------+------------+------------+------------+
 
+``clk_bx`` holds its 40 link capture registers early on purpose (section 6.2),
+by up to the 0.75 ns below the clock's mean arrival that the sign-off command
+allows a port register. Its skew target adds that window to the one above:
+1.11, 0.97 and 0.88 ns at the slow, typical and fast corners.
+
 ``clk_core`` also carries the read path's allowance of 0.10 ns between each SRAM
-clock pin and the registers beside it at the slow corner (section 4.4). The
-tree meets it by hanging each macro on a leaf among those registers, within the
-skew target of the whole tree. The project's clock tree check does not measure
+clock pin and the registers beside it at the slow corner (section 4.4). Each
+macro takes its clock from a buffer of its own, driven from the same net as a
+leaf whose registers are clocked nearest the mean of the macro's read data
+registers. The project's clock tree check does not measure
 it. The link insertion check lists each macro against the registers beside it
 for information.
 

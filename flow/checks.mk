@@ -12,7 +12,7 @@ CHECK_CASES    = tests/cases
 .PHONY: pads-selftest
 .PHONY: project-checks project-checks-selftest
 
-project-checks: flat-timing link-insertion clock-tree read-bound pads-check routed-layers
+project-checks: flat-timing link-insertion clock-tree read-bound pads-check routed-layers read-path
 	$(MAKE) em-check LEVEL=walk_pipe
 	$(MAKE) em-check LEVEL=rcc_top
 
@@ -231,3 +231,15 @@ pads-selftest:
 	  echo "$$out"; echo "$$out" | grep -q "^FAIL pads: pin 11 VDD bonds to iovdd" \
 	  || { echo "a VDD pad bonded to IOVDD was not refused"; exit 1; }
 	@echo "pad list cases refused as expected"
+
+# ----------------------------------------------------------------------------
+# Bank read paths: read data register distance and slack at the slow corner
+# ----------------------------------------------------------------------------
+# A report for the specification's read path budget; it fails only where a
+# read path misses setup or cannot be timed. It passes only on its closing line.
+read-path:
+	@mkdir -p $(PROJECT_CHECKS)
+	@$(TOP_ENV) PARASITICS=$(TOP_EXTRACTED)/slow_1p08V_125C.spef $(PNR_RUN) scripts/read_path.tcl \
+	  > $(PROJECT_CHECKS)/read_path.log 2>&1; \
+	  sed -n '/^bank /,/^READ PATH/p' $(PROJECT_CHECKS)/read_path.log | grep -v "^\[\|^Warning"; \
+	  grep -qx "READ PATH PASS" $(PROJECT_CHECKS)/read_path.log || { echo "READ PATH FAIL: see $(PROJECT_CHECKS)/read_path.log"; exit 1; }

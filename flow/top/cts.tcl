@@ -228,23 +228,67 @@ proc trunk_buffer {master net x y} {
   return [trunk_buffer_named $name $master $net $x $y]
 }
 
-# Test arms back on the clk_core pad
+set units [$block getDefUnits]
+set trunk_cells 0
+
+# A chain of a given number of buffers from one point to another, first
+# across, then up or down. The last buffer stands at the far point, or short
+# of it by one hop where the chain drives a pin there.
+proc trunk_chain_named {prefix master net from to steps {last_at_end 1}} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set hops   [expr {$last_at_end ? $steps : $steps + 1}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $hops}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set net [trunk_buffer_named ${prefix}_$::trunk_cells $master $net $x $y]
+    incr ::trunk_cells
+  }
+  return $net
+}
+
+# Test arms back on the clk_core pad, through a chain of buffers from beside
+# the pad to the clk_bx mux. Wired straight to the pad, the two arms' wire to
+# the muxes gave the root of the clk_core tree a slew of 2.6 ns in the tree's
+# estimate and 0.3 ns more delay at the slow corner than clk_bx's pad (run
+# m5); in shift the link capture registers take clk_core along this chain.
+set core_pad [$block findInst [pad_of_port clk_core]]
+lassign [[$core_pad findITerm p2c] getAvgXY] found pad_x pad_y
+set core_pad_net [[$core_pad findITerm p2c] getNet]
 foreach entry $test_arms {
   lassign $entry pin net
-  $pin connect $net
+  if {$net ne $core_pad_net} {
+    error "clock tree: test arm [plain_name [[$pin getInst] getName]] was not on the clk_core pad"
+  }
 }
+set arm_hop   900
+set arm_place [list $pad_x [expr {$pad_y - 20 * $units}]]
+set arm_net   [trunk_buffer_named test_arm_root sg13g2_buf_16 $core_pad_net {*}$arm_place]
+set bx_arm    [[$block findInst u_core.u_clk_rst.u_bx_mux.u_cell] findITerm A1]
+lassign [$bx_arm getAvgXY] found mux_x mux_y
+set arm_length [expr {(abs($mux_x - $pad_x) + abs($mux_y - [lindex $arm_place 1])) / double($units)}]
+set bx_arm_net [trunk_chain_named test_arm sg13g2_buf_16 $arm_net $arm_place [list $mux_x $mux_y] \
+  [expr {max(1, int(ceil($arm_length / $arm_hop)) - 1)}] 0]
+$bx_arm connect $bx_arm_net
 
 # In shift the SPI registers take clk_core through the SPI mux's test arm and
 # a tree of a few levels. They came 1.18 ns ahead of the core tree's mean at
 # the slow corner (run m5), against the port skew limit of 1.2 ns. Two
 # buffers on the test arm, which only shift uses, bring them nearer.
 set spi_arm [[$block findInst u_core.u_clk_rst.u_spi_mux.u_cell] findITerm A1]
-set arm_net [$spi_arm getNet]
 lassign [$spi_arm getAvgXY] found arm_x arm_y
 $spi_arm disconnect
-set arm_net [trunk_buffer_named spi_arm_delay_0 sg13g2_buf_2 $arm_net $arm_x $arm_y]
-set arm_net [trunk_buffer_named spi_arm_delay_1 sg13g2_buf_2 $arm_net $arm_x $arm_y]
-$spi_arm connect $arm_net
+set spi_net [trunk_buffer_named spi_arm_delay_0 sg13g2_buf_2 $arm_net $arm_x $arm_y]
+set spi_net [trunk_buffer_named spi_arm_delay_1 sg13g2_buf_2 $spi_net $arm_x $arm_y]
+$spi_arm connect $spi_net
 
 # ---------------------------------------------------------------------------
 # Link capture trunk
@@ -255,28 +299,6 @@ $spi_arm connect $arm_net
 set trunk_master sg13g2_buf_16
 set leaf_master  sg13g2_buf_8
 set trunk_hop    600
-set trunk_cells  0
-
-# A chain of a given number of buffers from one point to another, first
-# across, then up or down
-proc trunk_chain {master net from to steps} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set across [expr {abs($x1 - $x0)}]
-  set length [expr {$across + abs($y1 - $y0)}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set along [expr {$length * $step / $steps}]
-    if {$along <= $across} {
-      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
-    }
-    set net [trunk_buffer $master $net $x $y]
-  }
-  return $net
-}
 
 set bx_mux   [$block findInst u_core.u_clk_rst.u_bx_mux.u_cell]
 set mux_xy   [$bx_mux getLocation]
@@ -287,7 +309,6 @@ set trunk_root [trunk_buffer $trunk_master $capture_root {*}$mux_xy]
 # Each link gets a chain of its own with as many buffers as the farthest
 # link needs, so that the near links are not early: the capture registers are
 # port registers, timed against the mean arrival of all clk_bx registers.
-set units    [$block getDefUnits]
 set farthest 0
 dict for {link pins} $capture_groups {
   lassign [centre_of $pins] x y
@@ -297,14 +318,14 @@ dict for {link pins} $capture_groups {
 set steps [expr {max(1, int(ceil($farthest / $trunk_hop)))}]
 dict for {link pins} $capture_groups {
   set place [centre_of $pins]
-  set net   [trunk_chain $trunk_master $trunk_root $mux_xy $place $steps]
+  set net   [trunk_chain_named link_trunk $trunk_master $trunk_root $mux_xy $place $steps]
   set leaf  [trunk_buffer $leaf_master $net {*}$place]
   foreach pin $pins {
     $pin connect $leaf
   }
 }
 puts "clock tree: a chain of $steps buffers to each link, the farthest [format %.0f $farthest] um from the mux"
-puts "clock tree: $trunk_cells trunk cells for $captures link capture registers"
+puts "clock tree: $trunk_cells trunk and test arm cells for $captures link capture registers"
 
 # ---------------------------------------------------------------------------
 # Bank clock pins on their leaves
@@ -339,37 +360,123 @@ proc only_registers {net} {
   return 1
 }
 
-proc nearest_leaf {pin root size} {
+# The registers that take a bank's read data, behind any buffers
+proc read_registers {bank} {
+  set found {}
+  set nets {}
+  foreach iterm [$bank getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $bank} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend found $inst
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+proc clock_arrival {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq ""} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# Among the leaves near the clock pin, the one whose registers' clock arrives
+# nearest the mean of the bank's read data registers and whose driver's own
+# net has room for one more buffer
+proc matching_leaf {pin root size reach target} {
   lassign [$pin getAvgXY] found pin_x pin_y
-  set leaf     NULL
-  set distance 0
+  set units [[ord::get_db_block] getDefUnits]
+  set leaf  NULL
+  set best  0
   foreach inst [[ord::get_db_block] getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
     set net [$clock getNet]
-    if {$net eq $root || [llength [$net getITerms]] - 1 >= $size || ![only_registers $net] || ![leaf_from $net $root]} {
+    if {$net eq $root} {
       continue
     }
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$leaf eq "NULL" || $span < $distance} {
-      set leaf     $net
-      set distance $span
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+    if {$span > $reach || ![only_registers $net] || ![leaf_from $net $root]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 >= $size} {
+      continue
+    }
+    set arrival [clock_arrival $inst]
+    if {$arrival eq ""} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target)}]
+    if {$leaf eq "NULL" || $cost < $best} {
+      set leaf $net
+      set best $cost
     }
   }
   return $leaf
 }
 
+# The tree is timed with the banks off. Each bank then gets a buffer of its
+# own beside a leaf whose registers match its read data registers: the nearest
+# leaf with room had taken bank 7 0.34 ns early and five others up to 0.21 ns
+# late (run m5).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_reach 250
 foreach entry $bank_clocks {
   lassign $entry pin root
-  set leaf [nearest_leaf $pin $root $leaf_size]
-  if {$leaf eq "NULL"} {
-    error "clock tree: no leaf has room for [[$pin getInst] getName]/A_CLK"
+  set bank  [$pin getInst]
+  set times {}
+  foreach register [read_registers $bank] {
+    set arrival [clock_arrival $register]
+    if {$arrival ne ""} {
+      lappend times $arrival
+    }
   }
-  $pin connect $leaf
-  puts "clock tree: [plain_name [[$pin getInst] getName]] on leaf [$leaf getName]"
+  if {[llength $times] == 0} {
+    error "clock tree: no timed read data register found for [plain_name [$bank getName]]"
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set leaf [matching_leaf $pin $root $leaf_size $leaf_reach $target]
+  if {$leaf eq "NULL"} {
+    error "clock tree: no leaf near [plain_name [$bank getName]]/A_CLK has a driver with room"
+  }
+
+  # A copy of the leaf's buffer, on the same parent net, drives the bank alone
+  set driver [[$leaf getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set name  "bank_clock_[regexp -inline {\d+} [plain_name [$bank getName]]]"
+  set copy  [odb::dbInst_create $block [$driver getMaster] $name]
+  [$copy findITerm A] connect $parent
+  set net   [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$copy findITerm X] connect $net
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  $pin connect $net
+  puts [format "clock tree: %s beside leaf %s, read data registers at %.3f ns" [plain_name [$bank getName]] [$leaf getName] $target]
 }
 set_propagated_clock [all_clocks]
 
