@@ -14,12 +14,14 @@ help:
 	@echo "make place-rcc_top layout of both levels through placement"
 	@echo "make signoff-early sign-off of constraints on the placed levels"
 	@echo "make signoff       both levels to GDS, the sign-off command on each, the own checks"
+	@echo "make handoff       hand-off views of both levels from the signed-off layouts"
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/finish.mk
 include flow/checks.mk
 include flow/top_finish.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and protocol models

@@ -12,7 +12,9 @@ PIPE_VIEWS   := $(PIPE_DIR)/views
 PIPE_SDC     ?= constraints/walk_pipe_func.sdc
 TOP_SDC      ?= constraints/func.sdc
 
-FLOW_COMMON  := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
+# Each view rule names its own hook. Leaving the view hooks out here keeps the
+# stages' databases current when one is added.
+FLOW_COMMON  := $(filter-out %_views.tcl,$(wildcard flow/common/*.tcl tools/hooks/*.tcl))
 
 LAYOUT_ENV = FLOW_DIR=flow HOOK_DIR=tools/hooks THREADS=$(THREADS) \
              PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
@@ -47,7 +49,7 @@ $(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/2_pdn.odb flow/walk_pipe/place.tcl $(PIPE_F
 # The top reads the routed partition's views, written one session per corner
 # so that each view holds its own corner's delays; the slow session also
 # writes the LEF
-$(PIPE_VIEWS)/walk_pipe.lef: $(PIPE_DIR)/final.odb flow/walk_pipe/views.tcl $(PIPE_FLOW)
+$(PIPE_VIEWS)/walk_pipe.lef: $(PIPE_DIR)/final.odb flow/walk_pipe/views.tcl tools/hooks/finish_views.tcl $(PIPE_FLOW)
 	$(call layout_stage,$(PIPE_ENV) CORNER=fast,flow/walk_pipe/views.tcl,_fast)
 	$(call layout_stage,$(PIPE_ENV) CORNER=typ,flow/walk_pipe/views.tcl,_typ)
 	$(call layout_stage,$(PIPE_ENV) CORNER=slow,flow/walk_pipe/views.tcl,_slow)
