@@ -15,6 +15,7 @@ help:
 	@echo "make signoff-early sign-off of constraints on the placed levels"
 	@echo "make signoff       both levels to GDS, the sign-off command on each, the own checks"
 	@echo "make handoff       hand-off views of both levels from the signed-off layouts"
+	@echo "make handoff-check read-back of the hand-off views"
 
 include tools/tools.mk
 include flow/flow.mk

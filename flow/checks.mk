@@ -17,7 +17,7 @@ project-checks: flat-timing link-insertion clock-tree read-bound pads-check rout
 	$(MAKE) em-check LEVEL=rcc_top
 
 project-checks-selftest: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest \
-                         read-bound-selftest pads-selftest
+                         read-bound-selftest pads-selftest handoff-selftest
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy

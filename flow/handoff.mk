@@ -1,12 +1,12 @@
 # ============================================================================
-# handoff.mk : hand-off views of both levels
+# handoff.mk : hand-off views of both levels and their read-back
 # ============================================================================
 
 HANDOFF      := $(BUILD)/handoff
 TOP_VIEWS    := $(TOP_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: views-rcc_top handoff
+.PHONY: views-rcc_top handoff handoff-check handoff-selftest
 
 # ---------------------------------------------------------------------------
 # Views of the top
@@ -70,3 +70,54 @@ $(HANDOFF)/rcc_top/SHA256SUMS: $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(TOP_V
 
 handoff: $(HANDOFF)/walk_pipe/SHA256SUMS $(HANDOFF)/rcc_top/SHA256SUMS
 	@ls -l $(HANDOFF)/walk_pipe $(HANDOFF)/rcc_top
+
+# ---------------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------------
+HANDOFF_CHECK = $(BUILD)/checks/handoff
+
+handoff-check: $(HANDOFF)/walk_pipe/SHA256SUMS $(HANDOFF)/rcc_top/SHA256SUMS
+	THREADS=$(THREADS) bash scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_CHECK)
+
+# A file that is not the one signed off, a mode that a plain SDC cannot carry,
+# and the partition's hand-off with one bad file each: an abstract and a
+# typical timing view that lack pins, a fast view with the slow delays, a GDS
+# with a second top cell and none of the netlist's masters, and a netlist
+# changed after its sum was taken
+HANDOFF_CASES = tests/cases/handoff
+HANDOFF_BAD   = $(BUILD)/checks/handoff_bad
+
+handoff-selftest: $(HANDOFF)/walk_pipe/SHA256SUMS
+	@mkdir -p $(HANDOFF_BAD)
+	@! python3 scripts/signed_off.py $(HANDOFF_CASES)/signoff_report.json $(HANDOFF_CASES)/walk_pipe_short.lef \
+	  > $(HANDOFF_BAD)/signed_off.log 2>&1 || { echo "handoff case signed_off passed"; exit 1; }
+	@grep -q "differs from the file" $(HANDOFF_BAD)/signed_off.log \
+	  || { echo "handoff case signed_off failed for another reason"; cat $(HANDOFF_BAD)/signed_off.log; exit 1; }
+	@echo "handoff case signed_off refused as expected"
+	@! python3 scripts/mode_constraints.py $(HANDOFF_CASES)/mode_vars.toml $(HANDOFF_BAD)/mode_vars \
+	  > $(HANDOFF_BAD)/mode_vars.log 2>&1 || { echo "handoff case mode_vars passed"; exit 1; }
+	@grep -q "which a plain SDC does not carry" $(HANDOFF_BAD)/mode_vars.log \
+	  || { echo "handoff case mode_vars failed for another reason"; cat $(HANDOFF_BAD)/mode_vars.log; exit 1; }
+	@echo "handoff case mode_vars refused as expected"
+	@for case in abstract:"has no pin in the abstract" view:"has no pin in the timing view" \
+	             corners:"clock-to-output slow" gds:"where walk_pipe alone was expected" \
+	             sums:"files differ from SHA256SUMS"; do \
+	  name=$${case%%:*}; message=$${case#*:}; bad=$(HANDOFF_BAD)/$$name; \
+	  rm -rf $$bad; mkdir -p $$bad; cp -r $(HANDOFF)/walk_pipe $$bad/walk_pipe; \
+	  case $$name in \
+	    abstract) cp $(HANDOFF_CASES)/walk_pipe_short.lef $$bad/walk_pipe/walk_pipe.lef ;; \
+	    view)     cp $(HANDOFF_CASES)/walk_pipe_short.lib $$bad/walk_pipe/walk_pipe_typ_1p20V_25C.lib ;; \
+	    corners)  cp $$bad/walk_pipe/walk_pipe_slow_1p08V_125C.lib $$bad/walk_pipe/walk_pipe_fast_1p32V_m40C.lib ;; \
+	    gds)      klayout -b -r $(HANDOFF_CASES)/two_tops.py -rd out=$$bad/walk_pipe/walk_pipe.gds ;; \
+	  esac; \
+	  if [ $$name = sums ]; then \
+	    echo >> $$bad/walk_pipe/walk_pipe.v; \
+	  else \
+	    (cd $$bad/walk_pipe && sha256sum walk_pipe.* walk_pipe_* > SHA256SUMS); \
+	  fi; \
+	  if THREADS=$(THREADS) bash scripts/check_handoff.sh $$bad $$bad/check walk_pipe > $$bad.log 2>&1; then \
+	    echo "handoff case $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "$$message" $$bad.log || { echo "handoff case $$name failed for another reason"; tail -n 5 $$bad.log; exit 1; }; \
+	  echo "handoff case $$name refused as expected"; \
+	done
