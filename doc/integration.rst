@@ -13,46 +13,137 @@ Specification.
 1  Hand-off views
 =================
 
-The views below are handed to chip integration. The Makefile builds them from
-the routed database of each level. Those of ``walk_pipe`` have been built from
-its routed partition (commit "Take walk_pipe from placement to GDS and views").
-None of ``rcc_top`` has been built yet, and the chip is not signed off.
-
-+------------------+------------------------+------------------------------------------------+
-| View             | Level                  | Contents                                       |
-+==================+========================+================================================+
-| GDS              | ``rcc_top``            | full chip with pad ring, seal ring and metal   |
-|                  |                        | fill, ``walk_pipe`` merged                     |
-+------------------+------------------------+------------------------------------------------+
-| LEF              | ``rcc_top``,           | die outline and pad pins, partition abstract   |
-|                  | ``walk_pipe``          |                                                |
-+------------------+------------------------+------------------------------------------------+
-| Liberty          | ``walk_pipe``          | one view per corner (slow, typical, fast),     |
-|                  |                        | each from a timing run of its own              |
-+------------------+------------------------+------------------------------------------------+
-| Netlist          | ``rcc_top``,           | routed netlists with scan chains               |
-|                  | ``walk_pipe``          |                                                |
-+------------------+------------------------+------------------------------------------------+
-| SPEF             | ``rcc_top``,           | extracted parasitics per corner                |
-|                  | ``walk_pipe``          |                                                |
-+------------------+------------------------+------------------------------------------------+
-| SDC              | ``rcc_top``,           | one constraint file per mode (``func``,        |
-|                  | ``walk_pipe``          | ``shift``)                                     |
-+------------------+------------------------+------------------------------------------------+
-| Pad list         | ``rcc_top``            | pin, name, pad cell and function in bond       |
-|                  |                        | order, generated from the RTL and checked      |
-|                  |                        | against the Emerson-RCC Interface, section 1.1 |
-|                  |                        | (Emerson-RCC Pad List)                         |
-+------------------+------------------------+------------------------------------------------+
-| Board timing     | ``rcc_top``            | section 4 of these notes, and the draft        |
-| sheet            |                        | Emerson-RCC Board Timing Sheet                 |
-+------------------+------------------------+------------------------------------------------+
+Both levels are handed to chip integration as the views of section 1.1.
+``make handoff`` writes them into ``build/handoff/rcc_top/`` and
+``build/handoff/walk_pipe/`` from the signed-off layouts, with a
+``SHA256SUMS`` file in each folder, and ``make handoff-check`` reads every view
+back. The hand-off stops when the GDS, or the layout behind the SPEF, differs
+from the file that the level's sign-off run read. It also stops when that run
+has left no extraction. The chip is not signed off (section 5).
 
 The die is 2,719 µm square, against 2.45 mm planned, because the chip has far
 more cells than the 32,000 planned (Emerson-RCC Specification, sections 1.2
 and 5.1). The outline was fixed at RTL freeze (commit 62b01be), with a core of
-1,956.48 x 1,958.04 µm. ``make signoff`` builds every view of the table; the
-GDS of the top is not signed off (section 5).
+1,956.48 x 1,958.04 µm.
+
+1.1  Views
+----------
+
+Each view is listed below with the step that made it and the tools that read it
+back. ``LEVEL`` stands for ``rcc_top`` or ``walk_pipe``, and ``CORNER`` for the
+kit's slow (``slow_1p08V_125C``), typical (``typ_1p20V_25C``) and fast
+(``fast_1p32V_m40C``) corners. The SRAMs take their -55 °C views at the fast
+corner.
+
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| View         | Files                    | Made by                                | Read back by                       |
++==============+==========================+========================================+====================================+
+| GDS          | ``LEVEL.gds``            | The final stage's routed layout        | KLayout finds one top cell named   |
+|              |                          | streamed with the kit's cell, pad and  | after the level, a cell with       |
+|              |                          | SRAM layouts, at the top with the      | shapes for every master of the     |
+|              |                          | partition's GDS merged and the seal    | netlist, and the layout inside the |
+|              |                          | ring and metal fill drawn in           | LEF's outline.                     |
+|              |                          | (``gds-rcc_top``, ``gds-walk_pipe``).  |                                    |
+|              |                          | The file that the sign-off run read is |                                    |
+|              |                          | copied.                                |                                    |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| LEF abstract | ``LEVEL.lef``            | The layout tool, from the final        | OpenROAD compares its pins with    |
+|              |                          | database in the slow corner's session, | the ports of the netlist with      |
+|              |                          | with every layer in use blocked over   | supplies. At the top the           |
+|              |                          | the die.                               | partition's LEF binds both copies  |
+|              |                          |                                        | with every pin connected.          |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| Liberty      | ``LEVEL_CORNER.lib``     | The layout tool's timer, from the      | OpenSTA compares its pins with the |
+|              |                          | final database in one session per      | netlist's ports at each corner,    |
+|              |                          | corner that loads that corner's        | and at the top binds the           |
+|              |                          | libraries alone. It times the layout   | partition's view to both copies. A |
+|              |                          | tool's own extraction against a copy   | script checks that every           |
+|              |                          | of the functional constraints without  | clock-to-output delay falls from   |
+|              |                          | ``set_driving_cell``.                  | slow to typical to fast.           |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| Netlist      | ``LEVEL.v``,             | The layout tool, from the final        | OpenSTA links ``LEVEL.v`` with     |
+|              | ``LEVEL.pg.v``           | database, without and with supply      | each corner's Liberty. OpenROAD    |
+|              |                          | pins. Fill cells are left out, as in   | links ``LEVEL.pg.v`` with the LEFs |
+|              |                          | the final stage's own netlist.         | alone and finds every supply pin   |
+|              |                          |                                        | connected. Both hold the same      |
+|              |                          |                                        | instances.                         |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| SPEF         | ``LEVEL_CORNER.spef``    | The sign-off command's extraction of   | OpenSTA annotates every driver of  |
+|              |                          | the layout that it signed off, copied. | ``LEVEL.v`` but the ports and the  |
+|              |                          |                                        | pads' board side.                  |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| SDC          | ``LEVEL_func.sdc``,      | The files that the level's sign-off    | OpenSTA reads them with each       |
+|              | ``LEVEL_shift.sdc``      | configuration lists for each mode,     | corner's views, netlist and SPEF,  |
+|              |                          | copied unchanged.                      | and prints the worst setup and     |
+|              |                          |                                        | hold slack.                        |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| Pad list     | Emerson-RCC Pad List     | Generated from the RTL of ``rcc_top``  | ``make pads-check`` compares it    |
+|              |                          | and the Emerson-RCC Interface, section | with the same two sources.         |
+|              |                          | 1.1 (``make pads``).                   |                                    |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+| Board timing | Emerson-RCC Board Timing | Written from the sign-off limits and   | Not read back.                     |
+| sheet        | Sheet, and section 4     | the constraints of both modes (draft). |                                    |
++--------------+--------------------------+----------------------------------------+------------------------------------+
+
+1.2  Views of run m5
+--------------------
+
+The sizes below are those of the views that ``make handoff`` built from run
+m5's routed databases and sign-off outputs. On two cores the build took 33 s
+and 86 s in two runs from an empty hand-off folder, and the read-back 159 s
+and 208 s.
+
++----------------------------+------------------+------------------+
+| View                       | ``rcc_top``      | ``walk_pipe``    |
++============================+==================+==================+
+| GDS                        | 299.0 MB         | 3.79 MB          |
++----------------------------+------------------+------------------+
+| LEF abstract               | 20.8 kB          | 176.8 kB         |
++----------------------------+------------------+------------------+
+| Liberty, each corner       | 185 kB           | 1.32 to 1.34 MB  |
++----------------------------+------------------+------------------+
+| Netlist without supplies   | 11.5 MB          | 0.30 MB          |
++----------------------------+------------------+------------------+
+| Netlist with supplies      | 13.6 MB          | 0.38 MB          |
++----------------------------+------------------+------------------+
+| SPEF, each corner          | 89.0 MB          | 2.46 MB          |
++----------------------------+------------------+------------------+
+| SDC, func and shift        | 5.9 and 2.8 kB   | 2.0 and 2.0 kB   |
++----------------------------+------------------+------------------+
+
+On these views the read-back gives the sign-off run's worst slacks, at the top
++0.416 ns of setup at the slow corner and +0.028 ns of hold at the fast corner,
+and in ``walk_pipe`` +0.436 ns and +0.089 ns.
+
+1.3  Limits of the views
+------------------------
+
+The views have the following limits, which integration must allow for:
+
+- The Liberty views model functional mode, with ``scan_en`` and
+  ``test_mode`` held low. Shift mode has no timing view.
+- A timing model keeps no exception given with ``-through`` or ``-to``. The
+  top's views therefore time ``link5_frame`` and ``link8_frame`` against
+  ``clk_core`` through the partitions' scan inputs, a path that the functional
+  constraints bound by one bunch period, and those two checks are tighter than
+  the chip's.
+- The Liberty views were timed on the layout tool's own extraction, with the
+  kit's rules and the same capacitance at every corner. The SPEF is the
+  sign-off command's, whose capacitance is scaled by 1.12 at the slow corner
+  and 0.88 at the fast corner, so a Liberty view and the SPEF of its corner
+  differ slightly.
+- ``walk_pipe``'s SDC sources the sign-off command's helper
+  (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock
+  arrival of the built tree. A reader without it cannot load the file.
+- The netlist without supplies ties the pins of the supply bond pads to
+  constants, and keeps the ring's corner, filler and bond pad cells, which
+  have no timing view.
+- The abstract, the Liberty views and the netlists are written from the final
+  database, the GDS and the SPEF from the DEF that the same stage wrote. Only
+  the DEF and the GDS are compared with the files that the sign-off run read.
+- The top's GDS of run m5 carries the fill of commit 0631a60, whose GatPoly
+  density is 14.983% against the kit's 15%. The GDS with the taller fill rows
+  (run d1) is handed off only once a sign-off run has read it.
 
 
 2  Supplies and pads
