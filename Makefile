@@ -52,7 +52,7 @@ SIGNOFF_OUT = $(BUILD)/signoff-runs
 # since the top reads its views
 SIGNOFF_STEPS = signoff-walk_pipe signoff-rcc_top \
                 flat-timing link-insertion clock-tree read-bound pads-check routed-layers read-path \
-                em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
+                port-slack em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
 
 # Each step runs whatever the others gave, and the target fails if any did
 signoff:

@@ -243,3 +243,21 @@ read-path:
 	  > $(PROJECT_CHECKS)/read_path.log 2>&1; \
 	  sed -n '/^bank /,/^READ PATH/p' $(PROJECT_CHECKS)/read_path.log | grep -v "^\[\|^Warning"; \
 	  grep -qx "READ PATH PASS" $(PROJECT_CHECKS)/read_path.log || { echo "READ PATH FAIL: see $(PROJECT_CHECKS)/read_path.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Worst slack of each board interface, for the board timing sheet
+# ----------------------------------------------------------------------------
+PORT_SLACK = $(PROJECT_CHECKS)/port_slack
+
+port-slack:
+	@mkdir -p $(PORT_SLACK)
+	@status=0; \
+	for mode in $(TIMED_MODES); do for corner in $(TIMED_CORNERS); do \
+	  log=$(PORT_SLACK)/$${mode}_$$corner.log; \
+	  $(call clock_session,port_slack,$$mode,$$corner,constraints/$$mode.sdc,$(BUILD)/rcc_top/final.v,$(TOP_EXTRACTED)/$$corner.spef,$(BUILD)/walk_pipe/final.v,$(PIPE_EXTRACTED)/$$corner.spef,,$$log); \
+	  code=$$?; \
+	  sed -n '/^Port slack/,/^$$/p' $$log; \
+	  $(call session_passed,$$code,$$log,PORT SLACK PASS) || { tail -n 1 $$log; status=1; }; \
+	done; done; \
+	test $$status -eq 0 || { echo "PORT SLACK FAIL: see $(PORT_SLACK)"; exit 1; }
+	@echo "PORT SLACK PASS"
