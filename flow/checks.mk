@@ -126,7 +126,7 @@ link-insertion-selftest:
 	@for case in late:func:fast_1p32V_m40C:3:rcc_top_late_link.spef:$(LINK_BUDGETS):"1 of 3 link capture registers over the 1.00 ns budget, worst 1\.[0-9]* ns at u_core.u_link1.data_pad_reg\[1\]/CLK" \
 	             unextracted:func:fast_1p32V_m40C:3:missing.spef:$(LINK_BUDGETS):"TOP_SPEF .* is missing or empty" \
 	             short:func:fast_1p32V_m40C:40:rcc_top_late_link.spef:$(LINK_BUDGETS):"3 link capture registers found, 40 expected" \
-	             shift_slow:shift:slow_1p08V_125C:3:rcc_top_late_link.spef:$(LINK_BUDGETS):"1 of 3 link capture registers over the 0.99 ns budget, worst [0-9.]* ns at u_core.u_link1.data_pad_reg\[1\]/CLK" \
+	             shift_slow:shift:slow_1p08V_125C:3:rcc_top_late_link.spef:$(LINK_BUDGETS):"1 of 3 link capture registers over the 1.84 ns budget, worst [0-9.]* ns at u_core.u_link1.data_pad_reg\[1\]/CLK" \
 	             unbudgeted:func:typ_1p20V_25C:3:rcc_top_late_link.spef:$(LINK_INSERTION_CASES)/budgets_fast.csv:"no budget in .* for func mode at typ_1p20V_25C"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; \
 	  count=$${rest%%:*}; rest=$${rest#*:}; spef=$${rest%%:*}; rest=$${rest#*:}; budgets=$${rest%%:*}; message=$${rest#*:}; \
