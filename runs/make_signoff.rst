@@ -171,3 +171,54 @@ covers 15.30% of the die and Activ 35.20%, against the kit's minimums of 15%
 and 35%. As in run m5, the check leaves out 984 markers of the kit's
 recommended pad exit rules where a bond pad meets its I/O cell, inside the
 kit's cells.
+
+4  make signoff on commit 95e6778 (run m6)
+==========================================
+
+Run m6 ran ``make signoff`` on a fresh clone of commit 95e6778, which took in
+the locked limits' readout-only 10 pF load and the ``spi_miso`` board load of
+5 pF, at four threads, in 77 minutes of wall time. ``walk_pipe`` passed every
+check (SIGNOFF PASS). The top failed two checks:
+
+- ``sdc``: "spi_miso: no [[timing.port]] gives load_ff (the SDC has 5000)".
+  The limits give a load for the readout outputs alone, and every load in
+  the constraints must have a port entry. The configuration now gives
+  ``spi_miso`` 5 pF under ``[[timing.port]]`` (commit f01dc5f).
+- ``drc``: "M2Fil.h ... ratio_percent 24.335" and "M5Fil.h ... ratio_percent
+  24.989" in the 800 um window from (800, 1200) to (1600, 2000) um, over the
+  bank ring's north-west corner, against the kit's 25%. Every other rule
+  passed; the GatPoly fill of run d1 held (no GFil item).
+
+Setup was +0.441 ns at the slow corner and hold +0.054 ns at the fast corner.
+Of the project's checks, flat timing, the link insertion at the fast corner,
+the read bound, the pad list, the routed layers and the scan shift through
+the routed chains passed. Electromigration of the top failed, because the
+check did not yet match the via arrays that the IR analysis splits (15,889
+and 16,052 items unmatched); commit ac8e984 fixed that matching.
+
+5  Fill in that window (run f1)
+===============================
+
+In the failing window the routed Metal2 and its 0.42 um spacing leave about
+269,000 um2 free outside the SRAMs, mostly in narrow strips between wires, and
+the single grid of small squares took only 69,500 um2 of it. Run f1 filled run
+m6's routed GDS again with the fill of commit eb6664c: small Metal2 squares in
+four passes on grids offset by half a pitch, Metal5 squares 0.8 um apart and
+Activ squares 0.5 um apart. The kit's density deck, run alone on the result
+(``density.drc``, 13 minutes), found no violation. The die averages are given
+below.
+
+.. table:: Density of run f1
+
+   ========  ===========  ===========
+   Layer     Run f1       Kit's range
+   ========  ===========  ===========
+   Activ     35.24%       35 to 55%
+   GatPoly   15.27%       15% or more
+   Metal1    45.98%       35 to 60%
+   Metal2    46.12%       35 to 60%
+   Metal5    52.44%       35 to 60%
+   ========  ===========  ===========
+
+Only the density deck ran on run f1; the other rules of the new fill are
+judged by the sign-off command's full check in run m7.
