@@ -11,9 +11,8 @@ and scan shift mode, and is given at the pin against the rising edge of the
 named clock at its own pin. The pin numbers are those of the Emerson-RCC Pad
 List.
 
-This is a first draft. The chip has not been routed, so no figure below has
-been confirmed by sign-off timing of the finished layout, and the chip's own
-margins are not listed.
+Section 4 gives the slack that the chip keeps at each interface, measured on
+the routed and extracted chip of the closing sign-off run.
 
 
 1  Clocks
@@ -32,9 +31,11 @@ and the uncertainty that the chip's timing allows for jitter are listed below.
 | ``spi_sclk`` | 70  | 10 MHz max  | 100 ns min | 600 ps             | 50 ps             |
 +--------------+-----+-------------+------------+--------------------+-------------------+
 
-The board's clock jitter must stay within the setup uncertainty. In scan shift
-mode the tester drives ``clk_core`` at 25 MHz (40 ns), and the chip takes its
-other two clocks from it.
+The board's clock jitter must stay within the setup uncertainty. Each clock is
+timed with a 50% duty cycle, at which the sign-off run checks the minimum
+pulse widths of the chip's cells. In scan shift mode the
+tester drives ``clk_core`` at 25 MHz (40 ns), and the chip takes its other two
+clocks from it.
 
 
 2  Functional mode
@@ -62,9 +63,9 @@ the kit's ``sg13g2_buf_4`` at the pin.
 
 The link hold of 2.0 ns is counted at the chip's pin. The board must therefore
 route ``clk_bx`` to the chip and to the TDCs with a known skew and count it in
-the hold. The chip meets this hold only while its own ``clk_bx`` insertion from
-the pad to the link capture registers stays within 1.00 ns at the fast corner,
-as derived in the Emerson-RCC Specification, section 6.2.
+the hold. Inside the chip the link capture registers take ``clk_bx`` from a
+trunk of their own, so that the insertion from the pad to them stays within the
+budgets of the Emerson-RCC Specification, section 6.2.
 
 The remaining inputs are not timed against a clock. ``reset_n`` must be low for
 at least 100 ns with ``spi_cs_n`` high. ``test_mode`` and ``scan_en`` must be
@@ -73,9 +74,12 @@ held at 0.
 2.2  Outputs
 ------------
 
-The chip drives each output into a 10 pF load. The times below follow from
-the output delays of the constraints: valid equals the period less the output
-delay, and hold equals the smallest output delay.
+The chip drives ``ro_data`` and ``ro_valid`` into 10 pF each through 16 mA
+output pads, and ``spi_miso`` into at most 5 pF (the SPI master's input and
+its trace) through a 16 mA tri-state pad, whose delay tables reach 10 pF with
+the pad's own 0.24 pF. The times below follow from the output delays of the
+constraints: valid equals the period less the output delay, and hold equals
+the smallest output delay.
 
 +--------------------------+--------------+----------------+--------------+--------------------------+
 | Ports                    | Clock        | Output delay   | Valid after  | Held until               |

@@ -21,9 +21,9 @@ back. The hand-off stops when the GDS, or the layout behind the SPEF, differs
 from the file that the level's sign-off run read. It also stops when that run
 has left no extraction. The chip is not signed off (section 5).
 
-The die is 2,719 µm square, against 2.45 mm planned, because the chip has far
-more cells than the 32,000 planned (Emerson-RCC Specification, sections 1.2
-and 5.1). The outline was fixed at RTL freeze (commit 62b01be), with a core of
+The die is 2,719 µm square, against 2.45 mm in the first plan, because the
+chip has far more cells than the first estimate of 32,000; its planned size
+is now about 58,000 cells (Emerson-RCC Specification, sections 1.2 and 5.1). The outline was fixed at RTL freeze (commit 62b01be), with a core of
 1,956.48 x 1,958.04 µm.
 
 1.1  Views

@@ -856,16 +856,22 @@ while a tree of small buffers is about 2.3 times as slow at the slow corner as
 at the fast one. The ``clk_bx`` tree that balances the capture registers with
 the other 1,464 registers of the clock reached them after 1.03 ns at the fast
 corner and 2.35 ns at the slow corner (run m5). The capture registers therefore
-take ``clk_bx`` from a trunk of their own (section 6.5), a chain of four large
-buffers from the clock mux to each link, whose delay is mostly wire and scales
-less with the corner.
+take ``clk_bx`` from a trunk of their own: from a root beside the clock mux,
+each link gets a chain of large buffers (sg13g2_buf_16) of equal depth, one at
+least every 600 um on the longest, and a leaf buffer beside its five
+registers. The chain's delay is mostly wire and scales less with the corner.
 
 The trunk cannot make the capture registers arbitrarily early. They are port
 registers, and the sign-off command holds every port register of a clock
 within 3% of its period (0.75 ns for ``clk_bx``) of the mean arrival of all
 registers of that clock. At the slow corner the capture registers must
 therefore be reached no more than 0.75 ns before the mean of the ``clk_bx``
-tree, about 2.66 ns from the pin, which sets the trunk's depth.
+tree, about 2.66 ns from the pin. The clock tree stage times the trunk in its
+own estimate and puts a buffer ahead of every leaf until the earliest capture
+register is at most 0.60 ns ahead of that mean, which leaves about 0.1 ns of
+the window for the extracted wires (runs k1 to k6). The capture registers
+then lie between the mean less 0.75 ns and the hold limit of the slow corner,
+a window of a few tenths of a nanosecond.
 
 A check of the project measures the insertion from the clock pad to each of the
 40 link capture registers in both modes at every corner against these budgets.

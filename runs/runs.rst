@@ -32,4 +32,13 @@ The record of each run is in the file named in the first column.
    m5 (make_signoff.rst)  both       make signoff  +0.416    0         +0.028  0         1    sign-off figures; DRC: GatPoly 14.983%
    d1 (make_signoff.rst)  rcc_top    GDS, DRC      --        --        --      --        0    m5 refilled: GatPoly 15.30%, Activ 35.20%
    e1 (eco.rst)           rcc_top    ECO           +0.416    0         +0.080  --        --   m5 + 14 hold buffers; slack check only
+   c1 (clock_tree_m5)     rcc_top    checks        --        --        --      --        --   m5's trees: clk_core skew 0.749 ns at slow
+   m6 (make_signoff.rst)  both       make signoff  +0.441    0         +0.054  0         2    sdc: spi_miso entry; M2Fil.h, M5Fil.h
+   f1 (make_signoff.rst)  rcc_top    GDS, density  --        --        --      --        0    m6 refilled: Activ 35.24%, GatPoly 15.27%
+   k1 (clock_trees.rst)   rcc_top    routed        +0.405    0         +0.022  0         --   link trunk, mux at pad: port skew fails
+   k2 (clock_trees.rst)   rcc_top    routed        +0.387    0         +0.015  0         --   equal chains per link: clocks pass
+   k3 (clock_trees.rst)   rcc_top    routed        +0.604    0         +0.025  0         --   test arms buffered at the clk_core pad
+   k4 (clock_trees.rst)   rcc_top    routed        +0.523    0         +0.026  0         --   test arms as a chain
+   k5 (clock_trees.rst)   rcc_top    routed        --        --        --      0         --   banks on own buffers; names broke SPEF
+   k6 (clock_trees.rst)   rcc_top    routed        +0.448    0         -0.003  0         --   clk_core skew 0.458 ns at slow
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================

@@ -51,8 +51,10 @@ shows for the units synthesized alone at depth 12.
    ============  =======  ========  ====================================================
 
 The link and output FIFOs were then given a gated clock for each word in
-place of the load multiplexers. The miss against 32,000 stays open and is
-listed in ``signoff/pending``.
+place of the load multiplexers. The miss against 32,000 was listed in
+``signoff/pending`` until the specification took the synthesized size, about
+58,000 cells over the chip, as the planned size (Emerson-RCC Specification,
+section 1.2).
 
 3  Timing
 =========
