@@ -866,12 +866,12 @@ registers, and the sign-off command holds every port register of a clock
 within 3% of its period (0.75 ns for ``clk_bx``) of the mean arrival of all
 registers of that clock. At the slow corner the capture registers must
 therefore be reached no more than 0.75 ns before the mean of the ``clk_bx``
-tree, about 2.66 ns from the pin. The clock tree stage times the trunk in its
-own estimate and puts a buffer ahead of every leaf until the earliest capture
-register is at most 0.60 ns ahead of that mean, which leaves about 0.1 ns of
-the window for the extracted wires (runs k1 to k6). The capture registers
-then lie between the mean less 0.75 ns and the hold limit of the slow corner,
-a window of a few tenths of a nanosecond.
+tree, about 2.66 ns from the pin. The capture registers must lie between the
+mean less 0.75 ns and the hold limit of the slow corner, a window of a few
+tenths of a nanosecond, which the trunk's depth meets by its geometry alone
+(runs k1 to k6 and m7). Note that the depth follows the distance from the mux,
+which the tree builder places, so a new placement can move the capture
+registers out of that window; this is listed as a weakness of the stage.
 
 A check of the project measures the insertion from the clock pad to each of the
 40 link capture registers in both modes at every corner against these budgets.
