@@ -120,22 +120,41 @@ valid time follows from the 12.0 ns output delay at the 40 ns period.
 ``spi_miso`` is not driven in this mode.
 
 
-4  Status
-=========
+4  Measured slack
+=================
 
-The figures above are limits of the design. What has been measured against
-them so far is listed below.
+The slack that the chip keeps at each interface is given below, from the
+routed and extracted chip of run m7 (``make signoff`` on commit 30f4e01), as
+the project's port slack report gives it (``make port-slack``). Each figure is
+the worst path of the interface at the pins, with the port budgets above, the
+board loads of section 2.2 and 5% OCV. A positive figure is time in hand.
 
-+--------------------------------------+-------------------------------------------------+
-| Item                                 | State                                           |
-+======================================+=================================================+
-| Setup and hold at the pins           | not measured on a routed chip. The flat timing  |
-|                                      | of the placed chip uses estimated wires and     |
-|                                      | ideal clocks, so it is no evidence for the pins |
-+--------------------------------------+-------------------------------------------------+
-| ``clk_bx`` insertion to the link     | not measured, since the chip's clock trees are  |
-| capture registers, fast corner       | not built yet                                   |
-+--------------------------------------+-------------------------------------------------+
-| 10 pF on the 16 mA output pads       | beyond the pad's capacitance limit in the kit's |
-|                                      | Liberty view, and timed within its delay tables |
-+--------------------------------------+-------------------------------------------------+
+.. table:: Functional mode, run m7
+
+   ==========================  ====  ===============  ==============  ===============  ==============
+   Interface                   Dir   Setup, slow      Hold, slow      Setup, fast      Hold, fast
+   ==========================  ====  ===============  ==============  ===============  ==============
+   links                       in    6.617 ns         0.969 ns        7.847 ns         1.476 ns
+   bx_zero, trig_accept        in    8.909 ns         2.224 ns        11.456 ns        0.902 ns
+   ro_busy                     in    9.428 ns         2.285 ns        11.615 ns        0.854 ns
+   spi_mosi, spi_cs_n          in    13.768 ns        1.152 ns        17.053 ns        0.336 ns
+   ro_data, ro_valid           out   3.287 ns         6.601 ns        7.935 ns         2.578 ns
+   spi_miso                    out   13.768 ns        2.645 ns        17.053 ns        1.008 ns
+   ==========================  ====  ===============  ==============  ===============  ==============
+
+.. table:: Scan shift mode, run m7
+
+   ==========================  ====  ===============  ==============  ===============  ==============
+   Interface                   Dir   Setup, slow      Hold, slow      Setup, fast      Hold, fast
+   ==========================  ====  ===============  ==============  ===============  ==============
+   chain inputs, scan_en       in    22.952 ns        0.616 ns        23.472 ns        1.351 ns
+   other tester inputs         in    19.570 ns        3.040 ns        22.081 ns        2.288 ns
+   ro_data, ro_valid           out   17.400 ns        6.662 ns        23.651 ns        2.603 ns
+   ==========================  ====  ===============  ==============  ===============  ==============
+
+The ``clk_bx`` insertion from the pad to the link capture registers was 0.67
+to 0.72 ns at the fast corner and 1.49 to 1.57 ns at the slow corner in run
+m7, within the budgets of 1.00 and 1.84 ns. The readout outputs were timed
+into 10 pF and ``spi_miso`` into 5 pF. The ``spi_miso`` and ``spi_mosi``
+figures are equal at both corners, and the report does not show whether one
+path sets both.

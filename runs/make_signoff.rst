@@ -222,3 +222,75 @@ below.
 
 Only the density deck ran on run f1; the other rules of the new fill are
 judged by the sign-off command's full check in run m7.
+
+6  make signoff on commit 30f4e01 (run m7), the closing run
+===========================================================
+
+Run m7 ran ``make signoff`` on a fresh clone of commit 30f4e01 with an empty
+build folder, at four threads, in 84 minutes of wall time. It built both
+levels from synthesis to GDS, with the ECO stage on each routed database, ran
+the sign-off command on each, then the project's checks one by one, the scan
+shift and the hand-off views. ``walk_pipe`` passed every check (SIGNOFF PASS).
+The top's verdict was SIGNOFF OPEN: every check passed but the routing
+check's layer rule, a listed fault of the check, and the record, for which the
+command needs a run with ``--record``. The excerpts are in
+``runs/rcc_top_m7_signoff.txt``, ``runs/walk_pipe_signoff.txt`` and
+``runs/rcc_top_m7_paths.txt`` (the five worst setup and hold paths of each
+mode at the slow and fast corners).
+
+.. table:: Sign-off figures of run m7
+
+   ===============================  =====================  ====================
+   Figure                           rcc_top                walk_pipe
+   ===============================  =====================  ====================
+   Setup, slow corner               +0.353 ns              +0.436 ns
+   Hold, fast corner                +0.081 ns              +0.089 ns
+   Cells after synthesis            54,653                 1,687
+   Static IR drop                   0.532% (VDD)           0.018%
+   Power, workload at typical       58.37 mW               3.35 mW
+   Coverage, lines and branches     99.43%, 97.96%         100%, 100%
+   Mutants, all and control         28 of 30, 18 of 20     30 of 30
+   DRC, LVS                         clean, clean           clean, clean
+   Port skew, clk_bx func slow      0.718 ns of 0.7485     --
+   ===============================  =====================  ====================
+
+The DRC ran 863 rules of the kit's deck with density, and left out 984 markers
+of the kit's pad exit rules inside its own cells, where a bond pad meets its
+I/O cell. The worst setup path is bank 6's read data into its slice register
+(0.353 ns), the worst hold path bank 5's write data into the macro at the slow
+corner and a lockup latch at the fast corner.
+
+The project's checks gave the results below.
+
+.. table:: Project checks of run m7
+
+   ===========================  =======  ===================================================
+   Check                        Result   Figures
+   ===========================  =======  ===================================================
+   Flat timing                  pass     func setup +0.353 ns slow, hold +0.081 ns fast
+   Link insertion               pass     func 0.67 to 0.72 ns fast, 0.97 to 1.03 ns typical,
+                                         1.49 to 1.57 ns slow; shift 0.69 to 0.74, 0.99 to
+                                         1.06 and 1.53 to 1.62 ns
+   Clock trees                  fail     clk_core skew 0.524, 0.297, 0.200 ns and clk_bx
+                                         insertion 2.329, 1.484, 1.011 ns at slow, typical
+                                         and fast; clk_core insertion 2.189 ns slow; shift
+                                         insertion 2.373, 1.510, 1.028 ns
+   Read bound                   pass     5 cycles at each of the eight banks
+   Pad list                     pass     88 pads
+   Routed layers                pass     70,660 nets on Metal1 to Metal5
+   Read paths                   pass     worst slack 0.351 ns (bank 6), registers up to
+                                         405 um from their pins (bank 5)
+   Electromigration             pass     top Metal1 34.95%, via arrays 37.69%, TopMetal1
+                                         13.44%; walk_pipe passes
+   Scan shift, routed           pass     8 chains of 1,662, 0 wrong bits
+   Hand-off and read-back       pass     every view of both levels read back
+   ===========================  =======  ===================================================
+
+The port slack report came after commit 30f4e01 and was run on run m7's build
+from a later commit (``make port-slack``); the board timing sheet gives its
+figures.
+
+Run m8 started ``make signoff`` on commit 4768835 beside run m7, with a link
+trunk deepened by its own timing estimate. It had passed the partition and
+the top's clocks check when the session ended, and did not finish; that
+commit was reverted so that the repository builds run m7's layout.

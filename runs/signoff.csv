@@ -1,4 +1,18 @@
 name,figure,value
+rcc_top,bench_hit_rate_mhz,40.0802
+rcc_top,cell_area_um2,1.35104e+06
+rcc_top,core_area_um2,3.83087e+06
+rcc_top,die_area_um2,7.39296e+06
+rcc_top,excepted_endpoints,17968
+rcc_top,exceptions,17
+rcc_top,hold_slack_ns,0.081133
+rcc_top,max_delays_ns,73.266
+rcc_top,period_ns,8.316
+rcc_top,power_mw,58.3711
+rcc_top,setup_slack_ns,0.353495
+rcc_top,synth_cells,54653
+rcc_top,timed_endpoints,70414
+rcc_top,wire_length_um,6.20676e+06
 walk_pipe,bench_hit_rate_mhz,40.0802
 walk_pipe,cell_area_um2,49738.1
 walk_pipe,core_area_um2,64126.3
