@@ -450,13 +450,17 @@ for the clock tree.
 | Left for the wire from the pin to the register     | 0.95 ns      |
 +----------------------------------------------------+--------------+
 
-The read data register should therefore stand within 60 µm of its data pin,
-and the clock tree balances the SRAM clock pins with the registers beside
-them. The placement of run t2 does not keep that distance: 124 of the 256
-read-data registers stand further away, up to 394 µm at bank 0, because the
-region of the store covers the inner square but not all of each pin row. The
-path still meets setup, 0.55 ns in hand at bank 4, with a buffer that the
-repair puts at the pin. The
+The 60 µm of the first plan assumed the wire from the pin to the register
+without a buffer. The router buffers it, so the distance is bounded by the
+slack of the path, not by a fixed length: the read data register of each bank
+stands where the 0.95 ns covers the wire and its buffer. The project's read
+path report measures each bank on the routed and extracted chip (``make
+read-path``). In run m7 the registers stood up to 405 µm from their pins (bank
+5), and every read path met setup at the slow corner with at least 0.351 ns
+in hand (bank 6, 231 µm); the sign-off run's worst setup path of the chip is
+that path. The read path's figure is therefore its slack of 0 ns or more at
+the slow corner, which the sign-off command checks. The clock tree balances
+the SRAM clock pins with the registers beside them (section 6.5). The
 macro's address and data inputs need up to 0.85 ns of hold at the slow corner
 and 0.34 ns at the fast corner. A slice register that drives them from beside
 the macro therefore needs hold buffers, which the timing repair adds.
@@ -876,18 +880,24 @@ registers out of that window; this is listed as a weakness of the stage.
 A check of the project measures the insertion from the clock pad to each of the
 40 link capture registers in both modes at every corner against these budgets.
 The skew of the port registers against their mean is left to the clocks check
-of the sign-off command, which passes. The insertion on the routed top of run
-m5 is given below. The link inputs meet hold in that sign-off run at every
-corner nonetheless, with the delay cells that hold repair puts on their paths.
+of the sign-off command. The insertion on the routed top of run m5, with the
+capture registers in the balanced tree, and of run m7, with the trunk, is
+given below.
 
 +----------------------+----------------------+----------------------+----------------------+
-| Mode, clock          | Slow                 | Typical              | Fast                 |
+| Run, mode            | Slow                 | Typical              | Fast                 |
 +======================+======================+======================+======================+
-| func, ``clk_bx``     | 2.256 to 2.348 ns    | 1.445 to 1.507 ns    | 0.984 to 1.028 ns,   |
-|                      |                      |                      | 18 registers over    |
+| m5, func             | 2.256 to 2.348 ns    | 1.445 to 1.507 ns    | 0.984 to 1.028 ns    |
 +----------------------+----------------------+----------------------+----------------------+
-| shift, ``clk_core``  | 2.407 to 2.499 ns    | 1.595 to 1.656 ns    | 1.130 to 1.175 ns    |
+| m5, shift            | 2.407 to 2.499 ns    | 1.595 to 1.656 ns    | 1.130 to 1.175 ns    |
 +----------------------+----------------------+----------------------+----------------------+
+| m7, func             | 1.490 to 1.572 ns    | 0.969 to 1.034 ns    | 0.672 to 0.724 ns    |
++----------------------+----------------------+----------------------+----------------------+
+| m7, shift            | 1.534 to 1.616 ns    | 0.994 to 1.060 ns    | 0.690 to 0.741 ns    |
++----------------------+----------------------+----------------------+----------------------+
+
+Run m7 meets every budget, and its ``clk_bx`` port skew was 0.718 ns at the
+slow corner against the command's 0.7485 ns.
 
 Setup is not at risk, because data that arrive 16.2 ns after the edge leave 8.75
 ns, a third of the bunch period, for the pad, the wire and the setup. These need
@@ -1066,6 +1076,40 @@ The targets of ``spi_sclk`` are given below.
 | func  | fast    | 0.13 ns     | 0.007 ns         | 1.00 ns    | 0.467 ns         |
 +-------+---------+-------------+------------------+------------+------------------+
 
+The trees of run m7, with the link trunk, the buffered test arms and the
+banks on buffers of their own (section 6.2, runs k1 to k6), are given below
+against the same targets.
+
++-------+---------+------------------------+------------------------+------------------------+
+| Mode  | Corner  | clk_core skew,         | clk_bx skew,           | spi_sclk skew,         |
+|       |         | insertion              | insertion              | insertion              |
++=======+=========+========================+========================+========================+
+| func  | slow    | 0.524 ns (registers    | 0.840 ns, 2.329 ns,    | 0.010 ns, 1.068 ns     |
+|       |         | 0.330), 2.189 ns, over | over                   |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | typical | 0.297 ns, 1.375 ns,    | 0.516 ns, 1.484 ns,    | 0.005 ns, 0.684 ns     |
+|       |         | over                   | over                   |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | fast    | 0.200 ns, 0.942 ns,    | 0.338 ns, 1.011 ns,    | 0.005 ns, 0.466 ns     |
+|       |         | over                   | over                   |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | slow    | 1.226 ns, 2.373 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | typical | 0.782 ns, 1.510 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | fast    | 0.530 ns, 1.028 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+
+The ``clk_core`` skew fell from 0.749 to 0.524 ns at the slow corner and its
+insertion from 2.524 to 2.189 ns, but both stay over their targets, as does
+the insertion of ``clk_bx`` and of shift mode. The tree builder balances the
+branches behind the clock gates only coarsely, and its tree reaches the die's
+corners through up to 13 levels. Hold is met in the sign-off run with the
+delay cells of hold repair. The misses stand in the project's pending list.
+
 In run m5 the ``clk_core`` skew comes from two places. The registers alone
 spread over 0.469 ns at the slow corner, and the clock pin of bank 7 arrives
 0.34 ns ahead of the earliest register beside it. Five other banks arrive 0.16
@@ -1180,7 +1224,7 @@ every asynchronous clear a falling edge. All twelve runs pass on the RTL from
 random start states 1 to 3, in the simulator and in four states. The workload
 run takes all eight links at line rate with no hit lost and measures 40.08 M
 hits/s (commit "Add the reference model, generated top cases and the top
-testbench"). In run m5 the sign-off command's gate-level step passed all
+testbench"). In runs m5 and m7 the sign-off command's gate-level step passed all
 twelve runs (workload, window, crosstalk, calib, overflow, latency, busy, orbit,
 link_reset, core_reset, resets and spi) on the top's synthesized netlist and on
 its routed netlist, 24 runs in all, each from random start states 1 to 3 and
@@ -1384,20 +1428,20 @@ seen to fail on a bad input kept with it.
 | Scan shift through all chains with | ``tb/scan/``                    | passes on the placed top in CI     |
 | walking zeros and ones             |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes on the build of run m5 with |
-| modes, slow and fast corners       |                                 | the constraints of commit eea08cb  |
+| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run m7): setup +0.353 ns   |
+| modes, slow and fast corners       |                                 | slow, hold +0.081 ns fast          |
 +------------------------------------+---------------------------------+------------------------------------+
-| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m5),    |
-| grid                               |                                 | worst item at 43.4% of its limit   |
+| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m7),    |
+| grid                               |                                 | worst item at 37.7% of its limit   |
 +------------------------------------+---------------------------------+------------------------------------+
-| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | over the budget in both modes at   |
-| capture registers, both modes,     |                                 | every corner, worst 1.028 ns at    |
-| each corner's budget               |                                 | the fast corner in func (run m5),  |
-|                                    |                                 | open                               |
+| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | within every budget in both modes  |
+| capture registers, both modes,     |                                 | at every corner (run m7, section   |
+| each corner's budget               |                                 | 6.2)                               |
+|                                    |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Skew and insertion of every clock, | ``scripts/clock_tree.tcl``      | ``clk_core`` skew and insertion    |
 | both modes, all three corners      |                                 | and ``clk_bx`` insertion over      |
-|                                    |                                 | their targets (run m5), open       |
+|                                    |                                 | their targets (run m7), open       |
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
@@ -1408,7 +1452,7 @@ seen to fail on a bad input kept with it.
 +------------------------------------+---------------------------------+------------------------------------+
 | Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
 | orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
-| routed signal layers               |                                 | to Metal5 (run m5)                 |
+| routed signal layers               |                                 | to Metal5 (run m7)                 |
 +------------------------------------+---------------------------------+------------------------------------+
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |

@@ -294,3 +294,9 @@ Run m8 started ``make signoff`` on commit 4768835 beside run m7, with a link
 trunk deepened by its own timing estimate. It had passed the partition and
 the top's clocks check when the session ended, and did not finish; that
 commit was reverted so that the repository builds run m7's layout.
+
+Run r1 then ran the sign-off command with ``--record`` on run m7's build, all
+checks but the long ones (``--only`` without mutants, gate-level simulation,
+RTL, DRC and LVS, which run m7 had passed), and wrote the top's 14 main
+figures into ``runs/signoff.csv``. Its verdict was FAIL only because the
+pending list still held the record's row, which then left it.

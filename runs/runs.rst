@@ -41,4 +41,7 @@ The record of each run is in the file named in the first column.
    k4 (clock_trees.rst)   rcc_top    routed        +0.523    0         +0.026  0         --   test arms as a chain
    k5 (clock_trees.rst)   rcc_top    routed        --        --        --      0         --   banks on own buffers; names broke SPEF
    k6 (clock_trees.rst)   rcc_top    routed        +0.448    0         -0.003  0         --   clk_core skew 0.458 ns at slow
+   m7 (make_signoff.rst)  both       make signoff  +0.353    0         +0.081  0         0    closing run; top OPEN on tool row only
+   r1 (make_signoff.rst)  rcc_top    record        +0.353    0         +0.081  --        --   runs/signoff.csv row from m7's build
+   m8 (make_signoff.rst)  both       make signoff  --        --        --      --        --   timed trunk depth; stopped unfinished
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
