@@ -183,17 +183,16 @@ The findings of the review are listed below, serious ones first.
 |     |                                    |          |                                  | read by                          |
 |     |                                    |          |                                  | ``scripts/read_bound.py``.       |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 13  | **The clk_bx tree was called       | minor    | The tree spans the die, with its | Hold at the link pads at the     |
-|     | short.** It must reach the west,   |          | longest branch about 3 mm. Its   | fast corner in sign-off, and     |
-|     | south and east edges from the      | (open)   | insertion at the fast corner is  | ``scripts/link_insertion.tcl``   |
-|     | north pad.                         |          | budgeted at 1.0 ns against a     | at the 40 link capture registers |
-|     |                                    |          | limit of 1.85 ns set by the 2 ns | against the 1.00 ns budget.      |
-|     |                                    |          | link hold (Specification,        |                                  |
-|     |                                    |          | section 6.2).                    | Run m5: link hold is met in      |
-|     |                                    |          |                                  | sign-off, but the insertion is   |
-|     |                                    |          |                                  | 0.88 to 1.03 ns, and 18 of the   |
-|     |                                    |          |                                  | 40 registers lie over the        |
-|     |                                    |          |                                  | budget, worst 1.028 ns (open).   |
+| 13  | **The clk_bx tree was called       | minor    | The tree spans the die, with its | Hold at the link pads at every   |
+|     | short.** It must reach the west,   |          | longest branch about 3 mm. The   | corner in sign-off, and          |
+|     | south and east edges from the      |          | link capture registers take a    | ``scripts/link_insertion.tcl``   |
+|     | north pad.                         |          | trunk of their own, within the   | in both modes at every corner.   |
+|     |                                    |          | budgets of 1.84, 1.85 and 1.00   |                                  |
+|     |                                    |          | ns at the slow, typical and fast | Run m5: 18 of 40 registers over  |
+|     |                                    |          | corners (Specification, section  | the fast budget, worst 1.028 ns. |
+|     |                                    |          | 6.2).                            | Run m7: 0.67 to 0.72 ns fast,    |
+|     |                                    |          |                                  | 1.49 to 1.57 ns slow, every      |
+|     |                                    |          |                                  | budget met.                      |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 14  | **The locked cell ceilings are     | minor    | No change. The ceilings are      | Size check of run m5: 51,607     |
 |     | twice the estimates.** Ceilings of |          | deliberate, because synthesis    | cells at the top without buffers |
@@ -301,11 +300,11 @@ timing of both levels. Its findings are listed below.
 |     | east strip, about 1,880 µm of wire |          | t2. The bound holds with four    | Store testbench.                 |
 |     | from bank 6.                       |          | register steps.                  |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 22  | **Read-data registers stand past   | minor    | None yet. The path meets setup   | Run t2, bank 4: 0.55 ns in hand. |
-|     | 60 µm.** 124 of 256 stand further, | (open)   | with a buffer at the pin; the    | No distance on the routed top of |
-|     | up to 394 µm at bank 0, because    |          | specification (section 4.4)      | run m5 is recorded.              |
-|     | the store's region does not cover  |          | states the distance that was     |                                  |
-|     | every pin row.                     |          | found.                           |                                  |
+| 22  | **Read-data registers stand past   | minor    | The figure was wrong: the wire   | ``make read-path`` on run m7:    |
+|     | 60 µm.** 124 of 256 stand further, |          | is buffered, so the read path is | registers up to 405 µm away,     |
+|     | up to 394 µm at bank 0, because    |          | bounded by its slack, not by a   | worst slack 0.351 ns at the slow |
+|     | the store's region does not cover  |          | length (section 4.4).            | corner (bank 6).                 |
+|     | every pin row.                     |          |                                  |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 23  | **The filter buffer was not        | minor    | Specification section 4.3 now    | All twelve runs of the top       |
 |     | specified.**                       |          | describes ``release_skid``.      | testbench.                       |
@@ -314,9 +313,10 @@ timing of both levels. Its findings are listed below.
 |     | three times.** They begin with the |          | a third lockup latch in each of  | CI and of the routed top in run  |
 |     | partition in ``clk_core``.         |          | those chains.                    | m5, and the floorplan check.     |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 25  | **Back-to-back fetches read one    | minor    | None found lost: the writes of   | ``latency`` run at ``LAT_MIN``.  |
-|     | bank eight times.** The store      | (open)   | R - 1 end about six cycles       | No proof (section 4.5).          |
-|     | model allows runs of four.         |          | before. Section 4.5 states the   |                                  |
+| 25  | **Back-to-back fetches read one    | minor    | None found lost: in the directed | ``latency`` run at ``LAT_MIN``   |
+|     | bank eight times.** The store      | (open)   | case the worst write wait is 13  | with fetches for R - 2 and R     |
+|     | model allows runs of four.         |          | cycles against the model's bound | back to back, 134 events, no hit |
+|     |                                    |          | of 22. Section 4.5 states the    | lost. No proof (section 4.5).    |
 |     |                                    |          | gap.                             |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 
@@ -325,7 +325,7 @@ reset, in the guard of ``LAT_MIN``, in the area and density inside and outside
 the ring, in the ``clk_bx`` insertion at the link registers (0.873 to 0.972 ns
 at the fast corner against the 1.00 ns budget on run t2), or in shift timing at
 25 MHz (hold 0.02 ns in hand at the fast corner). Run m5 later exceeded the
-insertion budget, as finding 13 gives.
+insertion budget, and run m7 met it with the link trunk, as finding 13 gives.
 
 
 4  Checked and found sound

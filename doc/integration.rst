@@ -262,17 +262,15 @@ and to the TDCs with known skew and counts it in the hold figure.
 5  Open items
 =============
 
-The chip is not signed off. The partition passes every check of the sign-off
-command, and the items below are open at the top (run m5):
-
-- the design rules of a GDS from ``make signoff`` with the fill of commit
-  0a81460, which passed on run m5's routed database (run d1) but has not run
-  from a clean checkout,
-- the load of ``spi_miso``, 10 pF on the board and 0.24 pF of the pad itself,
-  beyond the delay tables of the kit's tri-state pads,
-- the layer rule of the sign-off command's routing check, which counts the
-  ports' shapes on the bond pads, with the project's own check of the routed
-  wiring in its place,
-- the ``clk_bx`` insertion at the link capture registers, up to 1.028 ns
-  against the specification's 1.00 ns (the link hold itself is met),
-- the cell count, 58,214 cells over the chip against the 32,000 planned.
+The chip is not signed off. In the closing run m7 the partition passed every
+check of the sign-off command (SIGNOFF PASS), and the top passed every check
+but the layer rule of the routing check (SIGNOFF OPEN). That rule counts the
+ports' shapes on the bond pads, which the pad ring needs on TopMetal2, as
+nets above Metal5, and is listed as a fault of the check; the project's own
+check of the routed wiring passes in its place. Of the project's checks, the
+clock tree targets stay open: ``clk_core`` skew 0.524 ns against 0.36 ns and
+insertion 2.189 ns against 2.00 ns at the slow corner, with the ``clk_bx`` and
+shift insertions also over (Emerson-RCC Specification, section 6.5). Hold is
+met in sign-off at every corner with the delay cells of hold repair. No proof
+covers the gap between the worst write wait found at the lowest latency and
+the store model's bound (section 4.5).
