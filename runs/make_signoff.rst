@@ -290,10 +290,18 @@ The port slack report came after commit 30f4e01 and was run on run m7's build
 from a later commit (``make port-slack``); the board timing sheet gives its
 figures.
 
-Run m8 started ``make signoff`` on commit 4768835 beside run m7, with a link
-trunk deepened by its own timing estimate. It had passed the partition and
-the top's clocks check when the session ended, and did not finish; that
-commit was reverted so that the repository builds run m7's layout.
+Run m8 ran ``make signoff`` on commit 4768835 beside run m7, with the link
+trunk deepened by one buffer ahead of each leaf from the clock tree stage's
+own estimate (0.694 ns ahead of the ``clk_bx`` mean with three buffers, 0.563
+ns with the fourth). It finished with the same verdicts as run m7 (walk_pipe
+SIGNOFF PASS, the top SIGNOFF OPEN on the layer rule and the record) and the
+same result of every project check. Its ``clk_bx`` port skew was 0.593 ns
+against 0.7485 ns (run m7: 0.718 ns), setup +0.373 ns and hold +0.092 ns, and
+the link insertion 0.74 to 0.79 ns at the fast corner and 1.64 to 1.78 ns at
+the slow corner, within the budgets. It finished after run m7's figures had
+been taken into the documents, so commit 4768835 was reverted to keep the
+repository on run m7's layout; taking it back is the next change to the clock
+tree stage.
 
 Run r1 then ran the sign-off command with ``--record`` on run m7's build, all
 checks but the long ones (``--only`` without mutants, gate-level simulation,

@@ -43,5 +43,5 @@ The record of each run is in the file named in the first column.
    k6 (clock_trees.rst)   rcc_top    routed        +0.448    0         -0.003  0         --   clk_core skew 0.458 ns at slow
    m7 (make_signoff.rst)  both       make signoff  +0.353    0         +0.081  0         0    closing run; top OPEN on tool row only
    r1 (make_signoff.rst)  rcc_top    record        +0.353    0         +0.081  --        --   runs/signoff.csv row from m7's build
-   m8 (make_signoff.rst)  both       make signoff  --        --        --      --        --   timed trunk depth; stopped unfinished
+   m8 (make_signoff.rst)  both       make signoff  +0.373    0         +0.092  0         0    timed trunk depth; port skew 0.593 ns
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
