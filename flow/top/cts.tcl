@@ -316,6 +316,7 @@ dict for {link pins} $capture_groups {
   set farthest [expr {max($farthest, $distance)}]
 }
 set steps [expr {max(1, int(ceil($farthest / $trunk_hop)))}]
+set leaves {}
 dict for {link pins} $capture_groups {
   set place [centre_of $pins]
   set net   [trunk_chain_named link_trunk $trunk_master $trunk_root $mux_xy $place $steps]
@@ -323,8 +324,62 @@ dict for {link pins} $capture_groups {
   foreach pin $pins {
     $pin connect $leaf
   }
+  lappend leaves [list [[$leaf getFirstOutput] getInst] $place]
 }
 puts "clock tree: a chain of $steps buffers to each link, the farthest [format %.0f $farthest] um from the mux"
+
+# ---------------------------------------------------------------------------
+# Trunk depth against the clk_bx mean
+# ---------------------------------------------------------------------------
+# The sign-off command holds each port register within 3% of the period
+# (0.75 ns) of its clock's mean arrival. A trunk of three buffers on one
+# placement left the capture registers too early for that, one of four on
+# another just within it (runs k1, k2). At the slow corner, in the tree's
+# estimate, a buffer is put ahead of every leaf until the earliest capture
+# register is at most trunk_lead ahead of the mean of the other clk_bx
+# registers, which leaves about 0.1 ns of the window for the extracted wires.
+set trunk_lead  0.60
+set trunk_extra 4
+
+proc capture_lead {captures} {
+  set others {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_bx"} {
+      lappend others [get_property $pin arrival_max_rise]
+    }
+  }
+  set early ""
+  foreach inst $captures {
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+  return [expr {$mean - $early}]
+}
+
+set capture_insts {}
+foreach pin [concat {*}[dict values $capture_groups]] {
+  lappend capture_insts [$pin getInst]
+}
+set_propagated_clock [all_clocks]
+for {set extra 0} {$extra <= $trunk_extra} {incr extra} {
+  estimate_parasitics -placement
+  set lead [capture_lead $capture_insts]
+  puts [format "clock tree: capture registers %.3f ns ahead of the clk_bx mean, %d buffers added" $lead $extra]
+  if {$lead <= $trunk_lead || $extra == $trunk_extra} {
+    break
+  }
+  foreach entry $leaves {
+    lassign $entry leaf place
+    set input [$leaf findITerm A]
+    set net   [$input getNet]
+    $input disconnect
+    $input connect [trunk_buffer sg13g2_buf_4 $net {*}$place]
+  }
+}
 puts "clock tree: $trunk_cells trunk and test arm cells for $captures link capture registers"
 
 # ---------------------------------------------------------------------------
