@@ -11,3 +11,8 @@ check_run -allow STA-9764
 # inputs are left out of the chip's view. The tool warns of that at every
 # corner, and the integration notes list it.
 check_run -allow LPN-0006
+
+# The sign-off extraction lays no wire on the nets between the ports and the
+# pads' board side, which the tool then finds without parasitics; the
+# hand-off read-back judges that every other driver is annotated
+check_run -allow STA-3366
