@@ -2,6 +2,20 @@
 # eco.tcl : timing repair and changes on the routed layout
 # ============================================================================
 
+source $::env(FLOW_DIR)/common/stage.tcl
+set corners {slow fast}
+set previous_stage 5_route
+set stage 6_eco
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/query.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
+set_propagated_clock [all_clocks]
+
+set hold_options {}
+run_hook $eco_hook
+set_dont_use $dont_use_cells
+
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
@@ -194,3 +208,5 @@ if {[dict size $touched] > 0} {
 }
 
 report_extracted "after" $::env(RESULTS)/$stage.spef
+
+save_stage $stage

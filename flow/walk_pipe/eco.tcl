@@ -3,19 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/walk_pipe/settings.tcl
-source $::env(FLOW_DIR)/common/stage.tcl
-set corners {slow fast}
-set previous_stage 5_route
-set stage 6_eco
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/common/load.tcl
-source $::env(FLOW_DIR)/common/query.tcl
-source $::env(FLOW_DIR)/common/repair.tcl
-set_propagated_clock [all_clocks]
-
-set hold_options {}
-run_hook finish_eco
-set_dont_use $dont_use_cells
+set eco_hook finish_eco
 
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
@@ -26,5 +14,3 @@ set hold_margin     0.1
 set hold_test_steps {scan_en free}
 
 source $::env(FLOW_DIR)/common/eco.tcl
-
-save_stage $stage
