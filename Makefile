@@ -76,7 +76,8 @@ signoff-bench:
 
 signoff-early: $(BUILD)/walk_pipe/3_place.odb $(BUILD)/rcc_top/3_place.odb
 	signoff run signoff/walk_pipe.toml --early $(BUILD)/walk_pipe/3_place.def --out $(SIGNOFF_OUT)/walk_pipe-early
-	signoff run signoff/rcc_top.toml --early $(BUILD)/rcc_top/3_place.def --out $(SIGNOFF_OUT)/rcc_top-early
+	signoff run signoff/rcc_top.toml --early $(BUILD)/rcc_top/3_place.def -D pipe_lib=$(PIPE_VIEWS) \
+	  --out $(SIGNOFF_OUT)/rcc_top-early
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed top with its RTL

@@ -56,10 +56,14 @@ corner.
 | Liberty      | ``LEVEL_CORNER.lib``     | The layout tool's timer, from the      | OpenSTA compares its pins with the |
 |              |                          | final database in one session per      | netlist's ports at each corner,    |
 |              |                          | corner that loads that corner's        | and at the top binds the           |
-|              |                          | libraries alone. It times the layout   | partition's view to both copies. A |
-|              |                          | tool's own extraction against a copy   | script checks that every           |
-|              |                          | of the functional constraints without  | clock-to-output delay falls from   |
-|              |                          | ``set_driving_cell``.                  | slow to typical to fast.           |
+|              |                          | libraries alone. It times the SPEF of  | partition's view to both copies. A |
+|              |                          | the same corner that is handed off     | script checks that every           |
+|              |                          | (the sign-off command's extraction)    | clock-to-output delay falls from   |
+|              |                          | against a copy of the functional       | slow to typical to fast.           |
+|              |                          | constraints without                    |                                    |
+|              |                          | ``set_driving_cell``. The top's        |                                    |
+|              |                          | sessions read the partition's views    |                                    |
+|              |                          | made in the same way.                  |                                    |
 +--------------+--------------------------+----------------------------------------+------------------------------------+
 | Netlist      | ``LEVEL.v``,             | The layout tool, from the final        | OpenSTA links ``LEVEL.v`` with     |
 |              | ``LEVEL.pg.v``           | database, without and with supply      | each corner's Liberty. OpenROAD    |
@@ -127,11 +131,18 @@ The views have the following limits, which integration must allow for:
   ``clk_core`` through the partitions' scan inputs, a path that the functional
   constraints bound by one bunch period, and those two checks are tighter than
   the chip's.
-- The Liberty views were timed on the layout tool's own extraction, with the
-  kit's rules and the same capacitance at every corner. The SPEF is the
-  sign-off command's, whose capacitance is scaled by 1.12 at the slow corner
-  and 0.88 at the fast corner, so a Liberty view and the SPEF of its corner
-  differ slightly.
+- The top's layout needs the partition's LEF and Liberty before the
+  partition's sign-off run, so it reads views in ``build/walk_pipe/views``
+  that time the layout tool's own extraction, with the kit's rules and the
+  same capacitance at every corner. Those views are not handed off. The
+  handed-off Liberty of both levels, in ``build/walk_pipe/signoff_views``
+  and ``build/rcc_top/views``, times the sign-off command's extraction,
+  whose capacitance is scaled by 1.12 at the slow corner and 0.88 at the
+  fast corner. The top's sign-off run reads the partition's handed-off
+  Liberty, and only its early run on the placed top reads the layout's.
+  In run m7's partition the sign-off extraction made the clock-to-output
+  delays 0.017 to 0.092 ns longer at the slow corner, and 0.039 ns shorter
+  to 0.002 ns longer at the fast corner.
 - ``walk_pipe``'s SDC sources the sign-off command's helper
   (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock
   arrival of the built tree. A reader without it cannot load the file.

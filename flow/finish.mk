@@ -4,7 +4,6 @@
 
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CAL_SRAM     := RM_IHPSG13_1P_512x64_c2_bm_bist
-PIPE_CORNERS := slow typ fast
 
 .PHONY: cts-walk_pipe route-walk_pipe eco-walk_pipe final-walk_pipe gds-walk_pipe signoff-walk_pipe
 
@@ -51,3 +50,17 @@ gds-walk_pipe: $(PIPE_DIR)/final.gds
 # ---------------------------------------------------------------------------
 signoff-walk_pipe: $(PIPE_DIR)/final.gds
 	signoff run signoff/walk_pipe.toml --out $(BUILD)/signoff/walk_pipe
+
+# ---------------------------------------------------------------------------
+# Timing views from the sign-off extraction
+# ---------------------------------------------------------------------------
+# The partition's Liberty that is handed off and that the top's sign-off
+# reads times the SPEF of the partition's sign-off run, one session per
+# corner. The top's layout keeps the views of its own extraction, so no
+# layout stage waits for the partition's sign-off.
+PIPE_SIGNOFF_SPEF := $(BUILD)/signoff/walk_pipe/parasitics
+PIPE_SIGNOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PIPE_SIGNOFF_VIEWS)/walk_pipe_$(corner).lib)
+
+$(PIPE_SIGNOFF_VIEWS)/walk_pipe_%.lib: $(PIPE_DIR)/final.odb $(PIPE_SIGNOFF_SPEF)/%.spef $(PIPE_VIEW_FLOW)
+	$(call layout_stage,$(PIPE_ENV) VIEWS=$(PIPE_SIGNOFF_VIEWS) PARASITICS=$(PIPE_SIGNOFF_SPEF) \
+	  CORNER=$(firstword $(subst _, ,$*)),flow/walk_pipe/views.tcl)

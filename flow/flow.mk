@@ -9,12 +9,15 @@ TOP_DIR      := $(BUILD)/rcc_top
 PIPE_NETLIST ?= $(BUILD)/synth/walk_pipe/walk_pipe.v
 TOP_NETLIST  ?= $(BUILD)/synth/rcc_top/rcc_top.v
 PIPE_VIEWS   := $(PIPE_DIR)/views
+PIPE_SIGNOFF_VIEWS := $(PIPE_DIR)/signoff_views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PIPE_SDC     ?= constraints/walk_pipe_func.sdc
 TOP_SDC      ?= constraints/func.sdc
 
-# Each view rule names its own hook. Leaving the view hooks out here keeps the
-# stages' databases current when one is added.
-FLOW_COMMON  := $(filter-out %_views.tcl,$(wildcard flow/common/*.tcl tools/hooks/*.tcl))
+# Each view rule names the views script and its own hook. Leaving them out
+# here keeps the stages' databases current when one is added or changed.
+VIEW_COMMON  := flow/common/views.tcl
+FLOW_COMMON  := $(filter-out %_views.tcl $(VIEW_COMMON),$(wildcard flow/common/*.tcl tools/hooks/*.tcl))
 
 LAYOUT_ENV = FLOW_DIR=flow HOOK_DIR=tools/hooks THREADS=$(THREADS) \
              PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
@@ -46,13 +49,16 @@ $(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/1_floorplan.odb flow/walk_pipe/pdn.tcl $(PIPE
 $(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/2_pdn.odb flow/walk_pipe/place.tcl $(PIPE_FLOW)
 	$(call layout_stage,$(PIPE_ENV),flow/walk_pipe/place.tcl)
 
-# The top reads the routed partition's views, written one session per corner
-# so that each view holds its own corner's delays; the slow session also
-# writes the LEF
-$(PIPE_VIEWS)/walk_pipe.lef: $(PIPE_DIR)/final.odb flow/walk_pipe/views.tcl tools/hooks/finish_views.tcl $(PIPE_FLOW)
-	$(call layout_stage,$(PIPE_ENV) CORNER=fast,flow/walk_pipe/views.tcl,_fast)
-	$(call layout_stage,$(PIPE_ENV) CORNER=typ,flow/walk_pipe/views.tcl,_typ)
-	$(call layout_stage,$(PIPE_ENV) CORNER=slow,flow/walk_pipe/views.tcl,_slow)
+# The top's layout reads the routed partition's views, written one session
+# per corner so that each view holds its own corner's delays; the slow session
+# also writes the LEF. They time the layout's own extraction, since the
+# partition's sign-off run may come later.
+PIPE_VIEW_FLOW := flow/walk_pipe/views.tcl $(VIEW_COMMON) tools/hooks/finish_views.tcl $(PIPE_FLOW)
+
+$(PIPE_VIEWS)/walk_pipe.lef: $(PIPE_DIR)/final.odb $(PIPE_VIEW_FLOW)
+	$(call layout_stage,$(PIPE_ENV) VIEWS=$(PIPE_VIEWS) CORNER=fast,flow/walk_pipe/views.tcl,_fast)
+	$(call layout_stage,$(PIPE_ENV) VIEWS=$(PIPE_VIEWS) CORNER=typ,flow/walk_pipe/views.tcl,_typ)
+	$(call layout_stage,$(PIPE_ENV) VIEWS=$(PIPE_VIEWS) CORNER=slow ABSTRACT=1,flow/walk_pipe/views.tcl,_slow)
 
 floorplan-walk_pipe: $(PIPE_DIR)/2_pdn.odb
 place-walk_pipe: $(PIPE_DIR)/3_place.odb

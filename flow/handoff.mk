@@ -4,21 +4,8 @@
 
 HANDOFF      := $(BUILD)/handoff
 TOP_VIEWS    := $(TOP_DIR)/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: views-rcc_top handoff handoff-check handoff-selftest
-
-# ---------------------------------------------------------------------------
-# Views of the top
-# ---------------------------------------------------------------------------
-# Written as the partition's are, one session per corner so that each view
-# holds its own corner's delays, and the LEF in the slow session
-$(TOP_VIEWS)/rcc_top.lef: $(TOP_DIR)/final.odb flow/top/views.tcl tools/hooks/top_views.tcl $(TOP_FLOW)
-	$(call layout_stage,$(TOP_ENV) CORNER=fast,flow/top/views.tcl,_fast)
-	$(call layout_stage,$(TOP_ENV) CORNER=typ,flow/top/views.tcl,_typ)
-	$(call layout_stage,$(TOP_ENV) CORNER=slow,flow/top/views.tcl,_slow)
-
-views-rcc_top: $(TOP_VIEWS)/rcc_top.lef
+.PHONY: views-rcc_top views-signoff handoff handoff-check handoff-selftest
 
 # ---------------------------------------------------------------------------
 # Sign-off extraction
@@ -29,13 +16,34 @@ $(BUILD)/signoff/%.spef:
 	@false
 
 # ---------------------------------------------------------------------------
+# Views of the top
+# ---------------------------------------------------------------------------
+# Written as the partition's are, one session per corner so that each view
+# holds its own corner's delays, and the LEF in the slow session. Each session
+# times the top's sign-off extraction of its corner with the partition's views
+# from the partition's own.
+TOP_SIGNOFF_SPEF := $(BUILD)/signoff/rcc_top/parasitics
+TOP_VIEW_ENV     = $(TOP_ENV) BLOCK_DIR=$(PIPE_SIGNOFF_VIEWS) VIEWS=$(TOP_VIEWS) PARASITICS=$(TOP_SIGNOFF_SPEF)
+
+$(TOP_VIEWS)/rcc_top.lef: $(TOP_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(TOP_SIGNOFF_SPEF)/$(corner).spef) \
+                          $(PIPE_SIGNOFF_LIBS) flow/top/views.tcl $(VIEW_COMMON) tools/hooks/top_views.tcl $(TOP_FLOW)
+	$(call layout_stage,$(TOP_VIEW_ENV) CORNER=fast,flow/top/views.tcl,_fast)
+	$(call layout_stage,$(TOP_VIEW_ENV) CORNER=typ,flow/top/views.tcl,_typ)
+	$(call layout_stage,$(TOP_VIEW_ENV) CORNER=slow ABSTRACT=1,flow/top/views.tcl,_slow)
+
+views-rcc_top: $(TOP_VIEWS)/rcc_top.lef
+views-signoff: $(PIPE_SIGNOFF_LIBS) $(TOP_VIEWS)/rcc_top.lef
+
+# ---------------------------------------------------------------------------
 # Hand-off folder of each level
 # ---------------------------------------------------------------------------
-# GDS and SPEF are the files that the level's sign-off run read and wrote, and
-# LEF and Liberty those of the view sessions. Each mode's SDC joins the files
-# that the sign-off configuration lists for it. The netlists are written
-# afresh from the final database.
-# Arguments: level, layout folder, views folder, settings, layout environment
+# GDS and SPEF are the files that the level's sign-off run read and wrote, the
+# Liberty was written from that SPEF, and the LEF is the abstract that the top
+# was laid out and signed off with. Each mode's SDC joins the files that the
+# sign-off configuration lists for it. The netlists are written afresh from
+# the final database.
+# Arguments: level, layout folder, LEF folder, Liberty folder, settings,
+# layout environment
 define handoff_level
 	python3 scripts/signed_off.py $(BUILD)/signoff/$(1)/report.json $(2)/final.def $(2)/final.gds
 	@rm -rf $(HANDOFF)/$(1)
@@ -43,11 +51,11 @@ define handoff_level
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	for corner in $(VIEW_CORNERS); do \
-	  cp $(3)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+	  cp $(4)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
 	  cp $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
 	python3 scripts/mode_constraints.py signoff/$(1).toml $(HANDOFF)/$(1)/$(1)
-	$(5) LEVEL_SETTINGS=$(4) HANDOFF_DIR=$(HANDOFF)/$(1) $(PNR_RUN) flow/handoff/netlists.tcl \
+	$(6) LEVEL_SETTINGS=$(5) HANDOFF_DIR=$(HANDOFF)/$(1) $(PNR_RUN) flow/handoff/netlists.tcl \
 	  > $(HANDOFF)/logs/$(1)_netlists.log 2>&1 || (tail -n 20 $(HANDOFF)/logs/$(1)_netlists.log; false)
 	cd $(HANDOFF)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
 endef
@@ -57,16 +65,15 @@ HANDOFF_FROM = signoff/$(1).toml $(wildcard constraints/*.sdc) flow/handoff/netl
                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
 
 $(HANDOFF)/walk_pipe/SHA256SUMS: $(PIPE_DIR)/final.gds $(PIPE_DIR)/final.odb $(PIPE_VIEWS)/walk_pipe.lef \
-                                 $(call HANDOFF_FROM,walk_pipe)
-	$(call handoff_level,walk_pipe,$(PIPE_DIR),$(PIPE_VIEWS),flow/walk_pipe/settings.tcl,$(PIPE_ENV))
+                                 $(PIPE_SIGNOFF_LIBS) $(call HANDOFF_FROM,walk_pipe)
+	$(call handoff_level,walk_pipe,$(PIPE_DIR),$(PIPE_VIEWS),$(PIPE_SIGNOFF_VIEWS),flow/walk_pipe/settings.tcl,$(PIPE_ENV))
 
 # The top's sign-off also read the partition's views, which must be those
 # handed off
 $(HANDOFF)/rcc_top/SHA256SUMS: $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(TOP_VIEWS)/rcc_top.lef \
-                               $(PIPE_VIEWS)/walk_pipe.lef $(call HANDOFF_FROM,rcc_top)
-	python3 scripts/signed_off.py $(BUILD)/signoff/rcc_top/report.json $(PIPE_VIEWS)/walk_pipe.lef \
-	  $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/walk_pipe_$(corner).lib)
-	$(call handoff_level,rcc_top,$(TOP_DIR),$(TOP_VIEWS),flow/top/settings.tcl,$(TOP_ENV))
+                               $(PIPE_VIEWS)/walk_pipe.lef $(PIPE_SIGNOFF_LIBS) $(call HANDOFF_FROM,rcc_top)
+	python3 scripts/signed_off.py $(BUILD)/signoff/rcc_top/report.json $(PIPE_VIEWS)/walk_pipe.lef $(PIPE_SIGNOFF_LIBS)
+	$(call handoff_level,rcc_top,$(TOP_DIR),$(TOP_VIEWS),$(TOP_VIEWS),flow/top/settings.tcl,$(TOP_ENV))
 
 handoff: $(HANDOFF)/walk_pipe/SHA256SUMS $(HANDOFF)/rcc_top/SHA256SUMS
 	@ls -l $(HANDOFF)/walk_pipe $(HANDOFF)/rcc_top

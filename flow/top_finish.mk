@@ -73,5 +73,6 @@ gds-rcc_top: $(TOP_DIR)/final.gds
 # ---------------------------------------------------------------------------
 # Sign-off of the chip
 # ---------------------------------------------------------------------------
-signoff-rcc_top: $(TOP_DIR)/final.gds
+# The partition's timing views are those of its own sign-off extraction
+signoff-rcc_top: $(TOP_DIR)/final.gds $(PIPE_SIGNOFF_LIBS)
 	signoff run signoff/rcc_top.toml -j $(THREADS) --out $(BUILD)/signoff/rcc_top

@@ -8,6 +8,7 @@ design  = "design.json"
 synth_dir  = "build/synth"
 layout_dir = "build/rcc_top"
 pipe_views = "build/walk_pipe/views"
+pipe_lib   = "build/walk_pipe/signoff_views"
 
 [files]
 synth = "$synth_dir/rcc_top/rcc_top.v"
@@ -87,11 +88,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's abstract and layout are those that the top was laid out
+# with, and its timing views those of its own sign-off extraction, which are
+# handed off. The early run, before that extraction exists, sets pipe_lib to
+# the layout's views.
 [[macro]]
 name = "walk_pipe"
 lef  = "$pipe_views/walk_pipe.lef"
 gds  = "$pipe_views/walk_pipe.gds"
-lib  = { slow = "$pipe_views/walk_pipe_slow_1p08V_125C.lib", typical = "$pipe_views/walk_pipe_typ_1p20V_25C.lib", fast = "$pipe_views/walk_pipe_fast_1p32V_m40C.lib" }
+lib  = { slow = "$pipe_lib/walk_pipe_slow_1p08V_125C.lib", typical = "$pipe_lib/walk_pipe_typ_1p20V_25C.lib", fast = "$pipe_lib/walk_pipe_fast_1p32V_m40C.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan, added by the layout flow
