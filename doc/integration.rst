@@ -127,10 +127,10 @@ The views have the following limits, which integration must allow for:
 - The Liberty views model functional mode, with ``scan_en`` and
   ``test_mode`` held low. Shift mode has no timing view.
 - A timing model keeps no exception given with ``-through`` or ``-to``. The
-  top's views therefore time ``link5_frame`` and ``link8_frame`` against
-  ``clk_core`` through the partitions' scan inputs, a path that the functional
-  constraints bound by one bunch period, and those two checks are tighter than
-  the chip's.
+  top's views therefore carry setup checks of ``link5_frame`` and
+  ``link8_frame`` against ``clk_core`` through the partitions' scan inputs,
+  a path that the functional constraints bound by one bunch period. Those two
+  checks are about 16 ns tighter than the chip's (section 1.4).
 - The top's layout needs the partition's LEF and Liberty before the
   partition's sign-off run, so it reads views in ``build/walk_pipe/views``
   that time the layout tool's own extraction, with the kit's rules and the
@@ -155,6 +155,47 @@ The views have the following limits, which integration must allow for:
 - The top's GDS of run m5 carries the fill of commit 0631a60, whose GatPoly
   density is 14.983% against the kit's 15%. The GDS with the taller fill rows
   (run d1) is handed off only once a sign-off run has read it.
+
+1.4  Exceptions left out of the top's timing model
+--------------------------------------------------
+
+In functional mode each partition's ``scan_in`` is wired to the pad of
+``link5_frame`` or ``link8_frame``. The partition's timing view keeps the
+setup arc from ``scan_in`` to its clock, so the top's model gains a setup
+check of both ports against ``clk_core``. The chip's constraints bound that
+path by one bunch period (24.95 ns) from the pin with a ``-through``
+exception, and the model drops it. No other port of the model has an arc
+that such an exception bounds, and hold from ``clk_bx`` to ``clk_core`` is
+false in both.
+
+The table below compares the two on run m7's files. The chip's figure times
+the routed top with the partition's handed-off Liberty and the top's sign-off
+SPEF against the functional constraints. The model's figure times a wrapper
+around the top's handed-off Liberty of the same corner against the same
+constraints without the ``-through`` line, which names pins the model lacks,
+so that the crossings' bound of one core period (8.316 ns) from ``clk_bx``
+to ``clk_core`` applies instead.
+
++-------------------------------------+-----------+------------+------------+------------+
+| Path, setup                         | Corner    | Chip       | Model      | Difference |
++=====================================+===========+============+============+============+
+| ``link5_frame`` to                  | slow      | 7.363 ns   | -8.009 ns  | -15.372 ns |
+| ``u_core.u_pipe0`` (``clk_core``)   +-----------+------------+------------+------------+
+|                                     | fast      | 8.201 ns   | -7.888 ns  | -16.089 ns |
++-------------------------------------+-----------+------------+------------+------------+
+| ``link8_frame`` to                  | slow      | 7.270 ns   | -8.041 ns  | -15.311 ns |
+| ``u_core.u_pipe1`` (``clk_core``)   +-----------+------------+------------+------------+
+|                                     | fast      | 8.163 ns   | -7.892 ns  | -16.055 ns |
++-------------------------------------+-----------+------------+------------+------------+
+
+The model is pessimistic on these two checks and on no others. Most of the
+difference is the 16.634 ns between the two bounds, and the rest is the clock
+latency that the chip's check ignores and the model's setup value counts.
+Without the crossings' bound the model times the two ports as a plain
+``clk_bx`` to ``clk_core`` crossing, whose nearest edges give -8.71 to
+-8.74 ns at both corners. Integration should therefore bound both ports to
+``clk_core`` by one bunch period, or leave the check to the chip's own
+sign-off.
 
 
 2  Supplies and pads
