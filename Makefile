@@ -106,7 +106,7 @@ scan-shift-routed: $(BUILD)/rcc_top/final.odb
 CI_STEPS = signoff-bench unit read-bound read-bound-top bench-run-latency bench-random model-test \
            cases-check walk-cases-check pads-check \
            checks-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest \
-           pads-selftest \
+           pads-selftest port-slack-selftest \
            test-check-floorplan xcheck-rtl \
            place-rcc_top check-floorplan scan-shift-placed equiv-placed signoff-early
 

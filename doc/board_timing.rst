@@ -127,7 +127,10 @@ The slack that the chip keeps at each interface is given below, from the
 routed and extracted chip of run m7 (``make signoff`` on commit 30f4e01), as
 the project's port slack report gives it (``make port-slack``). Each figure is
 the worst path of the interface at the pins, with the port budgets above, the
-board loads of section 2.2 and 5% OCV. A positive figure is time in hand.
+board loads of section 2.2 and 5% OCV. An input's figure is its worst path to
+a register and an output's its worst path from one. A path from an input pin
+straight to an output pin has a row of its own. A positive figure is time in
+hand.
 
 .. table:: Functional mode, run m7
 
@@ -137,9 +140,10 @@ board loads of section 2.2 and 5% OCV. A positive figure is time in hand.
    links                       in    6.617 ns         0.969 ns        7.847 ns         1.476 ns
    bx_zero, trig_accept        in    8.909 ns         2.224 ns        11.456 ns        0.902 ns
    ro_busy                     in    9.428 ns         2.285 ns        11.615 ns        0.854 ns
-   spi_mosi, spi_cs_n          in    13.768 ns        1.152 ns        17.053 ns        0.336 ns
+   spi_mosi, spi_cs_n          in    55.852 ns        1.152 ns        57.999 ns        0.336 ns
    ro_data, ro_valid           out   3.287 ns         6.601 ns        7.935 ns         2.578 ns
-   spi_miso                    out   13.768 ns        2.645 ns        17.053 ns        1.008 ns
+   spi_miso                    out   52.074 ns        6.493 ns        56.429 ns        2.602 ns
+   spi_cs_n to spi_miso        thru  13.768 ns        2.645 ns        17.053 ns        1.008 ns
    ==========================  ====  ===============  ==============  ===============  ==============
 
 .. table:: Scan shift mode, run m7
@@ -155,6 +159,11 @@ board loads of section 2.2 and 5% OCV. A positive figure is time in hand.
 The ``clk_bx`` insertion from the pad to the link capture registers was 0.67
 to 0.72 ns at the fast corner and 1.49 to 1.57 ns at the slow corner in run
 m7, within the budgets of 1.00 and 1.84 ns. The readout outputs were timed
-into 10 pF and ``spi_miso`` into 5 pF. The ``spi_miso`` and ``spi_mosi``
-figures are equal at both corners, and the report does not show whether one
-path sets both.
+into 10 pF and ``spi_miso`` into 5 pF.
+
+``spi_cs_n`` enables the ``spi_miso`` pad through one gate, so the constraints
+time a path from one pin to the other with both 40 ns budgets. That path is
+the worst of both SPI interfaces, and the report used to give its figure to
+both rows (13.768 ns at the slow corner). It now has a row of its own. The
+board drives ``spi_cs_n`` low well ahead of the first ``spi_sclk`` edge, so
+the path is timed more strictly than the SPI frame requires.

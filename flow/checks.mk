@@ -9,7 +9,7 @@ CHECK_CASES    = tests/cases
 
 .PHONY: flat-timing em-check link-insertion clock-tree read-bound pads pads-check
 .PHONY: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest
-.PHONY: pads-selftest
+.PHONY: pads-selftest port-slack-selftest
 .PHONY: project-checks project-checks-selftest
 
 project-checks: flat-timing link-insertion clock-tree read-bound pads-check routed-layers read-path
@@ -17,7 +17,7 @@ project-checks: flat-timing link-insertion clock-tree read-bound pads-check rout
 	$(MAKE) em-check LEVEL=rcc_top
 
 project-checks-selftest: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest \
-                         read-bound-selftest pads-selftest handoff-selftest
+                         read-bound-selftest pads-selftest handoff-selftest port-slack-selftest
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -261,3 +261,20 @@ port-slack:
 	done; done; \
 	test $$status -eq 0 || { echo "PORT SLACK FAIL: see $(PORT_SLACK)"; exit 1; }
 	@echo "PORT SLACK PASS"
+
+# A stand-in whose spi_cs_n enables spi_miso: the SPI rows must give the
+# shift register's own paths, and the enable path a row of its own, with the
+# figures worked from the stand-in's paths
+PORT_SLACK_CASES = $(CHECK_CASES)/port_slack
+
+port-slack-selftest:
+	@mkdir -p $(PROJECT_CHECKS)
+	@log=$(PROJECT_CHECKS)/port_slack_standin.log; \
+	  $(call clock_session,port_slack,func,slow_1p08V_125C,$(PORT_SLACK_CASES)/rcc_top_func.sdc,$(PORT_SLACK_CASES)/rcc_top.v,$(PORT_SLACK_CASES)/rcc_top.spef,,,,$$log); \
+	  code=$$?; sed -n '/^Port slack/,/^$$/p' $$log; \
+	  $(call session_passed,$$code,$$log,PORT SLACK PASS) || { tail -n 1 $$log; echo "port slack stand-in did not pass"; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$log || { echo "port slack stand-in lacks the row: $$line"; exit 1; }; \
+	  done < $(PORT_SLACK_CASES)/expected.txt
+	@echo "port slack stand-in gives the expected SPI rows"
+
