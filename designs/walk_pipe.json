@@ -20,58 +20,24 @@
     "sync": false
   },
   "bench": {
-    "top": "rcc_tb",
+    "top": "walk_pipe_tb",
     "files": [
-      "rtl/sync_cell.sv",
-      "rtl/reset_mux.sv",
-      "rtl/reset_sync.sv",
-      "rtl/clock_mux.sv",
-      "rtl/async_fifo.sv",
-      "rtl/sram_512x32.sv",
-      "rtl/pad_in.sv",
-      "rtl/pad_out.sv",
-      "rtl/pad_tri.sv",
-      "rtl/pad_supply.sv",
-      "rtl/scan_out_mux.sv",
-      "rtl/clk_rst.sv",
-      "rtl/bx_events.sv",
-      "rtl/link_rx.sv",
-      "rtl/tube_filter_compare.sv",
-      "rtl/tube_filter.sv",
-      "rtl/release_skid.sv",
-      "rtl/write_crossbar.sv",
-      "rtl/bank_slice.sv",
-      "rtl/event_store.sv",
-      "rtl/readout_hits.sv",
-      "rtl/readout_sender.sv",
-      "rtl/readout.sv",
-      "rtl/spi_slave.sv",
-      "rtl/spi_counters.sv",
-      "rtl/spi_regs.sv",
-      "rtl/rcc_core.sv",
-      "rtl/rcc_top.sv",
-      "tb/rcc_tb.sv"
+      "tb/unit/walk_pipe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/walk_pipe"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=calib",
-      "+test=window",
-      "+test=crosstalk",
-      "+test=overflow",
-      "+test=latency",
-      "+test=busy",
-      "+test=orbit",
-      "+test=link_reset",
-      "+test=core_reset",
-      "+test=resets",
-      "+test=spi"
+      "+test=grant",
+      "+test=reset",
+      "+test=idle",
+      "+test=rotation",
+      "+test=arithmetic",
+      "+test=calibration"
     ],
-    "instance": "dut.u_core.u_pipe0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

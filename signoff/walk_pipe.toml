@@ -52,11 +52,6 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The partition is tested where it stands in the chip's testbench, which also
-# needs the event banks and the pads
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
 [[corner]]
 name      = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -68,17 +63,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ----------------------------------------------------------------------------
-# Partition bench
-# ----------------------------------------------------------------------------
-# A reset with the clock stopped, the outputs between hits and the pop order
-# are seen only at the partition's own ports
-[[extra_bench]]
-top       = "walk_pipe_tb"
-files     = ["tb/unit/walk_pipe_tb.sv"]
-plusargs  = ["+test=reset", "+test=idle", "+test=rotation", "+test=arithmetic", "+test=calibration"]
-timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------
 # Scan, added by the layout flow

@@ -10,6 +10,9 @@ module walk_pipe_tb;
   localparam int  HIT_LATENCY  = 7;
   localparam int  ACK_LATENCY  = 3;
   localparam int  CAL_SPACING  = 4;
+  localparam int  STAGES       = 6;
+  localparam int  LINE_CYCLES  = 24;
+  localparam int  WORKLOAD_CYCLES = 24000;
 
   // --------------------------------------------------------------------------
   // Clock, reset and ports
@@ -82,13 +85,12 @@ module walk_pipe_tb;
   int          errors = 0;
   int          cycle = 0;
   int          busy_until = -1;
-  int          last_served = -1;
+  int          last_served = 3;
   int          cal_gap = 0;
   bit          started = 1'b0;
   bit          data_quiet = 1'b0;
   bit          cal_quiet = 1'b0;
   logic [3:0]  pop_before = '0;
-  logic        request_before = 1'b0;
   logic [32:0] hit0_before = '0;
   logic [32:0] hit1_before = '0;
   logic [63:0] rdata_before = '0;
@@ -100,6 +102,7 @@ module walk_pipe_tb;
   logic [63:0] cal_model [512];
   bit          cal_known [512];
   int          served [4];
+  int          link_wait [4];
 
   // Figures
   int          popped = 0;
@@ -109,10 +112,38 @@ module walk_pipe_tb;
   int          cal_requests = 0;
   int          rotations = 0;
   int          idle_checks = 0;
-  int          quiet_checks = 0;
   int          wraps_below = 0;
   int          wraps_above = 0;
   int          negative_corrections = 0;
+  int          model_checks = 0;
+  int          longest_wait = 0;
+
+  // --------------------------------------------------------------------------
+  // Cycle model of the stages
+  // --------------------------------------------------------------------------
+  // Stages 0 to 5 are merge, lookup, segment, select, product and time. The
+  // stage registers all advance in a cycle in which a link is valid, a stage
+  // holds a hit or a calibration access is one cycle past the memory, and hold
+  // otherwise. A record carries what a stage's registers are computed from.
+  typedef struct packed {
+    logic [1:0]  link;
+    logic [31:0] word;
+    logic        use_cal;
+    logic [63:0] pair;
+    logic        pair_known;
+  } stage_record_t;
+
+  stage_record_t stage_record [STAGES];
+  bit            stage_valid [STAGES];
+  logic [32:0]   out_expected       = '0;
+  bit            out_known          = 1'b0;
+  bit            model_pending      = 1'b0;
+  bit            model_pending_write = 1'b0;
+  logic [8:0]    model_pending_addr = '0;
+  bit            model_reading      = 1'b0;
+  bit            model_enable_held  = 1'b0;
+  logic [63:0]   memory_out         = '0;
+  bit            memory_out_known   = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -158,6 +189,90 @@ module walk_pipe_tb;
     return {1'(link & 1), word[31:27], 12'(bunch_new), 8'(time_new & 255), word[6:0]};
   endfunction
 
+  // Stage registers and the memory output survive nothing but power-up: the
+  // output keeps the word of the last read through every reset
+  task automatic model_reset();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      stage_record[stage] = '{link: 2'd0, word: '0, use_cal: 1'b0, pair: '0, pair_known: 1'b1};
+      stage_valid[stage]  = 1'b0;
+    end
+    out_expected        = '0;
+    out_known           = 1'b1;
+    model_pending       = 1'b0;
+    model_pending_write = 1'b0;
+    model_reading       = 1'b0;
+    model_enable_held   = 1'b0;
+  endtask
+
+  function automatic logic [8:0] lookup_address(input logic [1:0] link, input logic [31:0] word);
+    return {link, word[31:27], word[6:5]};
+  endfunction
+
+  // Outputs of this cycle against the model, then the model's next state
+  task automatic model_cycle(input logic [3:0] pop, input bit take, input bit stall);
+    int            correction;
+    int            raw_bunch;
+    bit            advance;
+    logic [8:0]    address;
+    stage_record_t time_record;
+
+    model_checks++;
+    if (out_known && (hit0_data !== out_expected || hit1_data !== out_expected)) begin
+      fail($sformatf("hit data %h/%h, the stages give %h (valids %b/%b)",
+                     hit0_data, hit1_data, out_expected, hit0_valid, hit1_valid));
+    end
+    if (stage_record[2].pair_known && cal_rdata !== stage_record[2].pair) begin
+      fail($sformatf("cal_rdata %h, the segment stage holds %h (cal_ack %b)",
+                     cal_rdata, stage_record[2].pair, cal_ack));
+    end
+
+    advance = (link_valid != 0) || model_reading;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      advance = advance || stage_valid[stage];
+    end
+
+    if (advance) begin
+      time_record  = stage_record[5];
+      out_expected = reference(int'(time_record.link), time_record.word, time_record.pair,
+                               time_record.use_cal, int'(orbit_length), correction, raw_bunch);
+      out_known    = !time_record.use_cal || time_record.pair_known;
+      for (int stage = STAGES - 1; stage >= 1; stage--) begin
+        stage_record[stage] = stage_record[stage - 1];
+      end
+      stage_record[1].use_cal    = model_enable_held;
+      stage_record[2].pair       = memory_out;
+      stage_record[2].pair_known = memory_out_known;
+    end
+
+    // A write leaves the memory output alone
+    if (model_pending) begin
+      if (!model_pending_write) begin
+        memory_out       = cal_model[model_pending_addr];
+        memory_out_known = cal_known[model_pending_addr];
+      end
+    end else if (stage_valid[0] && model_enable_held) begin
+      address          = lookup_address(stage_record[0].link, stage_record[0].word);
+      memory_out       = cal_model[address];
+      memory_out_known = cal_known[address];
+    end
+
+    if (take && $countones(pop) == 1) begin
+      stage_record[0].link = 2'($clog2(pop));
+      stage_record[0].word = link_word[32*$clog2(pop) +: 32];
+    end
+    for (int stage = STAGES - 1; stage >= 2; stage--) begin
+      stage_valid[stage] = stage_valid[stage - 1];
+    end
+    stage_valid[1] = stage_valid[0] && !model_pending;
+    stage_valid[0] = take || stall;
+
+    model_reading       = model_pending;
+    model_pending       = (cal_req === 1'b1);
+    model_pending_write = (cal_write === 1'b1);
+    model_pending_addr  = cal_addr;
+    model_enable_held   = (cal_enable === 1'b1);
+  endtask
+
   // --------------------------------------------------------------------------
   // Scoreboard at each rising edge
   // --------------------------------------------------------------------------
@@ -171,6 +286,8 @@ module walk_pipe_tb;
     logic [32:0] data;
     logic [8:0]  address;
     logic [3:0]  pop;
+    bit          stall;
+    bit          take;
 
     if (!rst_n) begin
       // Hits and accesses in flight are lost
@@ -180,13 +297,15 @@ module walk_pipe_tb;
       ack_expected.delete();
       ack_due.delete();
       started        = 1'b0;
-      last_served    = -1;
+      last_served    = 3;
       busy_until     = -1;
       pop_before     = '0;
-      request_before = 1'b0;
+      model_reset();
     end else begin
       cycle++;
-      pop = link_pop & link_valid;
+      pop   = link_pop & link_valid;
+      stall = model_pending && stage_valid[0];
+      take  = (link_valid != 0) && !stall;
 
       // Outputs hold while no hit and no access is in the pipe. Phases that keep
       // calibration steady and make no access among hits set data_quiet, and then
@@ -203,7 +322,6 @@ module walk_pipe_tb;
           end
         end
         if (data_quiet && hit0_valid !== 1'b1 && hit1_valid !== 1'b1) begin
-          quiet_checks++;
           if (hit0_data !== hit0_before || hit1_data !== hit1_before) begin
             fail($sformatf("hit data %h/%h changed from %h/%h without a hit",
                            hit0_data, hit1_data, hit0_before, hit1_before));
@@ -231,32 +349,50 @@ module walk_pipe_tb;
         fail($sformatf("more than one pop %b", link_pop));
       end
 
-      // A calibration access takes the memory for one cycle, so a pop may wait once
+      // A calibration access takes the memory for one cycle, and a hit that waits
+      // for it in the merge stage holds the pops back for that cycle
+      if (stall && link_pop != 0) begin
+        fail($sformatf("pop %b while a hit waits for a calibration access", link_pop));
+      end
       if (link_valid != 0 && pop == 0) begin
-        if (request_before) begin
+        if (stall) begin
           withheld++;
         end else begin
           fail($sformatf("valid %b but no pop", link_valid));
+        end
+      end
+      model_cycle(pop, take, stall);
+
+      // Cycles that each link's word has waited for its pop
+      for (int index = 0; index < 4; index++) begin
+        if (pop[index]) begin
+          if (link_wait[index] > longest_wait) begin
+            longest_wait = link_wait[index];
+          end
+          link_wait[index] = 0;
+        end else if (link_valid[index]) begin
+          link_wait[index]++;
+        end else begin
+          link_wait[index] = 0;
         end
       end
 
       if (pop != 0 && $countones(pop) == 1) begin
         link = $clog2(pop);
 
-        // Round robin: the first valid link after the one served last
-        if (last_served >= 0) begin
-          expected_link = last_served;
-          for (int offset = 4; offset >= 1; offset--) begin
-            if (link_valid[(last_served + offset) % 4]) begin
-              expected_link = (last_served + offset) % 4;
-            end
+        // Round robin: the first valid link after the one served last, and link 0
+        // first after a reset
+        expected_link = last_served;
+        for (int offset = 4; offset >= 1; offset--) begin
+          if (link_valid[(last_served + offset) % 4]) begin
+            expected_link = (last_served + offset) % 4;
           end
-          if (expected_link != link) begin
-            fail($sformatf("pop of link %0d, expected %0d (valid %b, last %0d)",
-                           link, expected_link, link_valid, last_served));
-          end
-          rotations++;
         end
+        if (expected_link != link) begin
+          fail($sformatf("pop of link %0d, expected %0d (valid %b, last %0d)",
+                         link, expected_link, link_valid, last_served));
+        end
+        rotations++;
         last_served = link;
         served[link]++;
 
@@ -351,7 +487,6 @@ module walk_pipe_tb;
       hit1_before    = hit1_data;
       rdata_before   = cal_rdata;
       pop_before     = pop;
-      request_before = (cal_req === 1'b1);
     end
   end
 
@@ -818,6 +953,94 @@ module walk_pipe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: all four links at line rate
+  // --------------------------------------------------------------------------
+  // One word a link every 24 core cycles on average, at phases that drift
+  // against each other, with calibration on and a read of the memory now and then
+  task automatic test_workload();
+    int next_word [4];
+    int words;
+    int hits;
+    int start_cycle;
+
+    reset_pipe();
+    load_calibration(1'b0);
+    cal_enable = 1'b1;
+    idle(4);
+
+    for (int link = 0; link < 4; link++) begin
+      next_word[link] = $urandom_range(LINE_CYCLES - 1, 0);
+    end
+    words        = popped;
+    hits         = delivered;
+    start_cycle  = cycle;
+    longest_wait = 0;
+    for (int count = 0; count < WORKLOAD_CYCLES; count++) begin
+      for (int link = 0; link < 4; link++) begin
+        if (count == next_word[link]) begin
+          if (link_queue[link].size() != 0) begin
+            fail($sformatf("link %0d word still waiting when the next one arrives", link));
+          end
+          link_queue[link].push_back(random_word(31, 0));
+          next_word[link] += LINE_CYCLES - 1 + $urandom_range(2, 0);
+        end
+      end
+      if (cal_gap == 0 && $urandom_range(499, 0) == 0) begin
+        start_cal(1'b0, 9'($urandom), 64'h0);
+      end
+      next_cycle();
+    end
+    drain();
+    words = popped - words;
+    hits  = delivered - hits;
+
+    $display("workload: %0d hits in %0d cycles, longest wait for a pop %0d cycles",
+             hits, cycle - start_cycle, longest_wait);
+    $display("FIGURE workload_hits %0d", hits);
+    if (hits != words || hits < 4 * (WORKLOAD_CYCLES / (LINE_CYCLES + 1))) begin
+      fail($sformatf("%0d hits out of %0d words at line rate", hits, words));
+    end
+    if (longest_wait > 4) begin
+      fail($sformatf("a word waited %0d cycles for its pop at line rate", longest_wait));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: grant after each link for every set of valid links
+  // --------------------------------------------------------------------------
+  task automatic test_grant();
+    reset_pipe();
+
+    // Link 0 goes first after a reset, whatever else is valid
+    for (int valid = 1; valid < 16; valid++) begin
+      for (int link = 0; link < 4; link++) begin
+        if (valid[link]) begin
+          link_queue[link].push_back(random_word(31, 0));
+        end
+      end
+      next_cycle();
+      drain();
+      reset_pipe();
+    end
+
+    // One pop from the link served last, then the set of valid links
+    for (int last = 0; last < 4; last++) begin
+      for (int valid = 1; valid < 16; valid++) begin
+        link_queue[last].push_back(random_word(31, 0));
+        next_cycle();
+        for (int link = 0; link < 4; link++) begin
+          if (valid[link]) begin
+            link_queue[link].push_back(random_word(31, 0));
+          end
+        end
+        next_cycle();
+        drain();
+      end
+    end
+    $display("grant: %0d pops checked in order", rotations);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -829,7 +1052,8 @@ module walk_pipe_tb;
       cal_model[addr] = '0;
     end
     for (int link = 0; link < 4; link++) begin
-      served[link] = 0;
+      served[link]    = 0;
+      link_wait[link] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
     all   = (test_name == "all");
@@ -840,6 +1064,14 @@ module walk_pipe_tb;
     rst_n = 1'b0;
     @(negedge clk);
 
+    if (all || test_name == "workload") begin
+      test_workload();
+      known = 1'b1;
+    end
+    if (all || test_name == "grant") begin
+      test_grant();
+      known = 1'b1;
+    end
     if (all || test_name == "reset") begin
       test_reset();
       known = 1'b1;
@@ -867,8 +1099,9 @@ module walk_pipe_tb;
     if (delivered + lost != popped) begin
       fail($sformatf("%0d hits out and %0d lost in resets for %0d words in", delivered, lost, popped));
     end
-    $display("walk_pipe %s: %0d words, %0d hits, %0d calibration requests, %0d quiet cycles, %0d errors",
-             test_name, popped, delivered, cal_requests, quiet_checks, errors);
+    $display("FIGURE cycles %0d", cycle);
+    $display("walk_pipe %s: %0d words, %0d hits, %0d calibration requests, %0d cycles against the stage model, %0d errors",
+             test_name, popped, delivered, cal_requests, model_checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
