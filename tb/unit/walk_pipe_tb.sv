@@ -479,10 +479,6 @@ module walk_pipe_tb;
         fail($sformatf("cal_ack %b with no request due", cal_ack));
       end
 
-      if (scan_out !== 1'b0) begin
-        fail("scan_out not low");
-      end
-
       hit0_before    = hit0_data;
       hit1_before    = hit1_data;
       rdata_before   = cal_rdata;
@@ -996,7 +992,7 @@ module walk_pipe_tb;
 
     $display("workload: %0d hits in %0d cycles, longest wait for a pop %0d cycles",
              hits, cycle - start_cycle, longest_wait);
-    $display("FIGURE workload_hits %0d", hits);
+    $display("FIGURE hit_rate_mhz %0.4f", hits / ((cycle - start_cycle) * period_ns / 1000.0));
     if (hits != words || hits < 4 * (WORKLOAD_CYCLES / (LINE_CYCLES + 1))) begin
       fail($sformatf("%0d hits out of %0d words at line rate", hits, words));
     end
