@@ -1404,16 +1404,157 @@ the store testbench.
 8.3  Unit and store testbenches
 -------------------------------
 
-The unit testbenches (``tb/unit/``) cover ``link_rx``, ``walk_pipe``,
-``tube_filter``, ``bx_events``, ``clk_rst``, ``readout`` and ``spi_regs``,
-including reset pulses shorter than SPI can make. The filter's testbench passes
+The unit testbenches (``tb/unit/``) cover ``link_rx``, ``walk_pipe`` (section
+8.4), ``tube_filter``, ``bx_events``, ``clk_rst``, ``readout`` and
+``spi_regs``, including reset pulses shorter than SPI can make. The filter's testbench passes
 at depths 8, 12 and 16. The store testbench (``tb/store_tb.sv``) drives the
 event store at its ports, repeats each Murphi counterexample cycle by cycle and
 measures the read bound at 5 cycles at every bank. A failed assertion in the RTL
 fails a unit or store testbench. The fetch start bound of the readout and the
 read bound of the store are among the assertions checked in this way.
 
-8.4  Project checks
+8.4  Partition testbench
+------------------------
+
+The sign-off of ``walk_pipe`` runs the partition testbench
+(``tb/unit/walk_pipe_tb.sv``) as its design bench. It drives the partition's
+own ports and judges every output in every cycle. The top testbench tests both
+copies where they stand in the chip, and it counts at the top's sign-off only,
+because the sign-off command gives an extra bench no instance in which to find
+the partition. The two testbenches divide the work as listed below.
+
++----------------------+------------------------+----------------------------------------------------+
+| Testbench            | Counts at              | Covers                                             |
++======================+========================+====================================================+
+| partition testbench  | ``walk_pipe`` sign-off | every output port in every cycle, valid or not,    |
+|                      | (design bench), unit   | from the first cycle after a reset and between     |
+|                      | testbenches in CI      | hits, resets with the clock stopped, the grant for |
+|                      |                        | every set of valid links, the calibration port,    |
+|                      |                        | activity for the partition's power                 |
++----------------------+------------------------+----------------------------------------------------+
+| top testbench        | ``rcc_top`` sign-off   | both copies in the chip, fed by the link receivers |
+|                      |                        | and the SPI registers, their hits through filters  |
+|                      |                        | and store to ``ro_data``                           |
++----------------------+------------------------+----------------------------------------------------+
+
+The testbench holds the partition to the port rules below. A cycle is one
+period of ``clk``, and cycle c is the one in which a word is popped or
+``cal_req`` is high.
+
++------------------------+------------------------------------------------------------------+
+| Port                   | Rule                                                             |
++========================+==================================================================+
+| ``link_pop``           | At most one bit, only on a valid link. The first valid link      |
+|                        | after the one served last is popped, and link 0 first after a    |
+|                        | reset. A valid link is popped in every cycle except one in which |
+|                        | a hit waits in the merge stage for a calibration access.         |
++------------------------+------------------------------------------------------------------+
+| ``hit_taken``          | High in the cycle after each pop, low otherwise.                 |
++------------------------+------------------------------------------------------------------+
+| ``hit0_valid``,        | The hit of a word popped in cycle c leaves in cycle c + 7, or c  |
+| ``hit1_valid``         | + 8 when ``cal_req`` is high in cycle c, in pop order, on the    |
+|                        | output of its tube.                                              |
++------------------------+------------------------------------------------------------------+
+| ``hit0_data``,         | Equal in every cycle. Between hits they show the output stage's  |
+| ``hit1_data``          | register, which holds while the stages hold.                     |
++------------------------+------------------------------------------------------------------+
+| ``cal_write``,         | Taken in cycle c only, and free in every other cycle. The        |
+| ``cal_addr``,          | testbench drives random values there and leaves at least 4       |
+| ``cal_wdata``          | cycles between requests.                                         |
++------------------------+------------------------------------------------------------------+
+| ``cal_ack``            | High in cycle c + 3 only.                                        |
++------------------------+------------------------------------------------------------------+
+| ``cal_rdata``          | 0 after a reset until the stages first advance, then the word of |
+|                        | the memory's last read, a calibration read or a lookup with      |
+|                        | ``cal_enable`` set. A write leaves it alone.                     |
++------------------------+------------------------------------------------------------------+
+| all outputs in reset   | ``link_pop``, ``hit_taken``, both valids and ``cal_ack`` low     |
+|                        | while ``rst_n`` is low, with the clock running or stopped.       |
++------------------------+------------------------------------------------------------------+
+
+The stage registers share one gated clock. They advance together in a cycle
+in which a link is valid, a stage holds a hit or a calibration access is one
+cycle past the memory, and hold in every other cycle. The testbench predicts
+``hit0_data``, ``hit1_data`` and ``cal_rdata`` in every cycle from a cycle
+model of the six stages and of the memory output, which keeps its last read
+through every reset and is unknown from power-up to the first read. The runs
+are listed below, and every run also checks the rules above in every cycle.
+
++-------------+------------------------------------------------------------------+
+| Run         | Checks                                                           |
++=============+==================================================================+
+| workload    | four links at line rate (a word on each every 23 to 25 cycles,   |
+|             | 24 on average, at drifting phases), calibration on, a            |
+|             | calibration read about every 500 cycles, no word waiting over 4  |
+|             | cycles for its pop and no hit lost; gives the partition's power  |
++-------------+------------------------------------------------------------------+
+| grant       | link 0 first after a reset for each of the 15 sets of valid      |
+|             | links, then each of the 15 sets after each link served last      |
++-------------+------------------------------------------------------------------+
+| reset       | a reset in calibrated traffic with the clock stopped just after  |
+|             | a pop, and one with the clock running; outputs in reset and from |
+|             | the first cycle after it                                         |
++-------------+------------------------------------------------------------------+
+| idle        | ``cal_enable``, ``orbit_length`` and calibration words changed   |
+|             | with the pipe idle, reads with calibration on, a wrap below      |
+|             | bunch 0                                                          |
++-------------+------------------------------------------------------------------+
+| rotation    | round robin with the links filled at different rates and with    |
+|             | all four full                                                    |
++-------------+------------------------------------------------------------------+
+| arithmetic  | hits without calibration, correction at six orbit lengths, the   |
+|             | example of the Interface, section 5.2, and the generated cases   |
+|             | of ``tests/cases/walk_pipe``                                     |
++-------------+------------------------------------------------------------------+
+| calibration | calibration reads and writes among hits, with ``cal_enable`` set |
+|             | and clear, hits held back for an access                          |
++-------------+------------------------------------------------------------------+
+
+In the release run on the build of run m7, the partition was judged by the top
+testbench alone, and the mutant check caught 23 of 30 drawn mutants and 17 of
+20 in control logic. The surviving classes and the runs that now catch them
+are listed below, with the mutants' numbers in that draw.
+
++----------------------------------------+--------------+--------------------------------------+
+| Class                                  | Mutants      | Caught by                            |
++========================================+==============+======================================+
+| stage registers loaded while their     | 2, 32, 110   | every run: ``cal_rdata`` or hit data |
+| clock gate should be closed            |              | change with the stages held          |
++----------------------------------------+--------------+--------------------------------------+
+| a register without its reset           | 8, 17, 27,   | reset; 8 and 17 also every run from  |
+| (``product_value``, ``time_tot``,      | 90, 106      | a random start                       |
+| ``hit_taken``, ``cal_enable_held``,    |              |                                      |
+| ``lookup_valid``)                      |              |                                      |
++----------------------------------------+--------------+--------------------------------------+
+| the memory enabled while the pipe is   | 29           | workload, reset, idle, arithmetic    |
+| idle                                   |              | and calibration: ``cal_rdata`` when  |
+|                                        |              | the stages next advance              |
++----------------------------------------+--------------+--------------------------------------+
+| last link served                       | 30           | every run but idle                   |
++----------------------------------------+--------------+--------------------------------------+
+| calibration data taken outside the     | top draw     | every run that reads back a written  |
+| request's cycle (``cal_req`` inverted  | only         | word                                 |
+| for ``cal_wdata_held``)                |              |                                      |
++----------------------------------------+--------------+--------------------------------------+
+
+With the partition testbench as the design bench, the grant mutants 13 and 109
+survived until the grant run was added, because the other runs keep several
+links valid at once. The sign-off command's design, bench, coverage and
+mutant checks then gave 30 of 30 drawn mutants and 20 of 20 in control logic,
+with 100% of lines and of branches covered (commit "walk_pipe: the partition
+bench becomes the design bench, with a cycle model of the stages").
+
+A whole sign-off run of ``walk_pipe`` with this testbench, on a layout rebuilt
+from the frozen RTL, passed the gate-level step for all seven runs on the
+synthesized and on the routed netlist, each from random starts 1 to 3 and from
+all ones. Its workload gave 20.04 M hits/s, the pipe's share of line rate
+(section 3.1), and a power of 4.02 mW. Every check passed but record, because
+these figures and the run's cycle count differ from or are missing in the
+recorded figures, which came from the top testbench (40.08 M hits/s and
+3.35 mW). The RTL ties ``scan_out`` low, but the layout stitches the scan chain
+to it, so the testbench does not judge ``scan_out``.
+
+8.5  Project checks
 -------------------
 
 Besides the sign-off command, the project runs the checks below. Each has been
@@ -1515,7 +1656,7 @@ at x = 371.12 um, y = 1387.26 um), which is reported but not judged.
 The skew of the port registers against their mean is not a project check. It is
 left to the clocks check of the sign-off command.
 
-8.5  Sign-off runs
+8.6  Sign-off runs
 ------------------
 
 Run m5 (``make signoff`` from a clean checkout) gave SIGNOFF PASS for
