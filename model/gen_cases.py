@@ -44,6 +44,11 @@ CORE_THIRD_PS = 2772
 RESET_N_NS = 100
 SCLK_EDGE_NS = {16: 1550.0, 17: 1650.0, 18: 1750.0, 24: 2350.0, 40: 3950.0}
 
+# Shift mode: a chain load covers the longest chain (Specification, section
+# 6.4) with room to spare, at the bench's clk_core period
+CHAIN_LOAD = 2048
+CORE_PS = 8316
+
 # Pipeline delays tried: the delay from the last nibble to the tube filter.
 DELAYS = list(range(-1, 11))
 MAX_VARIANTS = 2
@@ -66,6 +71,8 @@ OP_RULES = 0x35
 OP_SPI_LATE = 0x36
 OP_RESET_N = 0x40
 OP_BX_PAUSE = 0x41
+OP_SHIFT = 0x42
+OP_TAGS = 0x43
 OP_END = 0x7F
 
 EXP_EVENT = 0x1
@@ -269,6 +276,23 @@ class Case:
         self.orbit = 3564
         self.latency = 500
         self.spi_free = cycle + 4
+
+    # Scan shift mode
+    def shift_mode(self, cycle, core_cycles, load_chains=False):
+        """test_mode high for core_cycles clk_core cycles from the falling
+        clk_bx edge before cycle, with zeros shifted into every chain if
+        load_chains. The model is not told, so no event may come from it.
+        Links stay idle and SPI waits until it ends."""
+        if load_chains and core_cycles < CHAIN_LOAD:
+            raise CaseError("%s: %d core cycles do not load the chains" % (self.name, core_cycles))
+        self.ops.append((cycle, OP_SHIFT, ((1 << 31) if load_chains else 0) | core_cycles))
+        after = cycle + (core_cycles + 2) * CORE_PS // BX_PS + 2
+        self.link_free = [max(free, after) for free in self.link_free]
+        self.spi_free = max(self.spi_free, after)
+        return after
+
+    def tags(self, cycle):
+        self.ops.append((cycle, OP_TAGS, 0))
 
     def figure(self, low, high, cycles):
         self.ops.append((self.spi_free, OP_PARAM, cycles))
@@ -1152,6 +1176,7 @@ def case_busy(depth):
 
 def case_orbit(depth):
     case = Case("orbit", depth, seed=18)
+    case.tags(FIRST_CYCLE)
     case.write(model.ORBIT_LENGTH, 1040)
     case.write(model.LATENCY, 40)
     case.read(model.STATUS)
@@ -1238,6 +1263,12 @@ def case_link_reset(depth):
         edges += [on, off]
         plans.append((on, off))
         cycle = case.spi_free + 200
+
+    # ro_busy held across the shortest reset, with events waiting in the
+    # output FIFO: the reset must neither wait for ro_busy nor cut them
+    held = (plans[0][0] - 60, plans[0][1] + 40)
+    case.busy(held[0], 1)
+    case.busy(held[1], 0)
 
     # First word after the first release, on one link; it may or may not be taken
     case.hit(plans[0][1] + 1, 5, 13, 3, 77, 33, variant=True)
@@ -1342,6 +1373,20 @@ def case_core_reset(depth):
     case.write(address | 3, 0x0ACE)
     for quarter in range(4):
         case.read(address | quarter)
+
+    # Shift mode and back without reset_n: no domain is reset, no word comes
+    # and the registers read as before. Then the chains are loaded with
+    # zeros, whose ends must read 0 while ro_data holds a header with bits
+    # 5:1 set, and reset_n follows.
+    case.write(model.XTALK_INTERVAL, 77)
+    case.shift_mode(case.spi_free + 20, 64)
+    case.spi_free += 100
+    case.read(model.XTALK_INTERVAL)
+    case.read(model.STATUS)
+    case.read(address | 3)
+    after = case.shift_mode(case.spi_free + 20, CHAIN_LOAD, load_chains=True)
+    case.reset_n(after + 2, 0, 100)
+    case.read(model.STATUS)
     case.end(case.spi_free + 100)
     return case
 

@@ -31,6 +31,8 @@ module rcc_tb;
   localparam logic [7:0] OP_SPI_LATE  = 8'h36;
   localparam logic [7:0] OP_RESET_N   = 8'h40;
   localparam logic [7:0] OP_BX_PAUSE  = 8'h41;
+  localparam logic [7:0] OP_SHIFT     = 8'h42;
+  localparam logic [7:0] OP_TAGS      = 8'h43;
   localparam logic [7:0] OP_END       = 8'h7F;
 
   localparam logic [3:0] EXP_EVENT = 4'h1;
@@ -45,6 +47,11 @@ module rcc_tb;
   localparam real SPI_HALF_NS  = 50.0;
   localparam real RESET_MIN_NS = 100.0;
   localparam real RESET_GAP_NS = 50.0;
+
+  localparam int ORBIT_MIN   = 1040;
+  localparam int ORBIT_MAX   = 4095;
+  localparam int SLOTS       = 1024;
+  localparam int CHAIN_CHECK = 64;
 
   // --------------------------------------------------------------------------
   // Chip pins
@@ -420,6 +427,11 @@ module rcc_tb;
             param = 32'h0;
           end
           OP_BX_PAUSE: bx_pause_ns = real'(argument);
+          OP_SHIFT: fork
+            automatic logic [31:0] shift_argument = argument;
+            shift_mode_spell(shift_argument[31], int'(shift_argument[15:0]));
+          join_none
+          OP_TAGS: check_tags();
           OP_FIGURE: print_figure(int'(argument[31:16]), int'(argument[15:0]), int'(param));
           OP_RULES: check_rules(int'(argument[15:0]));
           default: begin
@@ -495,7 +507,7 @@ module rcc_tb;
       $display("rcc_tb: ERROR at %0t (bunch clock %0d) ro_valid is %b after reset", $time, bx_edge,
                ro_valid);
       errors++;
-    end else if (ro_valid === 1'b1 && reset_seen) begin
+    end else if (ro_valid === 1'b1 && reset_seen && !test_mode) begin
       take_word(ro_data);
     end
   end
@@ -671,6 +683,84 @@ module rcc_tb;
         || (!lost_saturated && lost_seen != lost)) begin
       $display("rcc_tb: ERROR at %0t headers and lost counts do not add up to the triggers", $time);
       errors++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bunch tags
+  // --------------------------------------------------------------------------
+  // Bunches that share a slot must have different tags for every orbit length
+  // that the register accepts, or a word of the slot's older lap passes the tag
+  // test. +tag_low=N moves the tag's bits, to see the check fail.
+  int tag_low = 3;
+  initial void'($value$plusargs("tag_low=%d", tag_low));
+
+  function automatic logic [8:0] bunch_tag(input int bunch);
+    return 9'(bunch >> tag_low);
+  endfunction
+
+  task automatic check_tags();
+    int equal;
+    equal = 0;
+    for (int orbit = ORBIT_MIN; orbit <= ORBIT_MAX; orbit++) begin
+      for (int bunch = 0; bunch < orbit; bunch++) begin
+        if (bunch_tag(bunch) == bunch_tag((bunch + SLOTS) % orbit)) begin
+          equal++;
+          if (equal <= 4) begin
+            $display("rcc_tb: ERROR orbit %0d: bunches %0d and %0d share slot and tag %03h", orbit,
+                     bunch, (bunch + SLOTS) % orbit, bunch_tag(bunch));
+          end
+        end
+      end
+    end
+    $display("rcc_tb: tags of bunches R and R + %0d for orbits %0d to %0d: %0d pairs equal", SLOTS,
+             ORBIT_MIN, ORBIT_MAX, equal);
+    // Every later comparison relies on the tag, so the run stops here
+    if (equal != 0) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan shift mode
+  // --------------------------------------------------------------------------
+  // Shift mode takes every asynchronous reset from reset_n, so a spell without
+  // shifting must reset no domain, and the board model then sees no word. Once
+  // zeros have been shifted in for longer than the longest chain, every chain
+  // end reads 0, in the RTL and with the chains stitched. A load ends in reset.
+  task automatic shift_mode_spell(input logic load_chains, input int cycles);
+    int    wrong;
+    string action;
+    wrong = 0;
+    action = load_chains ? "zeros shifted into every chain" : "no shifting";
+    @(negedge clk_core);
+    scan_en   = 1'b0;
+    test_mode = 1'b1;
+    if (load_chains) begin
+      scan_en = 1'b1;
+    end
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk_core);
+      if (link_frame !== 8'h00) begin
+        $display("rcc_tb: ERROR at %0t link frame %02h in shift mode", $time, link_frame);
+        errors++;
+      end
+      if (load_chains && cycle >= cycles - CHAIN_CHECK && ro_data[7:0] !== 8'h00) begin
+        if (wrong == 0) begin
+          $display("rcc_tb: ERROR at %0t chain ends %08b on ro_data[7:0] after %0d zeros shifted in",
+                   $time, ro_data[7:0], cycle + 1);
+          errors++;
+        end
+        wrong++;
+      end
+    end
+    scan_en = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    $display("rcc_tb: %0d core cycles in shift mode, %s", cycles, action);
+    if (wrong > 1) begin
+      $display("rcc_tb: chain ends wrong in %0d of the last %0d cycles", wrong, CHAIN_CHECK);
     end
   endtask
 
