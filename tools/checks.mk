@@ -93,6 +93,37 @@ read-bound-top-selftest:
 	@echo "store that answers a cycle late caught as expected"
 
 # ----------------------------------------------------------------------------
+# Top testbench on bad inputs
+# ----------------------------------------------------------------------------
+.PHONY: bench-checks-selftest
+
+# Each patched copy of the RTL must fail its run with the given message, and a
+# tag one bit low (bits 9:1) must fail the orbit run's tag check
+BENCH_BAD       = $(CHECKS_DIR)/bench
+BENCH_BAD_CASES = link_reset_waits_busy:link_reset:ERROR.read \
+                  chain_ends_functional:core_reset:ERROR.at.[0-9]*.chain.ends \
+                  shift_clear_inverted:core_reset:ERROR
+bench-checks-selftest:
+	@rm -rf $(BENCH_BAD)
+	@mkdir -p $(BENCH_BAD)
+	@for case in $(BENCH_BAD_CASES); do \
+	  bad=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; message=$${rest#*:}; \
+	  mkdir -p $(BENCH_BAD)/$$bad && cp -r rtl $(BENCH_BAD)/$$bad/rtl; \
+	  patch -s -p1 -d $(BENCH_BAD)/$$bad < tests/cases/bench/$$bad.patch || exit 1; \
+	  $(SIM) --threads $(SIM_THREADS) -nospecify --seed $(SIM_SEED) $(addprefix $(BENCH_BAD)/$$bad/,$(RTL_FILES)) \
+	    $(KIT_MODELS) $(TOP_BENCH_FILES) --top rcc_tb +test=$$run +period_ns=8.316 > $(BENCH_BAD)/$$bad.log 2>&1; \
+	  echo "$$bad, $$run run: $$(grep -m 1 "$$message" $(BENCH_BAD)/$$bad.log)"; \
+	  grep -q "rcc_tb: $$message" $(BENCH_BAD)/$$bad.log && test "$$(tail -n 1 $(BENCH_BAD)/$$bad.log)" = "BENCH FAIL" \
+	    || { echo "$$bad was not caught by the $$run run"; exit 1; }; \
+	done
+	-$(TOP_SIM) +test=orbit +period_ns=8.316 +tag_low=1 > $(BENCH_BAD)/tag_low.log 2>&1
+	@grep -m 1 "pairs equal" $(BENCH_BAD)/tag_low.log
+	@grep -q "rcc_tb: ERROR orbit [0-9]*: bunches" $(BENCH_BAD)/tag_low.log \
+	  && test "$$(tail -n 1 $(BENCH_BAD)/tag_low.log)" = "BENCH FAIL" \
+	  || { echo "a tag of bits 9:1 was not caught"; exit 1; }
+	@echo "bad inputs of the top testbench caught as expected"
+
+# ----------------------------------------------------------------------------
 # Scan shift through the stitched chains
 # ----------------------------------------------------------------------------
 .PHONY: scan-shift scan-shift-selftest
@@ -145,4 +176,5 @@ scan-shift-selftest:
 	done
 
 .PHONY: checks-selftest
-checks-selftest: walk-cases-selftest xcheck-selftest read-bound-top-selftest scan-shift-selftest
+checks-selftest: walk-cases-selftest xcheck-selftest read-bound-top-selftest scan-shift-selftest \
+                 bench-checks-selftest
