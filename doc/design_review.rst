@@ -73,10 +73,14 @@ The findings of the review are listed below, serious ones first.
 |     |                                    |          |                                  | ``model/murphi``, which fails on |
 |     |                                    |          |                                  | a tag of the slot's width.       |
 |     |                                    |          |                                  |                                  |
-|     |                                    |          |                                  | The planned assertion in the     |
-|     |                                    |          |                                  | readout that the tags of R and   |
-|     |                                    |          |                                  | of (R + 1,024) modulo the orbit  |
-|     |                                    |          |                                  | differ does not exist (open).    |
+|     |                                    |          |                                  | The ``orbit`` run checks that    |
+|     |                                    |          |                                  | the tags of R and of (R + 1,024) |
+|     |                                    |          |                                  | modulo the orbit differ for      |
+|     |                                    |          |                                  | every orbit length from 1,040 to |
+|     |                                    |          |                                  | 4,095 and every R. It passes on  |
+|     |                                    |          |                                  | the RTL, and                     |
+|     |                                    |          |                                  | ``make checks-selftest`` shows   |
+|     |                                    |          |                                  | it failing on a tag of bits 9:1. |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 4   | **A domain reset shifted the       | serious  | link_reset leaves bunch-zero,    | ``link_reset`` and               |
 |     | core's bunch time.** link_reset    |          | the trigger capture and the      | ``core_reset`` runs in           |
@@ -242,13 +246,17 @@ each one is now in the specification, and each has its test.
 | 17  | **A domain reset could wait        | serious  | Only reset_n clears the trigger  | ``core_reset`` run with ro_busy  |
 |     | forever on ro_busy.** Ten words of |          | queue, fetch, output FIFO and    | held high across the reset.      |
 |     | a 25-word event have been sent     |          | sender. The domain resets never  |                                  |
-|     | when the board raises ro_busy and  |          | wait on ro_busy, and a trigger   | The ``link_reset`` run does not  |
-|     | holds it. A domain reset that must |          | during core_reset gives an       | hold ro_busy (open).             |
-|     | empty the output FIFO, but may act |          | unsynchronized header            |                                  |
-|     | only between events, either leaves |          | (Interface, section 11.1,        | ``resets`` run.                  |
-|     | old readout state beside a cleared |          | Specification, section 6.3).     |                                  |
-|     | store or never ends, so no minimum |          |                                  |                                  |
-|     | length would suffice.              |          |                                  |                                  |
+|     | when the board raises ro_busy and  |          | wait on ro_busy, and a trigger   | ``link_reset`` run with ro_busy  |
+|     | holds it. A domain reset that must |          | during core_reset gives an       | held across the shortest reset   |
+|     | empty the output FIFO, but may act |          | unsynchronized header            | and seven events waiting in the  |
+|     | only between events, either leaves |          | (Interface, section 11.1,        | output FIFO. It passes on the    |
+|     | old readout state beside a cleared |          | Specification, section 6.3).     | RTL, and                         |
+|     | store or never ends, so no minimum |          |                                  | ``make checks-selftest`` shows   |
+|     | length would suffice.              |          |                                  | it failing on a copy of the RTL  |
+|     |                                    |          |                                  | whose link reset waits for       |
+|     |                                    |          |                                  | ro_busy to fall.                 |
+|     |                                    |          |                                  |                                  |
+|     |                                    |          |                                  | ``resets`` run.                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 18  | **Truncated headers also need      | serious  | A trigger that gets no header    | ``busy`` run with this case, and |
 |     | room, so triggers vanished.** With |          | adds to a saturating 3-bit lost  | with back-to-back triggers that  |

@@ -1201,12 +1201,15 @@ counters over SPI. Its twelve runs are listed below.
 |                | queue, lost triggers and their count in the next header,     |
 |                | framing after release                                        |
 +----------------+--------------------------------------------------------------+
-| orbit          | bunch-zero, orbit wrap, orbit length at its limits           |
+| orbit          | bunch-zero, orbit wrap, orbit length at its limits, tags of  |
+|                | the bunches that share a slot                                |
 +----------------+--------------------------------------------------------------+
-| link_reset     | ``link_reset`` alone in mid-traffic, bunch time unchanged    |
+| link_reset     | ``link_reset`` alone in mid-traffic, bunch time unchanged,   |
+|                | ``ro_busy`` held across a reset with events waiting          |
 +----------------+--------------------------------------------------------------+
 | core_reset     | ``core_reset`` alone in mid-traffic, unsynchronized events   |
-|                | until latency + 1 bunches after the next bunch-zero          |
+|                | until latency + 1 bunches after the next bunch-zero, shift   |
+|                | mode and back, chain ends after a load of zeros              |
 +----------------+--------------------------------------------------------------+
 | resets         | each reset at the shortest length that the ports allow,      |
 |                | together, from a random start state, at each word of an      |
@@ -1229,6 +1232,24 @@ twelve runs (workload, window, crosstalk, calib, overflow, latency, busy, orbit,
 link_reset, core_reset, resets and spi) on the top's synthesized netlist and on
 its routed netlist, 24 runs in all, each from random start states 1 to 3 and
 from all ones, with both ``walk_pipe`` copies simulated from their RTL.
+
+Three runs carry checks beyond their events. The orbit run first checks that the
+tags (bits 11:3) of every bunch R and of (R + 1,024) modulo the orbit differ,
+for every orbit length from 1,040 to 4,095. The link_reset run holds ``ro_busy``
+high from 60 bunch clocks before its shortest reset until 40 after it, and the
+seven events that wait in the output FIFO must then come whole. The core_reset
+run ends with two spells in shift mode, each left with ``reset_n`` high. The
+first lasts 64 core cycles without shifting. Shift mode takes every asynchronous
+reset from ``reset_n`` (section 6.3), so no register is cleared, no word may
+follow and a register written before the spell must read back unchanged. The
+second shifts zeros into every chain for 2,048 core cycles, more than the
+longest chain, and ``ro_data[7:0]`` must read 0 in the last 64 of them. The last
+word sent before it was a header with bits 5:1 set, so an output select stuck in
+functional mode shows. ``reset_n`` then restarts the chip. All three runs pass
+on the RTL. Each check failed on a bad input (``make checks-selftest``): a tag
+of bits 9:1, a copy of the RTL whose link reset waits for ``ro_busy`` to fall,
+one whose chain outputs are never selected and one that clears the reset
+synchronizers' stages in shift mode.
 
 The store monitor (``tb/store_monitor.sv``) binds into the event store and
 follows its read and write handshakes. Because it reaches inside the design,
@@ -1364,6 +1385,14 @@ The items below are open.
   cases of section 4.5 keep the earlier events empty to stay clear of this.
 - The random start states of ``make bench-random`` cover the resets run
   only.
+- The sign-off command's gate-level step has not yet run the testbench with
+  the shift mode spells, the tag check and the held ``ro_busy`` of the
+  link_reset run.
+- Two mutants of the top (``cal_req`` inverted as the load condition of
+  ``cal_wdata_held`` in each ``walk_pipe``) survive the testbench. Between a
+  request and the memory write that follows it, the register interface holds
+  the access data and the staging register still, so the mutant writes the
+  same word and no test at the pins can tell it apart.
 
 8.2  Protocol models
 --------------------
