@@ -137,4 +137,11 @@ set domain_order        {clk_bx clk_core spi_sclk}
 # ---------------------------------------------------------------------------
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set place_density       0.62
+set place_overflow      0.10
 set routing_layers      Metal2-Metal5
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+set spare_groups        53
+set spare_reach         250.0

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 set previous_stage 2_pdn
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 run_hook place
 set_dont_use $dont_use_cells
@@ -15,7 +16,7 @@ set_routing_layers -signal $routing_layers
 # ---------------------------------------------------------------------------
 # First placement, pins
 # ---------------------------------------------------------------------------
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density -overflow $place_overflow
 source $::env(FLOW_DIR)/walk_pipe/pins.tcl
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
@@ -39,7 +40,8 @@ check_constraints 3_place
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -overflow $place_overflow
+insert_spares $spare_groups $spare_reach
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -53,5 +55,6 @@ check_placement
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 report_placed 3_place
+write_spares $::env(RESULTS)/spares.txt
 
 save_stage 3_place

@@ -48,6 +48,7 @@ set sram_strap_offset   4.0
 # Placement
 # ---------------------------------------------------------------------------
 set place_density       0.70
+set place_overflow      0.10
 set routing_layers      Metal2-Metal5
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -55,3 +56,9 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # Scan
 # ---------------------------------------------------------------------------
 set scan_band           20.0
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+set spare_groups        2
+set spare_reach         250.0
