@@ -33,7 +33,7 @@ define layout_stage
 endef
 
 .PHONY: floorplan-walk_pipe place-walk_pipe views-walk_pipe
-.PHONY: floorplan-rcc_top place-rcc_top layout-pictures check-floorplan test-check-floorplan
+.PHONY: floorplan-rcc_top place-rcc_top layout-pictures check-floorplan test-check-floorplan check-spares
 
 # ---------------------------------------------------------------------------
 # walk_pipe
@@ -48,6 +48,7 @@ $(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/1_floorplan.odb flow/walk_pipe/pdn.tcl $(PIPE
 
 $(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/2_pdn.odb flow/walk_pipe/place.tcl $(PIPE_FLOW)
 	$(call layout_stage,$(PIPE_ENV),flow/walk_pipe/place.tcl)
+	$(call place_overflow,$(PIPE_DIR)/3_place.log,$(PIPE_DIR)/3_place.overflow.txt)
 
 # The top's layout reads the routed partition's views, written one session
 # per corner so that each view holds its own corner's delays; the slow session
@@ -78,6 +79,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl $(TOP_FLOW)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_FLOW)
 	$(call layout_stage,$(TOP_ENV),flow/top/place.tcl)
+	$(call place_overflow,$(TOP_DIR)/3_place.log,$(TOP_DIR)/3_place.overflow.txt)
 
 floorplan-rcc_top: $(TOP_DIR)/2_pdn.odb
 place-rcc_top: $(TOP_DIR)/3_place.odb
@@ -90,16 +92,26 @@ BANK_LEF := --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 CAL_LEF  := --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 PAD_LEFS := --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 
+# Spare groups are judged with the settings of their own file, after the level's
+SPARE_SETTINGS := flow/common/spares.tcl
+
 check-floorplan: $(PIPE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --level walk_pipe --def $(PIPE_DIR)/3_place.def \
-	  --settings flow/walk_pipe/settings.tcl $(KIT_LEFS) $(CAL_LEF)
+	  --settings flow/walk_pipe/settings.tcl --settings $(SPARE_SETTINGS) $(KIT_LEFS) $(CAL_LEF) \
+	  --overflow $(PIPE_DIR)/3_place.overflow.txt
 	python3 scripts/check_floorplan.py --level rcc_top --def $(TOP_DIR)/3_place.def \
-	  --settings flow/top/settings.tcl $(KIT_LEFS) $(BANK_LEF) $(PAD_LEFS) --lef $(PIPE_VIEWS)/walk_pipe.lef \
-	  --record $(TOP_DIR)/floorplan.txt --segment $(PIPE_VIEWS)/walk_pipe_scan.txt
+	  --settings flow/top/settings.tcl --settings $(SPARE_SETTINGS) \
+	  $(KIT_LEFS) $(BANK_LEF) $(PAD_LEFS) --lef $(PIPE_VIEWS)/walk_pipe.lef \
+	  --record $(TOP_DIR)/floorplan.txt --segment $(PIPE_VIEWS)/walk_pipe_scan.txt \
+	  --overflow $(TOP_DIR)/3_place.overflow.txt
 
 # The check must pass the bank ring as placed and fail it with one bank
-# upright, and pass routed wiring on Metal5 and fail it on TopMetal1
+# upright, pass routed wiring on Metal5 and fail it on TopMetal1, pass a
+# spare group within reach of its registers and fail it with one register
+# 400 um away, with a buffer on a tie or with a group too few, and pass a stage whose placements
+# converged and fail one that stopped above the target overflow
 FLOORPLAN_CASES := tests/cases/floorplan
+SPARE_CASE      := --settings flow/walk_pipe/settings.tcl --settings $(SPARE_SETTINGS) $(KIT_LEFS)
 
 test-check-floorplan:
 	python3 scripts/check_floorplan.py --level rcc_top --def $(FLOORPLAN_CASES)/banks_pinwheel.def \
@@ -110,6 +122,27 @@ test-check-floorplan:
 	  --settings flow/top/settings.tcl --only layers
 	! python3 scripts/check_floorplan.py --level rcc_top --def $(FLOORPLAN_CASES)/wired_topmetal1.def \
 	  --settings flow/top/settings.tcl --only layers
+	python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \
+	  $(SPARE_CASE) --settings $(FLOORPLAN_CASES)/spares_one_group.tcl --only spares
+	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_far.def \
+	  $(SPARE_CASE) --settings $(FLOORPLAN_CASES)/spares_one_group.tcl --only spares
+	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_buffered.def \
+	  $(SPARE_CASE) --settings $(FLOORPLAN_CASES)/spares_one_group.tcl --only spares
+	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \
+	  $(SPARE_CASE) --only spares
+	python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \
+	  $(SPARE_CASE) --overflow $(FLOORPLAN_CASES)/overflow_converged.txt --only overflow
+	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \
+	  $(SPARE_CASE) --overflow $(FLOORPLAN_CASES)/overflow_stalled.txt --only overflow
+
+# Spare groups of the finished levels, after every repair, the clock trees
+# and the fill
+check-spares: $(PIPE_DIR)/final.odb $(TOP_DIR)/final.odb
+	python3 scripts/check_floorplan.py --level walk_pipe --def $(PIPE_DIR)/final.def \
+	  --settings flow/walk_pipe/settings.tcl --settings $(SPARE_SETTINGS) $(KIT_LEFS) $(CAL_LEF) --only spares
+	python3 scripts/check_floorplan.py --level rcc_top --def $(TOP_DIR)/final.def \
+	  --settings flow/top/settings.tcl --settings $(SPARE_SETTINGS) \
+	  $(KIT_LEFS) $(BANK_LEF) $(PAD_LEFS) --lef $(PIPE_VIEWS)/walk_pipe.lef --only spares
 
 # The routed top's signal wiring, which the sign-off command's layer check
 # cannot tell from the bond pads' port shapes on TopMetal2

@@ -42,7 +42,8 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": None, "pin_layers": set()}
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": None, "pin_layers": set(),
+                                     "inputs": set(), "outputs": set()}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -54,6 +55,8 @@ def read_lefs(paths):
                     pin_use = "SIGNAL"
                 elif words[0] == "USE" and pin is not None:
                     pin_use = words[1]
+                elif words[0] == "DIRECTION" and pin is not None and words[1] in ("INPUT", "OUTPUT"):
+                    masters[name]["inputs" if words[1] == "INPUT" else "outputs"].add(pin)
                 elif words[0] == "LAYER" and pin is not None and pin_use not in ("POWER", "GROUND"):
                     masters[name]["pin_layers"].add(words[1])
                 elif words[0] == "RECT" and pin is not None and pin_use not in ("POWER", "GROUND"):
@@ -132,10 +135,12 @@ def read_def(path):
     return design
 
 
-def read_settings(path, names):
-    """Values of the settings that the checks need, read by Tcl itself."""
-    script = ("source {%s}\nforeach name {%s} {\n  if {[info exists $name]} {\n"
-              "    puts \"$name\\t[string map {\\n { }} [set $name]]\"\n  }\n}\n") % (path, " ".join(names))
+def read_settings(paths, names):
+    """Values of the settings that the checks need, read by Tcl itself; a
+    later file overrides an earlier one."""
+    script = "".join("source {%s}\n" % path for path in paths)
+    script += ("foreach name {%s} {\n  if {[info exists $name]} {\n"
+               "    puts \"$name\\t[string map {\\n { }} [set $name]]\"\n  }\n}\n") % " ".join(names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     values = {}
     for line in result.stdout.splitlines():
@@ -199,6 +204,10 @@ class Report:
             self.failed += 1
 
 
+def is_spare(name, settings):
+    return plain(name).startswith(settings.get("spare_prefix", "spare_"))
+
+
 def check_utilization(report, design, masters, settings, record):
     target = float(settings["utilization"]) * 100.0
     if record is None:
@@ -209,11 +218,13 @@ def check_utilization(report, design, masters, settings, record):
     counted = record["top_cells_um2"] + record["pipes"] * record["pipe_cells_um2"] + record["sram_um2"]
     planned = 100.0 * counted / core_area
     placed_cells = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-                       for c in design["components"].values()
-                       if masters.get(c["master"], {}).get("class", "").startswith("CORE"))
+                       for name, c in design["components"].items()
+                       if masters.get(c["master"], {}).get("class", "").startswith("CORE")
+                       and not is_spare(name, settings))
     placed = 100.0 * (placed_cells + record["pipes"] * record["pipe_cells_um2"] + record["sram_um2"]) / core_area
     report.result("utilization", abs(planned - target) <= 0.5,
-                  "%.2f%% of a %.1f x %.1f um core as planned (target %.0f%%), %.1f%% with the placed top cells%s"
+                  "%.2f%% of a %.1f x %.1f um core as planned (target %.0f%%), %.1f%% with the placed top cells "
+                  "and no spares%s"
                   % (planned, x1 - x0, y1 - y0, target, placed,
                      ", core fixed at RTL freeze" if record["core_fixed"] else ""))
 
@@ -492,6 +503,140 @@ def check_layers(report, design, masters, settings, top_supply):
                                          + (", %d nets wired" % wired if wired else "")) if not faults
                   else "; ".join(faults[:3]))
 
+# ----------------------------------------------------------------------------
+# Spare groups and placement overflow
+# ----------------------------------------------------------------------------
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
+
+
+def centre(component, masters):
+    box = placed_box(component, masters)
+    return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+
+
+def check_spares(report, design, masters, settings):
+    unset = [name for name in ("spare_prefix", "spare_mix", "spare_ties", "spare_groups", "spare_reach")
+             if name not in settings]
+    if unset:
+        report.result("spares", False, "settings lack %s" % ", ".join(unset))
+        return
+    prefix = settings["spare_prefix"]
+    expected = int(settings["spare_groups"])
+    reach = float(settings["spare_reach"])
+    mix = tcl_list(settings["spare_mix"])
+    ties = tcl_list(settings["spare_ties"])
+    wanted = {}
+    for master, count in zip(mix[1::3], mix[2::3]):
+        wanted[master] = wanted.get(master, 0) + int(count)
+    for master in ties[1::3]:
+        wanted[master] = wanted.get(master, 0) + 1
+
+    groups = {}
+    for name, component in design["components"].items():
+        match = re.match(r"(%s\d+)_" % re.escape(prefix), plain(name))
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    faults = []
+    if len(groups) != expected:
+        faults.append("%d spare groups, %d expected" % (len(groups), expected))
+
+    netlist = Netlist(design)
+    centres = {}
+    for group, names in sorted(groups.items()):
+        held = {}
+        for name in names:
+            master = design["components"][name]["master"]
+            held[master] = held.get(master, 0) + 1
+        if held != wanted:
+            missing = sorted(set(wanted.items()) - set(held.items()))
+            faults.append("%s holds %d cells, lacking %s" % (group, len(names), missing[:2]))
+        unplaced = [plain(name) for name in names if design["components"][name]["at"] is None]
+        if unplaced:
+            faults.append("%s is not placed (%s)" % (group, unplaced[0]))
+            continue
+        points = [centre(design["components"][name], masters) for name in names]
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+        # Every input on a tie of its own group, every output open
+        for name in names:
+            master = masters[design["components"][name]["master"]]
+            for pin in sorted(master["inputs"]):
+                net = netlist.net_of.get((name, pin))
+                members = design["nets"].get(net, [])
+                drivers = [inst for inst, _ in members
+                           if design["components"].get(inst, {}).get("master", "").startswith("sg13g2_tie")]
+                strangers = [inst for inst, _ in members if inst not in names]
+                if net is None or len(drivers) != 1 or strangers:
+                    faults.append("%s/%s is not tied within %s" % (plain(name), pin, group))
+            if not design["components"][name]["master"].startswith("sg13g2_tie"):
+                for pin in sorted(master["outputs"]):
+                    net = netlist.net_of.get((name, pin))
+                    if net is not None and len(design["nets"][net]) > 1:
+                        faults.append("%s/%s drives %s" % (plain(name), pin, plain(net)))
+
+    registers = [(name, centre(c, masters)) for name, c in design["components"].items()
+                 if REGISTER.match(c["master"]) and c["at"] and not is_spare(name, settings)]
+    farthest = (0.0, None, None)
+    for name, (x, y) in registers:
+        if not centres:
+            break
+        distance, group = min((((x - gx) ** 2 + (y - gy) ** 2) ** 0.5, group)
+                              for group, (gx, gy) in centres.items())
+        if distance > farthest[0]:
+            farthest = (distance, name, group)
+    if not registers:
+        faults.append("no registers found")
+    elif farthest[0] > reach:
+        faults.append("%s is %.1f um from %s, over %.0f um" % (plain(farthest[1]), farthest[0], farthest[2], reach))
+
+    def area(names):
+        total = 0.0
+        for name in names:
+            width, height = masters[design["components"][name]["master"]]["size"]
+            total += width * height
+        return total
+    cells = [name for name, c in design["components"].items()
+             if masters.get(c["master"], {}).get("class", "").startswith("CORE")
+             and "SPACER" not in masters[c["master"]]["class"]]
+    spare_cells = [name for name in cells if is_spare(name, settings)]
+    function_area = area(cells) - area(spare_cells)
+    detail = ("%d groups, %d cells, %.0f um2 (%.2f%% of the function's %d cells, %.0f um2); "
+              "%d registers, the farthest %.1f um from a group (reach %.0f um)"
+              % (len(groups), len(spare_cells), area(spare_cells),
+                 100.0 * area(spare_cells) / function_area if function_area else 0.0,
+                 len(cells) - len(spare_cells), function_area, len(registers), farthest[0], reach))
+    report.result("spares", not faults, detail if not faults else "; ".join(faults[:3]))
+
+
+def check_overflow(report, path, target):
+    """Final density overflow of each global placement of the stage, as
+    recorded beside its database, one 'overflow VALUE' line each."""
+    if target is None:
+        report.result("overflow", False, "settings lack place_overflow")
+        return
+    target = float(target)
+    if path is None:
+        report.result("overflow", False, "no overflow record given")
+        return
+    try:
+        with open(path) as handle:
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        report.result("overflow", False, str(error))
+        return
+    values = []
+    for words in lines:
+        if len(words) != 2 or words[0] != "overflow" or not re.match(r"^\d+(\.\d+)?$", words[1]):
+            report.result("overflow", False, "unparsed line in %s: %s" % (path, " ".join(words)))
+            return
+        values.append(float(words[1]))
+    if not values:
+        report.result("overflow", False, "no global placement recorded in %s" % path)
+        return
+    report.result("overflow", max(values) <= target,
+                  "final overflow %s over %d global placements, target %.2f"
+                  % (", ".join("%.4f" % value for value in values), len(values), target))
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -511,10 +656,12 @@ def main():
     parser = argparse.ArgumentParser(description="Placed design against the floorplan and scan targets")
     parser.add_argument("--level", choices=("rcc_top", "walk_pipe"), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files, later ones overriding earlier ones")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--record", help="floorplan figures of the top level")
     parser.add_argument("--segment", help="scan segment length of walk_pipe")
+    parser.add_argument("--overflow", help="final overflows of the placement stage's global placements")
     parser.add_argument("--only", help="comma-separated checks to run")
     args = parser.parse_args()
 
@@ -523,7 +670,8 @@ def main():
     design = read_def(args.def_file)
     names = ["utilization", "bond_order", "pads_per_side", "pad_corner", "bank_master", "bank_pattern",
              "pipe_master", "macro_halo", "scan_chains", "sync_first_stage", "routing_layers",
-             "sram_pattern", "sram_orientation", "sram_halo"]
+             "sram_pattern", "sram_orientation", "sram_halo", "spare_prefix", "spare_mix", "spare_ties",
+             "spare_groups", "spare_reach", "place_overflow"]
     settings = read_settings(args.settings, names)
     only = set(args.only.split(",")) if args.only else None
 
@@ -554,6 +702,10 @@ def main():
             check_top_chains(report, design, settings, segment)
         if wanted("layers"):
             check_layers(report, design, masters, settings, "TopMetal2")
+        if wanted("spares"):
+            check_spares(report, design, masters, settings)
+        if wanted("overflow"):
+            check_overflow(report, args.overflow, settings.get("place_overflow"))
     else:
         if wanted("keep-outs"):
             check_keepouts(report, design, masters, float(settings["sram_halo"]), 0)
@@ -563,6 +715,10 @@ def main():
             check_pipe_chain(report, design)
         if wanted("layers"):
             check_layers(report, design, masters, settings, "TopMetal1")
+        if wanted("spares"):
+            check_spares(report, design, masters, settings)
+        if wanted("overflow"):
+            check_overflow(report, args.overflow, settings.get("place_overflow"))
 
     print("floorplan check: %s" % ("FAIL" if report.failed else "PASS"))
     return 1 if report.failed else 0
