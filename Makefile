@@ -45,6 +45,9 @@ cases-check:
 # ----------------------------------------------------------------------------
 SIGNOFF_OUT = $(BUILD)/signoff-runs
 
+# --record on the closing run writes both levels' figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-bench signoff-early
 
 # Every level from a clean checkout to GDS, then the sign-off command, the

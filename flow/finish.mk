@@ -49,7 +49,7 @@ gds-walk_pipe: $(PIPE_DIR)/final.gds
 # Sign-off of the partition
 # ---------------------------------------------------------------------------
 signoff-walk_pipe: $(PIPE_DIR)/final.gds
-	signoff run signoff/walk_pipe.toml --out $(BUILD)/signoff/walk_pipe
+	signoff run signoff/walk_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/walk_pipe
 
 # ---------------------------------------------------------------------------
 # Timing views from the sign-off extraction

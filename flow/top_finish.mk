@@ -75,4 +75,4 @@ gds-rcc_top: $(TOP_DIR)/final.gds
 # ---------------------------------------------------------------------------
 # The partition's timing views are those of its own sign-off extraction
 signoff-rcc_top: $(TOP_DIR)/final.gds $(PIPE_SIGNOFF_LIBS)
-	signoff run signoff/rcc_top.toml -j $(THREADS) --out $(BUILD)/signoff/rcc_top
+	signoff run signoff/rcc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcc_top
