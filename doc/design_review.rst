@@ -163,9 +163,12 @@ The findings of the review are listed below, serious ones first.
 |     |                                    |          | After run t1 the ring was        | 5.4. Runs t2 and m5 route with   |
 |     |                                    |          | widened to 1,300.1 µm and holds  | no overflow.                     |
 |     |                                    |          | the store alone (section 3).     |                                  |
-|     |                                    |          |                                  | A CI step that fails on          |
-|     |                                    |          |                                  | placement overflow does not      |
-|     |                                    |          |                                  | exist (open).                    |
+|     |                                    |          |                                  | The floorplan check in CI fails  |
+|     |                                    |          |                                  | when a global placement of       |
+|     |                                    |          |                                  | either level ends above the      |
+|     |                                    |          |                                  | overflow target of the level's   |
+|     |                                    |          |                                  | settings (0.10), as its case     |
+|     |                                    |          |                                  | with a stalled placement shows.  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 11  | **Differences across the orbit     | minor    | Every time difference, for the   | ``crosstalk`` run with a pair    |
 |     | wrap.** Hits at bunch L - 1 and    |          | window and for crosstalk, is     | across bunch zero.               |

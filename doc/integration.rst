@@ -19,7 +19,7 @@ Both levels are handed to chip integration as the views of section 1.1.
 ``SHA256SUMS`` file in each folder, and ``make handoff-check`` reads every view
 back. The hand-off stops when the GDS, or the layout behind the SPEF, differs
 from the file that the level's sign-off run read. It also stops when that run
-has left no extraction. The chip is not signed off (section 5).
+has left no extraction. The chip is not signed off (section 6).
 
 The die is 2,719 µm square, against 2.45 mm in the first plan, because the
 chip has far more cells than the first estimate of 32,000; its planned size
@@ -311,7 +311,146 @@ for the pad and the capture register. The 2 ns link hold is measured against
 and to the TDCs with known skew and counts it in the hold figure.
 
 
-5  Open items
+5  Spare cells
+==============
+
+Both levels carry groups of spare cells for a logic fix in the metal layers
+alone (Emerson-RCC Specification, section 5.6). Each group holds two
+sg13g2_inv_2, two sg13g2_nand2_2, two sg13g2_nor2_2, one sg13g2_mux2_2, two
+sg13g2_buf_4 and two sg13g2_dfrbpq_1, with two sg13g2_tielo and two
+sg13g2_tiehi cells that tie every input. The outputs are open. A fix takes a
+cell's inputs off its tie net and connects its output. The flip-flops' clock is
+tied low, so a fix that uses one also hangs it on a clock tree.
+
+The groups of the placement at this commit are listed below, with the centre of
+each group's cells. The top's groups are in chip coordinates, and the
+partition's in its own, with both copies also in chip coordinates. The flow
+writes the list of each new placement to ``build/rcc_top/spares.txt`` and
+``build/walk_pipe/spares.txt``, and that list is the one to use for a fix.
+
++--------------+---------------------------------+------------------+-------+
+| Group        | Level and region                | Centre x, y (µm) | Cells |
++==============+=================================+==================+=======+
+| ``spare_01`` | walk_pipe                       | 205.8, 249.3     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_02`` | walk_pipe                       | 605.6, 250.4     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_01`` | rcc_top, inside                 | 1,415.5, 1,718.5 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_02`` | rcc_top, inside                 | 1,695.8, 1,341.8 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_03`` | rcc_top, inside                 | 1,721.0, 1,930.2 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_04`` | rcc_top, inside                 | 1,017.4, 1,347.3 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_05`` | rcc_top, inside                 | 1,030.0, 1,945.3 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_06`` | rcc_top, inside                 | 1,684.8, 1,638.6 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_07`` | rcc_top, inside                 | 1,253.4, 1,294.2 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_08`` | rcc_top, inside                 | 1,283.8, 1,988.4 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_09`` | rcc_top, inside                 | 999.8, 1,661.8   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_10`` | rcc_top, inside                 | 1,521.9, 1,932.7 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_11`` | rcc_top, inside                 | 1,456.0, 1,499.8 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_12`` | rcc_top, inside                 | 1,188.5, 1,510.1 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_13`` | rcc_top, inside                 | 1,188.7, 1,752.5 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_14`` | rcc_top, inside                 | 1,508.7, 1,282.8 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_15`` | rcc_top, north-west             | 559.8, 2,008.3   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_16`` | rcc_top, north-west             | 630.8, 1,781.0   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_17`` | rcc_top, north-west             | 532.7, 2,202.6   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_18`` | rcc_top, north-west             | 465.2, 1,786.3   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_19`` | rcc_top, link1                  | 447.7, 1,556.7   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_20`` | rcc_top, link2                  | 443.4, 1,317.6   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_21`` | rcc_top, link3                  | 442.6, 1,031.8   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_22`` | rcc_top, link3                  | 446.9, 1,128.1   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_23`` | rcc_top, link4                  | 442.5, 840.5     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_24`` | rcc_top, link5                  | 713.4, 415.9     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_25`` | rcc_top, link5                  | 506.4, 413.1     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_26`` | rcc_top, link6                  | 1,260.9, 413.7   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_27`` | rcc_top, link6                  | 1,048.7, 410.9   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_28`` | rcc_top, link7                  | 1,640.7, 413.4   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_29`` | rcc_top, link8                  | 2,110.4, 413.4   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_30`` | rcc_top, east                   | 2,183.2, 1,579.4 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_31`` | rcc_top, east                   | 2,215.9, 2,209.7 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_32`` | rcc_top, east                   | 2,215.3, 892.5   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_33`` | rcc_top, east                   | 2,214.2, 1,806.2 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_34`` | rcc_top, east                   | 2,222.8, 1,322.6 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_35`` | rcc_top, east                   | 2,202.4, 1,108.4 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_36`` | rcc_top, east                   | 2,200.4, 2,013.1 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_37`` | rcc_top, filters west           | 712.9, 874.3     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_38`` | rcc_top, filters west           | 610.8, 1,459.7   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_39`` | rcc_top, filters west           | 1,243.0, 889.9   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_40`` | rcc_top, filters west           | 595.7, 1,134.9   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_41`` | rcc_top, filters west           | 1,087.0, 845.8   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_42`` | rcc_top, filters west           | 911.6, 875.1     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_43`` | rcc_top, filters east           | 1,918.2, 857.2   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_44`` | rcc_top, filters east           | 2,047.3, 2,145.7 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_45`` | rcc_top, filters east           | 2,052.9, 1,487.2 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_46`` | rcc_top, filters east           | 1,533.2, 860.5   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_47`` | rcc_top, filters east           | 2,052.1, 1,183.5 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_48`` | rcc_top, filters east           | 2,050.9, 1,791.6 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_49`` | rcc_top, no region              | 1,776.9, 2,299.6 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_50`` | rcc_top, no region              | 1,156.2, 2,287.5 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_51`` | rcc_top, no region              | 2,231.5, 626.4   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_52`` | rcc_top, no region              | 708.8, 2,306.7   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_53`` | rcc_top, no region              | 436.5, 641.5     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_01`` | walk_pipe in ``u_core.u_pipe0`` | 719.4, 695.4     | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_02`` | walk_pipe in ``u_core.u_pipe0`` | 1,119.2, 696.4   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_01`` | walk_pipe in ``u_core.u_pipe1`` | 1,999.3, 695.4   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_02`` | walk_pipe in ``u_core.u_pipe1`` | 1,599.5, 696.4   | 15    |
++--------------+---------------------------------+------------------+-------+
+
+6  Open items
 =============
 
 The chip is not signed off. In the closing run m7 the partition passed every

@@ -795,6 +795,142 @@ because a quarter turn would lay its TopMetal1 supply pins parallel to the top's
 TopMetal2. One abstract serves both copies. Its signal pins face the filters
 above it, and its scan ports are in its RTL.
 
+5.6  Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out can
+be made in the metal layers alone. Every group holds the cells below. Inverters,
+NAND2 and NOR2 gates build any small function, the multiplexer changes a
+select, the buffers drive a rerouted wire of a few hundred micrometres, and the
+flip-flops add a register or a pipeline stage. The flip-flops have no scan
+input, so a fix that uses one leaves the scan chains as they are.
+
++--------------------+--------+------------+
+| Cell               | Count  | Area (µm²) |
++====================+========+============+
+| sg13g2_inv_2       | 2      | 14.52      |
++--------------------+--------+------------+
+| sg13g2_nand2_2     | 2      | 21.77      |
++--------------------+--------+------------+
+| sg13g2_nor2_2      | 2      | 21.77      |
++--------------------+--------+------------+
+| sg13g2_mux2_2      | 1      | 19.96      |
++--------------------+--------+------------+
+| sg13g2_buf_4       | 2      | 29.03      |
++--------------------+--------+------------+
+| sg13g2_dfrbpq_1    | 2      | 97.98      |
++--------------------+--------+------------+
+| sg13g2_tielo       | 2      | 14.52      |
++--------------------+--------+------------+
+| sg13g2_tiehi       | 2      | 14.52      |
++--------------------+--------+------------+
+| Group              | 15     | 234.06     |
++--------------------+--------+------------+
+
+The spares take about 1% of each level's placed cell area, counted without
+them. The number of groups is that share divided by the group's area, rounded
+up, and is set in each level's layout settings.
+
++-------------------------------------+--------------------+--------------------+
+| Item                                | rcc_top            | walk_pipe          |
++=====================================+====================+====================+
+| Placed cell area without spares     | 1,221,909 µm²      | 43,564 µm²         |
++-------------------------------------+--------------------+--------------------+
+| 1% of it                            | 12,219 µm²         | 436 µm²            |
++-------------------------------------+--------------------+--------------------+
+| Groups (1% / 234.06 µm², rounded    | 53 (52.2)          | 2 (1.86)           |
+| up)                                 |                    |                    |
++-------------------------------------+--------------------+--------------------+
+| Spare cells and area                | 795, 12,405 µm²    | 30, 468 µm²        |
+|                                     | (1.02%)            | (1.07%)            |
++-------------------------------------+--------------------+--------------------+
+| Farthest register from a group      | 229.0 µm           | 201.4 µm           |
++-------------------------------------+--------------------+--------------------+
+
+No register of a level may stand more than 250 µm from the centre of one of
+that level's groups, so that a fix needs no long wire to reach spare logic.
+The top's groups serve the top's registers, and each walk_pipe copy carries its
+own two groups, which serve the partition's registers.
+
+The groups are made right after the final global placement. At the top every
+placement region (section 5.4) gets one group, and the rest are shared among
+the regions by their cell area. Within a region, the group centres are spread
+over its registers (each new centre on the register farthest from those
+chosen), and each is then moved to the mean of the registers nearest to it.
+Registers of no region, such as the reset synchronizers and the scan lockup
+latches, that stand more than 200 µm from every centre get groups of their own,
+taken out of the same count. At this commit five groups serve them, and the
+regions hold the other 48 (inside 14, east 7, each filter region 6, north-west
+4, link regions 1 or 2). walk_pipe has no regions, so its two groups are
+spread over all its registers. Each group is set on the nearest rows that are
+free of macros, halos and placement blockages, and detailed placement then
+legalizes it with the other cells.
+
+Every input is tied through a tie cell of its own group, and no tie has more
+than eight loads, the fanout limit of the cell library. The outputs are left
+open. The tie cells are wired as follows.
+
++--------------------+-------------------------------------------+--------+
+| Tie                | Loads                                     | Count  |
++====================+===========================================+========+
+| sg13g2_tielo       | inverter and buffer inputs, all three     | 7      |
+|                    | multiplexer inputs                        |        |
++--------------------+-------------------------------------------+--------+
+| sg13g2_tiehi       | NAND2 and NOR2 inputs                     | 8      |
++--------------------+-------------------------------------------+--------+
+| sg13g2_tielo       | flip-flops' clock and data                | 4      |
++--------------------+-------------------------------------------+--------+
+| sg13g2_tiehi       | flip-flops' reset                         | 2      |
++--------------------+-------------------------------------------+--------+
+
+The gates, the ties and the tie nets are marked dont_touch, so that no repair,
+clock tree or ECO step resizes, removes or buffers them. The flip-flops are not
+marked, because the clock tree builder stops on a dont_touch register. Their
+clock is tied low, so they belong to no clock tree and to no timing path. Fill
+and filler steps only fill the rows around them. Cell names begin with the
+group's name (``spare_01_nand_2``), and tie nets take the group's name and the
+tie (``spare_01_high``). The flow lists every group's centre in
+``spares.txt`` beside each level's placed layout, and the top's list also
+gives both walk_pipe copies' groups in chip coordinates. The positions are
+given in the Emerson-RCC Integration Notes, section 5.
+
+The spares serve later fixes, not the function, so the planned size (section
+1.2) and the utilization of 52% at RTL freeze (section 5.1) leave them out,
+and the outline is unchanged. The floorplan check reports them apart from the
+function's cells. The table below compares a placement without spares, on the
+flow of the commit before, with the placement of this commit. The top's
+synthesized netlist differs slightly between the two (987,632 and 984,484 µm²
+of top cells), because the top is synthesized against the walk_pipe view,
+which the spares change.
+
++------------------------------------------+--------------------+--------------------+
+| Figure                                   | Without spares     | With spares        |
++==========================================+====================+====================+
+| rcc_top, placed cell area                | 1,226,248 µm²      | 1,234,315 µm²      |
+|                                          |                    | (12,405 spare)     |
++------------------------------------------+--------------------+--------------------+
+| rcc_top, placed utilization of the rows  | 61.3%              | 61.6%              |
++------------------------------------------+--------------------+--------------------+
+| rcc_top, worst setup slack at placement  | 0.775 ns           | 0.759 ns           |
++------------------------------------------+--------------------+--------------------+
+| walk_pipe, placed cell area              | 43,522 µm²         | 44,032 µm²         |
+|                                          |                    | (468 spare)        |
++------------------------------------------+--------------------+--------------------+
+| walk_pipe, placed utilization of the     | 67.9%              | 68.7%              |
+| rows                                     |                    |                    |
++------------------------------------------+--------------------+--------------------+
+| walk_pipe, worst setup slack at          | 0.712 ns           | 0.752 ns           |
+| placement                                |                    |                    |
++------------------------------------------+--------------------+--------------------+
+| walk_pipe, routed, worst setup and hold  | 2.544 and 0.117 ns | 2.481 and 0.127 ns |
+| slack                                    |                    |                    |
++------------------------------------------+--------------------+--------------------+
+
+With spares, the top's worst setup slack was 0.598 ns after the clock trees and
+0.355 ns at global routing, with hold at +0.627 ns. All groups were complete
+and unbuffered at every stage of walk_pipe through the finished layout, and at
+the top through global routing, each as the floorplan check counts them.
+
 
 6  Clock trees and resets
 =========================
@@ -1623,6 +1759,14 @@ seen to fail on a bad input kept with it.
 | Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
 | orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
 | routed signal layers               |                                 | to Metal5 (run m7)                 |
++------------------------------------+---------------------------------+------------------------------------+
+| Spare groups (count, cells, ties,  | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
+| open outputs, every register       |                                 | CI: 53 and 2 groups, farthest      |
+| within 250 µm), section 5.6        |                                 | register 229.0 and 201.4 µm        |
++------------------------------------+---------------------------------+------------------------------------+
+| Final overflow of every global     | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
+| placement at or under the level's  | on the overflows that the       | CI: 0.0961 at the top and 0.0991   |
+| target (0.10)                      | placement stage records         | in walk_pipe                       |
 +------------------------------------+---------------------------------+------------------------------------+
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |
