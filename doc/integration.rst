@@ -198,6 +198,65 @@ Without the crossings' bound the model times the two ports as a plain
 sign-off.
 
 
+1.5  Partition view against flat timing
+---------------------------------------
+
+The top's sign-off times each partition copy through the partition's
+handed-off Liberty. ``make edge-timing`` compares that with flat timing of
+both netlists with their sign-off SPEFs, on the worst path into and out of
+each copy in both modes, setup at the slow corner and hold at the fast one. A
+path into a copy ends at its pin in the view and runs on to a register inside
+in the flat netlist. A path out of a copy starts at its clock in the view and
+at its own registers in the flat netlist. The table below gives the figures of
+run m7's build (commit 30f4e01, with the partition's Liberty written from that
+run's sign-off SPEF). A negative difference means that the view reads worse
+than flat.
+
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| Mode  | Check | Path | Partition pin                  |      View |      Flat | Difference |
++=======+=======+======+================================+===========+===========+============+
+| func  | setup | into | ``u_pipe0/link_word[7]``       |  0.513 ns |  0.511 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | setup | out  | ``u_pipe0/cal_ack``            |  1.489 ns |  1.490 ns |  -0.002 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | setup | into | ``u_pipe1/cal_wdata[55]``      |  1.170 ns |  1.168 ns |  +0.002 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | setup | out  | ``u_pipe1/cal_rdata[0]``       |  1.460 ns |  1.462 ns |  -0.002 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | hold  | into | ``u_pipe0/link_valid[3]``      |  0.554 ns |  0.555 ns |  -0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | hold  | out  | ``u_pipe0/hit0_data[32]``      |  0.164 ns |  0.163 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | hold  | into | ``u_pipe1/link_valid[3]``      |  0.596 ns |  0.598 ns |  -0.002 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| func  | hold  | out  | ``u_pipe1/hit1_valid``         |  0.180 ns |  0.179 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | setup | into | ``u_pipe0/scan_in``            | 23.844 ns | 23.843 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | setup | out  | ``u_pipe0/scan_out``           | 18.802 ns | 18.804 ns |  -0.002 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | setup | into | ``u_pipe1/scan_in``            | 23.811 ns | 23.810 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | setup | out  | ``u_pipe1/scan_out``           | 18.797 ns | 18.799 ns |  -0.002 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | hold  | into | ``u_pipe0/link_word[123]``     |  0.461 ns |  0.462 ns |  -0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | hold  | out  | ``u_pipe0/hit0_data[32]``      |  0.164 ns |  0.163 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | hold  | into | ``u_pipe1/link_word[109]``     |  0.479 ns |  0.480 ns |  -0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+| shift | hold  | out  | ``u_pipe1/hit1_valid``         |  0.180 ns |  0.179 ns |  +0.001 ns |
++-------+-------+------+--------------------------------+-----------+-----------+------------+
+
+The view and the flat netlist agree within 2 ps on every path, because the
+view was written from the same sign-off SPEF that the flat netlist reads. The
+check allows the view to read better than flat by at most the hold
+uncertainty of 0.05 ns. Run m7's own sign-off of the top read the partition's
+views of the layout tool's extraction (``build/walk_pipe/views``). Compared in
+the same way, those differ from flat timing by -0.019 to +0.062 ns, and read
+0.062 ns better than flat for setup out of ``u_pipe1`` (``cal_rdata[0]``) and
+0.013 ns better for hold out of it (``hit1_valid``), so they fail the check.
+
 2  Supplies and pads
 ====================
 

@@ -9,7 +9,7 @@ CHECK_CASES    = tests/cases
 
 .PHONY: flat-timing em-check link-insertion clock-tree read-bound pads pads-check
 .PHONY: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest
-.PHONY: pads-selftest port-slack-selftest
+.PHONY: pads-selftest port-slack-selftest edge-timing edge-timing-selftest
 .PHONY: project-checks project-checks-selftest
 
 project-checks: flat-timing link-insertion clock-tree read-bound pads-check routed-layers read-path
@@ -17,7 +17,8 @@ project-checks: flat-timing link-insertion clock-tree read-bound pads-check rout
 	$(MAKE) em-check LEVEL=rcc_top
 
 project-checks-selftest: flat-timing-selftest em-check-selftest link-insertion-selftest clock-tree-selftest \
-                         read-bound-selftest pads-selftest handoff-selftest port-slack-selftest
+                         read-bound-selftest pads-selftest handoff-selftest port-slack-selftest \
+                         edge-timing-selftest
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -278,3 +279,25 @@ port-slack-selftest:
 	  done < $(PORT_SLACK_CASES)/expected.txt
 	@echo "port slack stand-in gives the expected SPI rows"
 
+# ----------------------------------------------------------------------------
+# Partition edge: timing view against the flat netlist
+# ----------------------------------------------------------------------------
+# The worst paths into and out of each partition copy, timed with the
+# partition's sign-off Liberty and again through its netlist and SPEF. The
+# view may read better than flat by at most the hold uncertainty (0.05 ns).
+edge-timing: $(PIPE_SIGNOFF_LIBS)
+	THREADS=$(THREADS) bash scripts/edge_timing.sh $(BUILD) $(PROJECT_CHECKS)/edge_timing
+
+# The slow view standing in for the fast one must be found out at hold
+EDGE_BAD_VIEWS = $(PROJECT_CHECKS)/edge_timing_views
+
+edge-timing-selftest: $(PIPE_SIGNOFF_LIBS)
+	@rm -rf $(EDGE_BAD_VIEWS); mkdir -p $(EDGE_BAD_VIEWS)
+	@cp $(PIPE_SIGNOFF_VIEWS)/walk_pipe_slow_1p08V_125C.lib $(PIPE_SIGNOFF_VIEWS)/walk_pipe_typ_1p20V_25C.lib $(EDGE_BAD_VIEWS)
+	@cp $(PIPE_SIGNOFF_VIEWS)/walk_pipe_slow_1p08V_125C.lib $(EDGE_BAD_VIEWS)/walk_pipe_fast_1p32V_m40C.lib
+	@PIPE_VIEWS=$(EDGE_BAD_VIEWS) THREADS=$(THREADS) \
+	  bash scripts/edge_timing.sh $(BUILD) $(PROJECT_CHECKS)/edge_timing_bad > $(PROJECT_CHECKS)/edge_timing_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(PROJECT_CHECKS)/edge_timing_bad.log; \
+	  test $$status -eq 1 && grep -q "^FAIL edge timing: func hold, the view is" $(PROJECT_CHECKS)/edge_timing_bad.log \
+	  || { echo "a partition view with the slow corner's delays at fast was not refused"; exit 1; }
+	@echo "partition view with the slow corner's delays refused as expected"

@@ -58,6 +58,11 @@ set top_spef [need TOP_SPEF]
 set sdc [need SDC]
 set pipe_given [expr {[info exists ::env(PIPE_NETLIST)] && $::env(PIPE_NETLIST) ne ""}]
 
+# The partition is read either as its netlist with its own extraction or as
+# its timing view (PIPE_LIB)
+if {[info exists ::env(PIPE_LIB)] && $::env(PIPE_LIB) ne ""} {
+  read_liberty [need PIPE_LIB]
+}
 read_verilog [need TOP_NETLIST]
 if {$pipe_given} {
   read_verilog [need PIPE_NETLIST]
@@ -67,7 +72,7 @@ if {![link_design rcc_top]} {
 }
 
 read_spef $top_spef
-set pipes [get_cells -quiet -hierarchical -filter "ref_name == walk_pipe"]
+set pipes [get_cells -quiet -hierarchical -filter "ref_name == walk_pipe && is_hierarchical == 1"]
 if {[llength $pipes] > 0 && !$pipe_given} {
   stop "the top holds the partition but PIPE_NETLIST is not set"
 }
