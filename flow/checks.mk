@@ -12,7 +12,7 @@ CHECK_CASES    = tests/cases
 .PHONY: pads-selftest port-slack-selftest edge-timing edge-timing-selftest
 .PHONY: project-checks project-checks-selftest
 
-project-checks: flat-timing link-insertion clock-tree read-bound pads-check routed-layers read-path
+project-checks: flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers read-path
 	$(MAKE) em-check LEVEL=walk_pipe
 	$(MAKE) em-check LEVEL=rcc_top
 
