@@ -54,7 +54,7 @@ SIGNOFF_FLAGS ?=
 # project's own checks one by one and the hand-off views; partition first,
 # since the top reads its views
 SIGNOFF_STEPS = signoff-walk_pipe signoff-rcc_top \
-                flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers read-path \
+                flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers check-spares read-path \
                 port-slack em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
 
 # Each step runs whatever the others gave, and the target fails if any did
