@@ -26,7 +26,8 @@ project-checks-selftest: flat-timing-selftest em-check-selftest link-insertion-s
 flat-timing:
 	THREADS=$(THREADS) bash scripts/flat_timing.sh $(BUILD) $(PROJECT_CHECKS)/flat_timing
 
-# A partition parasitics file that the timer cannot read must stop the check
+# A partition parasitics file that the timer cannot read must stop the check,
+# and a top net that has loads but no parasitics must fail it
 flat-timing-selftest:
 	@mkdir -p $(PROJECT_CHECKS)
 	@PIPE_PARASITICS=$(CHECK_CASES)/flat_timing/parasitics THREADS=$(THREADS) \
@@ -35,6 +36,17 @@ flat-timing-selftest:
 	  test $$status -eq 1 && grep -q "timing session did not finish" $(PROJECT_CHECKS)/flat_timing_bad.log \
 	  || { echo "unreadable partition parasitics were not refused"; exit 1; }
 	@echo "unreadable partition parasitics refused as expected"
+	@rm -rf $(PROJECT_CHECKS)/flat_timing_missing_net && mkdir -p $(PROJECT_CHECKS)/flat_timing_missing_net
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  python3 $(CHECK_CASES)/flat_timing/drop_net.py $(BUILD)/signoff/rcc_top/parasitics/$$corner.spef \
+	    $(PROJECT_CHECKS)/flat_timing_missing_net/$$corner.spef || exit 1; \
+	done
+	@TOP_PARASITICS=$(PROJECT_CHECKS)/flat_timing_missing_net THREADS=$(THREADS) \
+	  bash scripts/flat_timing.sh $(BUILD) $(PROJECT_CHECKS)/flat_timing_missing > $(PROJECT_CHECKS)/flat_timing_missing.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(PROJECT_CHECKS)/flat_timing_missing.log | head -n 2; \
+	  test $$status -eq 1 && grep -q "nets without parasitics" $(PROJECT_CHECKS)/flat_timing_missing.log \
+	  || { echo "a top net with loads and no parasitics was not refused"; exit 1; }
+	@echo "a top net with loads and no parasitics refused as expected"
 
 # ----------------------------------------------------------------------------
 # Electromigration of the supply grid

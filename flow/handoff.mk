@@ -89,8 +89,8 @@ handoff-check: $(HANDOFF)/walk_pipe/SHA256SUMS $(HANDOFF)/rcc_top/SHA256SUMS
 # A file that is not the one signed off, a mode that a plain SDC cannot carry,
 # and the partition's hand-off with one bad file each: an abstract and a
 # typical timing view that lack pins, a fast view with the slow delays, a GDS
-# with a second top cell and none of the netlist's masters, and a netlist
-# changed after its sum was taken
+# with a second top cell and none of the netlist's masters, a netlist changed
+# after its sum was taken, and a typical SPEF without one net that has loads
 HANDOFF_CASES = tests/cases/handoff
 HANDOFF_BAD   = $(BUILD)/checks/handoff_bad
 
@@ -108,7 +108,7 @@ handoff-selftest: $(HANDOFF)/walk_pipe/SHA256SUMS
 	@echo "handoff case mode_vars refused as expected"
 	@for case in abstract:"has no pin in the abstract" view:"has no pin in the timing view" \
 	             corners:"clock-to-output slow" gds:"where walk_pipe alone was expected" \
-	             sums:"files differ from SHA256SUMS"; do \
+	             sums:"files differ from SHA256SUMS" spef:"drivers without parasitics"; do \
 	  name=$${case%%:*}; message=$${case#*:}; bad=$(HANDOFF_BAD)/$$name; \
 	  rm -rf $$bad; mkdir -p $$bad; cp -r $(HANDOFF)/walk_pipe $$bad/walk_pipe; \
 	  case $$name in \
@@ -116,6 +116,8 @@ handoff-selftest: $(HANDOFF)/walk_pipe/SHA256SUMS
 	    view)     cp $(HANDOFF_CASES)/walk_pipe_short.lib $$bad/walk_pipe/walk_pipe_typ_1p20V_25C.lib ;; \
 	    corners)  cp $$bad/walk_pipe/walk_pipe_slow_1p08V_125C.lib $$bad/walk_pipe/walk_pipe_fast_1p32V_m40C.lib ;; \
 	    gds)      klayout -b -r $(HANDOFF_CASES)/two_tops.py -rd out=$$bad/walk_pipe/walk_pipe.gds ;; \
+	    spef)     python3 tests/cases/flat_timing/drop_net.py $(HANDOFF)/walk_pipe/walk_pipe_typ_1p20V_25C.spef \
+	                $$bad/walk_pipe/walk_pipe_typ_1p20V_25C.spef ;; \
 	  esac; \
 	  if [ $$name = sums ]; then \
 	    echo >> $$bad/walk_pipe/walk_pipe.v; \

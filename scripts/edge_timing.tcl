@@ -69,9 +69,16 @@ if {[info exists ::env(PIPE_LIB)] && $::env(PIPE_LIB) ne ""} {
 # Flat netlist: the same start, partition pin and end
 # ----------------------------------------------------------------------------
 } else {
-  # A copy without its extraction would time far too fast
+  # A copy without its extraction would time far too fast. A spare cell's open
+  # output starts no path and is left out.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  set bare [lsearch -all -inline [split $annotation \n] "*u_core.u_pipe*"]
+  set bare {}
+  foreach line [lsearch -all -inline [split $annotation \n] "*u_core.u_pipe*"] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq "" || [$pin net] ne "NULL"} {
+      lappend bare $line
+    }
+  }
   if {[llength $bare] > 0} {
     stop "[llength $bare] drivers in the partition copies without parasitics, such as [string trim [lindex $bare 0]]"
   }

@@ -35,7 +35,7 @@ need "$pipe_netlist" "$pipe_parasitics/slow_1p08V_125C.spef" "$pipe_parasitics/f
 # ----------------------------------------------------------------------------
 # Top: routed and extracted, else placed with estimated parasitics
 # ----------------------------------------------------------------------------
-top_parasitics=$build/signoff/rcc_top/parasitics
+top_parasitics=${TOP_PARASITICS:-$build/signoff/rcc_top/parasitics}
 if [ -s "$build/rcc_top/final.v" ]; then
   stage=routed
   top_netlist=$build/rcc_top/final.v
@@ -131,6 +131,7 @@ for mode in func shift; do
       echo "FAIL $mode $corner: nets without parasitics"
       status=1
     fi
+    grep "^FLAT open_outputs" "$log" | sed 's/^FLAT open_outputs/  open outputs, left unannotated:/'
     set -- $result
     printf "%-6s %-5s %12s %12s %12s %12s\n" $mode $corner $4 $6 $8 ${10} | tee -a "$out/summary.txt"
     grep "^FLAT boundary" "$log" | sed 's/^FLAT boundary/  through a partition pin,/'

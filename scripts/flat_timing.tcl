@@ -38,18 +38,28 @@ foreach pipe {u_core.u_pipe0 u_core.u_pipe1} {
   read_spef -path $pipe $::env(PIPE_SPEF)
 }
 
-# Ports and the pads' board side carry no wire of the layout
+# Ports and the pads' board side carry no wire of the layout. An output that
+# is left open, such as a spare cell's, starts no path, so it is counted
+# apart.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
+set open_outputs 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  if {[get_ports -quiet $name] eq "" && ![string match "*/pad" $name]} {
-    lappend unannotated $name
+  if {[get_ports -quiet $name] ne "" || [string match "*/pad" $name]} {
+    continue
   }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [$pin net] eq "NULL"} {
+    incr open_outputs
+    continue
+  }
+  lappend unannotated $name
 }
+puts "FLAT open_outputs $open_outputs"
 puts "FLAT unannotated_drivers [llength $unannotated] [lrange $unannotated 0 4]"
 
 # ----------------------------------------------------------------------------

@@ -65,7 +65,8 @@ foreach cell [get_cells -quiet -filter "ref_name == walk_pipe" *] {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Ports and the pads' board side carry no wire of the layout
+# Ports and the pads' board side carry no wire of the layout, nor does a
+# spare cell's open output, which starts no path
 read_spef $::env(SPEF)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
@@ -74,9 +75,14 @@ foreach line [split $annotation "\n"] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  if {[get_ports -quiet $name] eq "" && ![string match "*/pad" $name]} {
-    lappend unannotated $name
+  if {[get_ports -quiet $name] ne "" || [string match "*/pad" $name]} {
+    continue
   }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [$pin net] eq "NULL"} {
+    continue
+  }
+  lappend unannotated $name
 }
 if {[llength $unannotated] > 0} {
   problem "[llength $unannotated] drivers without parasitics, such as [lrange $unannotated 0 2]"
