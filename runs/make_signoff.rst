@@ -233,10 +233,8 @@ the sign-off command on each, then the project's checks one by one, the scan
 shift and the hand-off views. ``walk_pipe`` passed every check (SIGNOFF PASS).
 The top's verdict was SIGNOFF OPEN: every check passed but the routing
 check's layer rule, a listed fault of the check, and the record, for which the
-command needs a run with ``--record``. The excerpts are in
-``runs/rcc_top_m7_signoff.txt``, ``runs/walk_pipe_signoff.txt`` and
-``runs/rcc_top_m7_paths.txt`` (the five worst setup and hold paths of each
-mode at the slow and fast corners).
+command needs a run with ``--record``. Its excerpts were replaced by those of
+run m9 (section 7), and stand in the history of ``runs/``.
 
 .. table:: Sign-off figures of run m7
 
@@ -308,3 +306,19 @@ checks but the long ones (``--only`` without mutants, gate-level simulation,
 RTL, DRC and LVS, which run m7 had passed), and wrote the top's 14 main
 figures into ``runs/signoff.csv``. Its verdict was FAIL only because the
 pending list still held the record's row, which then left it.
+
+
+7  make signoff on commit e9200f8 (run m9)
+==========================================
+
+Run m9 ran ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a fresh clone
+of commit e9200f8, at four threads, in 98 minutes. ``walk_pipe`` passed every
+check (SIGNOFF PASS) and the top every check but the layer rule (SIGNOFF OPEN),
+and both wrote their figures into ``runs/signoff.csv``. The link insertion
+check failed at the slow corner, and three project checks failed on the spare
+cells' open outputs until the following commit corrected them (run x1). The
+record, with the release runs r2 to r4, is ``runs/release_1_1.rst``. The
+excerpts are in ``runs/rcc_top_m9_signoff.txt``, ``runs/walk_pipe_signoff.txt``
+and ``runs/rcc_top_m9_paths.txt`` (the five worst setup and hold paths of each
+mode at the slow and fast corners), and the spare groups that the flow listed
+in ``runs/rcc_top_m9_spares.txt`` and ``runs/walk_pipe_m9_spares.txt``.

@@ -80,5 +80,5 @@ pointer, through a path that is combinational in the partition. The core is
 1949.3 x 1950.5 um at 51.97% and the die 2711 um, with 53,317 top cells and
 56,691 over the chip with both partitions. All eight chains are 1,632 or
 1,633 registers long with two lockup latches each, and the floorplan check
-passed. The picture in ``doc/images`` is of this run. Hold is not repaired
-before the clock tree: the banks' data inputs miss it by about 0.43 ns.
+passed. Hold is not repaired before the clock tree: the banks' data inputs
+miss it by about 0.43 ns.

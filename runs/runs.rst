@@ -44,4 +44,10 @@ The record of each run is in the file named in the first column.
    m7 (make_signoff.rst)  both       make signoff  +0.353    0         +0.081  0         0    closing run; top OPEN on tool row only
    r1 (make_signoff.rst)  rcc_top    record        +0.353    0         +0.081  --        --   runs/signoff.csv row from m7's build
    m8 (make_signoff.rst)  both       make signoff  +0.373    0         +0.092  0         0    timed trunk depth; port skew 0.593 ns
+   u1 (release_1_1.rst)   rcc_top    routing       --        --        --      --        --   m7's build, signoff 1.6d: layer rule still open
+   r2 (release_1_1.rst)   rcc_top    release       +0.353    0         +0.081  --        0    m7's build: FAIL, layer rule, levels, record
+   m9 (release_1_1.rst)   both       make signoff  +0.314    0         +0.077  0         0    spares, timed trunk: link insertion over at slow
+   r3 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m9's build: SIGNOFF PASS, mutants 30 of 30
+   r4 (release_1_1.rst)   rcc_top    release       +0.314    0         +0.077  --        0    m9's build: FAIL on the layer rule alone
+   x1 (release_1_1.rst)   both       checks        +0.314    0         +0.077  --        --   m9's build: flat, edge, spares, read-back pass
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================

@@ -1,28 +1,29 @@
 name,figure,value
 rcc_top,bench_hit_rate_mhz,40.0802
-rcc_top,cell_area_um2,1.35104e+06
+rcc_top,cell_area_um2,1.36387e+06
 rcc_top,core_area_um2,3.83087e+06
 rcc_top,die_area_um2,7.39296e+06
 rcc_top,excepted_endpoints,17968
 rcc_top,exceptions,17
-rcc_top,hold_slack_ns,0.081133
+rcc_top,hold_slack_ns,0.077145
 rcc_top,max_delays_ns,73.266
 rcc_top,period_ns,8.316
-rcc_top,power_mw,58.3711
-rcc_top,setup_slack_ns,0.353495
-rcc_top,synth_cells,54653
+rcc_top,power_mw,59.8216
+rcc_top,setup_slack_ns,0.313654
+rcc_top,synth_cells,54268
 rcc_top,timed_endpoints,70414
-rcc_top,wire_length_um,6.20676e+06
-walk_pipe,bench_hit_rate_mhz,40.0802
-walk_pipe,cell_area_um2,49738.1
+rcc_top,wire_length_um,6.11636e+06
+walk_pipe,bench_cycles,26327
+walk_pipe,bench_hit_rate_mhz,20.0392
+walk_pipe,cell_area_um2,50331.5
 walk_pipe,core_area_um2,64126.3
 walk_pipe,die_area_um2,240448
 walk_pipe,excepted_endpoints,0
 walk_pipe,exceptions,2
-walk_pipe,hold_slack_ns,0.089417
+walk_pipe,hold_slack_ns,0.097334
 walk_pipe,period_ns,8.316
-walk_pipe,power_mw,3.34644
-walk_pipe,setup_slack_ns,0.436392
+walk_pipe,power_mw,4.08648
+walk_pipe,setup_slack_ns,0.453976
 walk_pipe,synth_cells,1687
 walk_pipe,timed_endpoints,3186
-walk_pipe,wire_length_um,135158
+walk_pipe,wire_length_um,129547
