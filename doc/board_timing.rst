@@ -124,7 +124,7 @@ valid time follows from the 12.0 ns output delay at the 40 ns period.
 =================
 
 The slack that the chip keeps at each interface is given below, from the
-routed and extracted chip of run m7 (``make signoff`` on commit 30f4e01), as
+routed and extracted chip of run m9 (``make signoff`` on commit e9200f8), as
 the project's port slack report gives it (``make port-slack``). Each figure is
 the worst path of the interface at the pins, with the port budgets above, the
 board loads of section 2.2 and 5% OCV. An input's figure is its worst path to
@@ -132,38 +132,39 @@ a register and an output's its worst path from one. A path from an input pin
 straight to an output pin has a row of its own. A positive figure is time in
 hand.
 
-.. table:: Functional mode, run m7
+.. table:: Functional mode, run m9
 
    ==========================  ====  ===============  ==============  ===============  ==============
    Interface                   Dir   Setup, slow      Hold, slow      Setup, fast      Hold, fast
    ==========================  ====  ===============  ==============  ===============  ==============
-   links                       in    6.617 ns         0.969 ns        7.847 ns         1.476 ns
-   bx_zero, trig_accept        in    8.909 ns         2.224 ns        11.456 ns        0.902 ns
-   ro_busy                     in    9.428 ns         2.285 ns        11.615 ns        0.854 ns
-   spi_mosi, spi_cs_n          in    55.852 ns        1.152 ns        57.999 ns        0.336 ns
-   ro_data, ro_valid           out   3.287 ns         6.601 ns        7.935 ns         2.578 ns
-   spi_miso                    out   52.074 ns        6.493 ns        56.429 ns        2.602 ns
-   spi_cs_n to spi_miso        thru  13.768 ns        2.645 ns        17.053 ns        1.008 ns
+   links                       in    6.694 ns         0.996 ns        7.778 ns         1.489 ns
+   bx_zero, trig_accept        in    9.110 ns         2.039 ns        11.561 ns        0.798 ns
+   ro_busy                     in    9.194 ns         2.442 ns        11.540 ns        0.898 ns
+   spi_mosi, spi_cs_n          in    55.546 ns        1.195 ns        57.881 ns        0.363 ns
+   ro_data, ro_valid           out   3.069 ns         6.884 ns        7.823 ns         2.722 ns
+   spi_miso                    out   51.975 ns        6.577 ns        56.435 ns        2.597 ns
+   spi_cs_n to spi_miso        thru  13.678 ns        2.709 ns        17.020 ns        1.033 ns
    ==========================  ====  ===============  ==============  ===============  ==============
 
-.. table:: Scan shift mode, run m7
+.. table:: Scan shift mode, run m9
 
    ==========================  ====  ===============  ==============  ===============  ==============
    Interface                   Dir   Setup, slow      Hold, slow      Setup, fast      Hold, fast
    ==========================  ====  ===============  ==============  ===============  ==============
-   chain inputs, scan_en       in    22.952 ns        0.616 ns        23.472 ns        1.351 ns
-   other tester inputs         in    19.570 ns        3.040 ns        22.081 ns        2.288 ns
-   ro_data, ro_valid           out   17.400 ns        6.662 ns        23.651 ns        2.603 ns
+   chain inputs, scan_en       in    22.718 ns        0.627 ns        23.418 ns        1.349 ns
+   other tester inputs         in    19.771 ns        3.093 ns        22.179 ns        2.308 ns
+   ro_data, ro_valid           out   17.353 ns        6.944 ns        23.600 ns        2.761 ns
    ==========================  ====  ===============  ==============  ===============  ==============
 
-The ``clk_bx`` insertion from the pad to the link capture registers was 0.67
-to 0.72 ns at the fast corner and 1.49 to 1.57 ns at the slow corner in run
-m7, within the budgets of 1.00 and 1.84 ns. The readout outputs were timed
+The ``clk_bx`` insertion from the pad to the link capture registers was 0.83
+to 0.89 ns at the fast corner, within its 1.00 ns budget, and 1.83 to 1.95 ns
+at the slow corner in run m9, over its 1.84 ns budget (an open item). The link
+inputs' hold at the pins is met at every corner. The readout outputs were timed
 into 10 pF and ``spi_miso`` into 5 pF.
 
 ``spi_cs_n`` enables the ``spi_miso`` pad through one gate, so the constraints
 time a path from one pin to the other with both 40 ns budgets. That path is
 the worst of both SPI interfaces, and the report used to give its figure to
-both rows (13.768 ns at the slow corner). It now has a row of its own. The
+both rows (13.768 ns at the slow corner in run m7). It now has a row of its own. The
 board drives ``spi_cs_n`` low well ahead of the first ``spi_sclk`` edge, so
 the path is timed more strictly than the SPI frame requires.

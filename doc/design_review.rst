@@ -15,8 +15,8 @@ Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the top testbench are named by their
 run name (for example the ``busy`` run), and every run named here exists and
 passes on the RTL and on the synthesized and routed netlists of the top (run
-m5, Emerson-RCC Specification, section 8.1). A test marked open does not exist
-yet or has not run.
+m9, the closing run of release 1.1, Emerson-RCC Specification, section 8.1). A
+test marked open does not exist yet or has not run.
 
 
 1  Review findings
@@ -199,7 +199,9 @@ The findings of the review are listed below, serious ones first.
 |     |                                    |          | corners (Specification, section  | the fast budget, worst 1.028 ns. |
 |     |                                    |          | 6.2).                            | Run m7: 0.67 to 0.72 ns fast,    |
 |     |                                    |          |                                  | 1.49 to 1.57 ns slow, every      |
-|     |                                    |          |                                  | budget met.                      |
+|     |                                    |          |                                  | budget met. Run m9: 0.83 to 0.89 |
+|     |                                    |          |                                  | ns fast, but 1.83 to 1.95 ns     |
+|     |                                    |          |                                  | slow, over (open).               |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 14  | **The locked cell ceilings are     | minor    | No change. The ceilings are      | Size check of run m5: 51,607     |
 |     | twice the estimates.** Ceilings of |          | deliberate, because synthesis    | cells at the top without buffers |

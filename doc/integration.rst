@@ -208,52 +208,52 @@ each copy in both modes, setup at the slow corner and hold at the fast one. A
 path into a copy ends at its pin in the view and runs on to a register inside
 in the flat netlist. A path out of a copy starts at its clock in the view and
 at its own registers in the flat netlist. The table below gives the figures of
-run m7's build (commit 30f4e01, with the partition's Liberty written from that
-run's sign-off SPEF). A negative difference means that the view reads worse
+run m9's build (commit e9200f8), as ``make edge-timing`` gave them on that build
+from the commit that follows the run (run x1). A negative difference means that the view reads worse
 than flat.
 
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
 | Mode  | Check | Path | Partition pin                  |      View |      Flat | Difference |
 +=======+=======+======+================================+===========+===========+============+
-| func  | setup | into | ``u_pipe0/link_word[7]``       |  0.513 ns |  0.511 ns |  +0.001 ns |
+| func  | setup | into | ``u_pipe0/orbit_length[8]``    |  1.120 ns |  1.119 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | setup | out  | ``u_pipe0/cal_ack``            |  1.489 ns |  1.490 ns |  -0.002 ns |
+| func  | setup | out  | ``u_pipe0/cal_rdata[22]``      |  1.145 ns |  1.150 ns |  -0.005 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | setup | into | ``u_pipe1/cal_wdata[55]``      |  1.170 ns |  1.168 ns |  +0.002 ns |
+| func  | setup | into | ``u_pipe1/orbit_length[5]``    |  1.127 ns |  1.127 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | setup | out  | ``u_pipe1/cal_rdata[0]``       |  1.460 ns |  1.462 ns |  -0.002 ns |
+| func  | setup | out  | ``u_pipe1/cal_ack``            |  1.558 ns |  1.559 ns |  -0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | into | ``u_pipe0/link_valid[3]``      |  0.554 ns |  0.555 ns |  -0.001 ns |
+| func  | hold  | into | ``u_pipe0/cal_wdata[2]``       |  0.565 ns |  0.568 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | out  | ``u_pipe0/hit0_data[32]``      |  0.164 ns |  0.163 ns |  +0.001 ns |
+| func  | hold  | out  | ``u_pipe0/hit0_data[17]``      |  0.168 ns |  0.168 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | into | ``u_pipe1/link_valid[3]``      |  0.596 ns |  0.598 ns |  -0.002 ns |
+| func  | hold  | into | ``u_pipe1/link_valid[3]``      |  0.617 ns |  0.618 ns |  -0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | out  | ``u_pipe1/hit1_valid``         |  0.180 ns |  0.179 ns |  +0.001 ns |
+| func  | hold  | out  | ``u_pipe1/hit1_data[14]``      |  0.136 ns |  0.135 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | into | ``u_pipe0/scan_in``            | 23.844 ns | 23.843 ns |  +0.001 ns |
+| shift | setup | into | ``u_pipe0/scan_in``            | 23.913 ns | 23.912 ns |  +0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | out  | ``u_pipe0/scan_out``           | 18.802 ns | 18.804 ns |  -0.002 ns |
+| shift | setup | out  | ``u_pipe0/scan_out``           | 19.033 ns | 19.035 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | into | ``u_pipe1/scan_in``            | 23.811 ns | 23.810 ns |  +0.001 ns |
+| shift | setup | into | ``u_pipe1/scan_in``            | 23.722 ns | 23.722 ns |  +0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | out  | ``u_pipe1/scan_out``           | 18.797 ns | 18.799 ns |  -0.002 ns |
+| shift | setup | out  | ``u_pipe1/scan_out``           | 18.870 ns | 18.872 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | into | ``u_pipe0/link_word[123]``     |  0.461 ns |  0.462 ns |  -0.001 ns |
+| shift | hold  | into | ``u_pipe0/cal_wdata[2]``       |  0.565 ns |  0.568 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | out  | ``u_pipe0/hit0_data[32]``      |  0.164 ns |  0.163 ns |  +0.001 ns |
+| shift | hold  | out  | ``u_pipe0/hit0_data[17]``      |  0.168 ns |  0.168 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | into | ``u_pipe1/link_word[109]``     |  0.479 ns |  0.480 ns |  -0.001 ns |
+| shift | hold  | into | ``u_pipe1/link_valid[3]``      |  0.617 ns |  0.618 ns |  -0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | out  | ``u_pipe1/hit1_valid``         |  0.180 ns |  0.179 ns |  +0.001 ns |
+| shift | hold  | out  | ``u_pipe1/hit1_data[14]``      |  0.136 ns |  0.135 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
 
-The view and the flat netlist agree within 2 ps on every path, because the
+The view and the flat netlist agree within 5 ps on every path, because the
 view was written from the same sign-off SPEF that the flat netlist reads. The
 check allows the view to read better than flat by at most the hold
 uncertainty of 0.05 ns. Run m7's own sign-off of the top read the partition's
 views of the layout tool's extraction (``build/walk_pipe/views``). Compared in
-the same way, those differ from flat timing by -0.019 to +0.062 ns, and read
+the same way on run m7's build, those differ from flat timing by -0.019 to +0.062 ns, and read
 0.062 ns better than flat for setup out of ``u_pipe1`` (``cal_rdata[0]``) and
 0.013 ns better for hold out of it (``hit1_valid``), so they fail the check.
 
@@ -381,8 +381,9 @@ sg13g2_tiehi cells that tie every input. The outputs are open. A fix takes a
 cell's inputs off its tie net and connects its output. The flip-flops' clock is
 tied low, so a fix that uses one also hangs it on a clock tree.
 
-The groups of the placement at this commit are listed below, with the centre of
-each group's cells. The top's groups are in chip coordinates, and the
+The groups of run m9's placement are listed below, with the centre of each
+group's cells. The flow's own lists of that run are kept in
+``runs/rcc_top_m9_spares.txt`` and ``runs/walk_pipe_m9_spares.txt``. The top's groups are in chip coordinates, and the
 partition's in its own, with both copies also in chip coordinates. The flow
 writes the list of each new placement to ``build/rcc_top/spares.txt`` and
 ``build/walk_pipe/spares.txt``, and that list is the one to use for a fix.
@@ -512,15 +513,24 @@ writes the list of each new placement to ``build/rcc_top/spares.txt`` and
 6  Open items
 =============
 
-The chip is not signed off. In the closing run m7 the partition passed every
-check of the sign-off command (SIGNOFF PASS), and the top passed every check
-but the layer rule of the routing check (SIGNOFF OPEN). That rule counts the
-ports' shapes on the bond pads, which the pad ring needs on TopMetal2, as
-nets above Metal5, and is listed as a fault of the check; the project's own
-check of the routed wiring passes in its place. Of the project's checks, the
-clock tree targets stay open: ``clk_core`` skew 0.524 ns against 0.36 ns and
-insertion 2.189 ns against 2.00 ns at the slow corner, with the ``clk_bx`` and
-shift insertions also over (Emerson-RCC Specification, section 6.5). Hold is
-met in sign-off at every corner with the delay cells of hold repair. No proof
-covers the gap between the worst write wait found at the lowest latency and
-the store model's bound (section 4.5).
+The chip is not signed off. In run m9, ``make signoff`` on commit e9200f8,
+the partition passed every check of the sign-off command (SIGNOFF PASS), as
+did its release run r3, and the top passed every check but the layer rule of
+the routing check (SIGNOFF OPEN). That rule counts the ports' shapes on the
+bond pads, which the pad ring needs on TopMetal2, as nets above Metal5, and is
+listed as a fault of the check; the project's own check of the routed wiring
+passes in its place. Two of the project's checks stay open:
+
+- The link capture registers take ``clk_bx`` 1.949 ns after its pad at the
+  slow corner in func mode and 1.993 ns in shift mode, against the budget of
+  1.84 ns (Emerson-RCC Specification, section 6.2). The typical and fast
+  corners pass, and the sign-off command's hold on the link inputs passes at
+  every corner with delay cells. The trunk is deepened until the registers
+  are within 0.6 ns of the ``clk_bx`` mean, and that mean was 2.726 ns.
+- The clock tree targets: ``clk_core`` skew 0.408 ns against 0.36 ns and
+  insertion 2.244 ns against 2.00 ns at the slow corner, with the ``clk_bx``
+  and shift insertions also over (Emerson-RCC Specification, section 6.5).
+  Hold is met in sign-off at every corner with the delay cells of hold repair.
+
+No proof covers the gap between the worst write wait found at the lowest
+latency and the store model's bound (Emerson-RCC Specification, section 4.5).

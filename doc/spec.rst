@@ -1008,17 +1008,22 @@ registers of that clock. At the slow corner the capture registers must
 therefore be reached no more than 0.75 ns before the mean of the ``clk_bx``
 tree, about 2.66 ns from the pin. The capture registers must lie between the
 mean less 0.75 ns and the hold limit of the slow corner, a window of a few
-tenths of a nanosecond, which the trunk's depth meets by its geometry alone
-(runs k1 to k6 and m7). Note that the depth follows the distance from the mux,
-which the tree builder places, so a new placement can move the capture
-registers out of that window; this is listed as a weakness of the stage.
+tenths of a nanosecond. In runs k1 to k6 and m7 the trunk's depth followed
+the distance from the mux alone, which the tree builder places. The clock tree
+stage now adds one buffer ahead of every leaf until, in the tree's own
+estimate at the slow corner, the earliest capture register is at most 0.6 ns
+ahead of the ``clk_bx`` mean (runs m8 and m9). The rule holds the port window,
+but not the budget: in run m9 the mean was 2.726 ns at the slow corner, two
+buffers were added, and the capture registers came 0.109 ns over the slow
+budget in func mode and 0.153 ns over it in shift mode. A trunk depth bounded
+by both needs a ``clk_bx`` tree that is earlier below the mux, and is open.
 
 A check of the project measures the insertion from the clock pad to each of the
 40 link capture registers in both modes at every corner against these budgets.
 The skew of the port registers against their mean is left to the clocks check
 of the sign-off command. The insertion on the routed top of run m5, with the
-capture registers in the balanced tree, and of run m7, with the trunk, is
-given below.
+capture registers in the balanced tree, and of runs m7 and m9, with the trunk,
+is given below.
 
 +----------------------+----------------------+----------------------+----------------------+
 | Run, mode            | Slow                 | Typical              | Fast                 |
@@ -1031,9 +1036,16 @@ given below.
 +----------------------+----------------------+----------------------+----------------------+
 | m7, shift            | 1.534 to 1.616 ns    | 0.994 to 1.060 ns    | 0.690 to 0.741 ns    |
 +----------------------+----------------------+----------------------+----------------------+
+| m9, func             | 1.832 to 1.949 ns,   | 1.191 to 1.275 ns    | 0.826 to 0.886 ns    |
+|                      | over                 |                      |                      |
++----------------------+----------------------+----------------------+----------------------+
+| m9, shift            | 1.876 to 1.993 ns,   | 1.225 to 1.309 ns    | 0.859 to 0.919 ns    |
+|                      | over                 |                      |                      |
++----------------------+----------------------+----------------------+----------------------+
 
 Run m7 meets every budget, and its ``clk_bx`` port skew was 0.718 ns at the
-slow corner against the command's 0.7485 ns.
+slow corner against the command's 0.7485 ns. Run m9 misses the slow budget in
+both modes, with a port skew of 0.611 ns.
 
 Setup is not at risk, because data that arrive 16.2 ns after the edge leave 8.75
 ns, a third of the bunch period, for the pad, the wire and the setup. These need
@@ -1239,6 +1251,34 @@ against the same targets.
 |       |         | over                   |                        |                        |
 +-------+---------+------------------------+------------------------+------------------------+
 
+The trees of run m9, with the trunk deepened by the tree's own estimate and
+the spare groups placed (section 5.6), are given below. The ``clk_core`` skew
+at the slow corner fell to 0.408 ns, all of it the registers' own spread, while
+``clk_bx`` and the shift tree grew later.
+
++-------+---------+------------------------+------------------------+------------------------+
+| Mode  | Corner  | clk_core skew,         | clk_bx skew,           | spi_sclk skew,         |
+|       |         | insertion              | insertion              | insertion              |
++=======+=========+========================+========================+========================+
+| func  | slow    | 0.408 ns, 2.244 ns,    | 0.765 ns, 2.597 ns,    | 0.006 ns, 1.070 ns     |
+|       |         | over                   | over                   |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | typical | 0.235 ns, 1.415 ns,    | 0.497 ns, 1.687 ns,    | 0.004 ns, 0.680 ns     |
+|       |         | over                   | over                   |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | fast    | 0.160 ns, 0.953 ns,    | 0.341 ns, 1.166 ns,    | 0.003 ns, 0.459 ns     |
+|       |         | skew over              | over                   |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | slow    | 1.487 ns, 2.641 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | typical | 0.987 ns, 1.721 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | fast    | 0.695 ns, 1.200 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+
 The ``clk_core`` skew fell from 0.749 to 0.524 ns at the slow corner and its
 insertion from 2.524 to 2.189 ns, but both stay over their targets, as does
 the insertion of ``clk_bx`` and of shift mode. The tree builder balances the
@@ -1363,11 +1403,13 @@ every asynchronous clear a falling edge. All twelve runs pass on the RTL from
 random start states 1 to 3, in the simulator and in four states. The workload
 run takes all eight links at line rate with no hit lost and measures 40.08 M
 hits/s (commit "Add the reference model, generated top cases and the top
-testbench"). In runs m5 and m7 the sign-off command's gate-level step passed all
+testbench"). In runs m5, m7 and m9 the sign-off command's gate-level step passed all
 twelve runs (workload, window, crosstalk, calib, overflow, latency, busy, orbit,
 link_reset, core_reset, resets and spi) on the top's synthesized netlist and on
 its routed netlist, 24 runs in all, each from random start states 1 to 3 and
-from all ones, with both ``walk_pipe`` copies simulated from their RTL.
+from all ones, with both ``walk_pipe`` copies simulated from their RTL. In run
+m9 these included the shift mode spells of the core_reset run, the tag check of
+the orbit run and the held ``ro_busy`` of the link_reset run.
 
 Three runs carry checks beyond their events. The orbit run first checks that the
 tags (bits 11:3) of every bunch R and of (R + 1,024) modulo the orbit differ,
@@ -1521,14 +1563,14 @@ The items below are open.
   cases of section 4.5 keep the earlier events empty to stay clear of this.
 - The random start states of ``make bench-random`` cover the resets run
   only.
-- The sign-off command's gate-level step has not yet run the testbench with
-  the shift mode spells, the tag check and the held ``ro_busy`` of the
-  link_reset run.
 - Two mutants of the top (``cal_req`` inverted as the load condition of
   ``cal_wdata_held`` in each ``walk_pipe``) survive the testbench. Between a
   request and the memory write that follows it, the register interface holds
   the access data and the staging register still, so the mutant writes the
-  same word and no test at the pins can tell it apart.
+  same word and no test at the pins can tell it apart. The sign-off command's
+  proof of that ran out of time, so both stay survivors. The partition
+  testbench, which drives the calibration port in every cycle, catches the
+  same change (section 8.4).
 
 8.2  Protocol models
 --------------------
@@ -1706,17 +1748,15 @@ With the partition testbench as the design bench, the grant mutants 13 and 109
 survived until the grant run was added, because the other runs keep several
 links valid at once. The sign-off command's design, bench, coverage and
 mutant checks then gave 30 of 30 drawn mutants and 20 of 20 in control logic,
-with 100% of lines and of branches covered (commit "walk_pipe: the partition
-bench becomes the design bench, with a cycle model of the stages").
+with 100% of lines and of branches covered. The release run r3 on run m9's
+build gave the same figures.
 
-A whole sign-off run of ``walk_pipe`` with this testbench, on a layout rebuilt
-from the frozen RTL, passed the gate-level step for all seven runs on the
-synthesized and on the routed netlist, each from random starts 1 to 3 and from
-all ones. Its workload gave 20.04 M hits/s, the pipe's share of line rate
-(section 3.1), and a power of 4.02 mW. Every check passed but record, because
-these figures and the run's cycle count differ from or are missing in the
-recorded figures, which came from the top testbench (40.08 M hits/s and
-3.35 mW). The RTL ties ``scan_out`` low, but the layout stitches the scan chain
+The sign-off run of ``walk_pipe`` in run m9 passed the gate-level step for all
+seven runs on the synthesized and on the routed netlist, each from random
+starts 1 to 3 and from all ones. Its workload gave 20.04 M hits/s, the pipe's
+share of line rate (section 3.1), and a power of 4.09 mW. The run wrote these
+figures into the record, whose earlier figures came from the top testbench
+(40.08 M hits/s and 3.35 mW). The RTL ties ``scan_out`` low, but the layout stitches the scan chain
 to it, so the testbench does not judge ``scan_out``.
 
 8.5  Project checks
@@ -1734,20 +1774,21 @@ seen to fail on a bad input kept with it.
 | Scan shift through all chains with | ``tb/scan/``                    | passes on the placed top in CI     |
 | walking zeros and ones             |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run m7): setup +0.353 ns   |
-| modes, slow and fast corners       |                                 | slow, hold +0.081 ns fast          |
+| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run x1 on run m9's build): |
+| modes, slow and fast corners       |                                 | setup +0.314 ns slow, hold +0.077  |
+|                                    |                                 | ns fast                            |
 +------------------------------------+---------------------------------+------------------------------------+
-| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m7),    |
-| grid                               |                                 | worst item at 37.7% of its limit   |
+| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m9)     |
+| grid                               |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | within every budget in both modes  |
-| capture registers, both modes,     |                                 | at every corner (run m7, section   |
-| each corner's budget               |                                 | 6.2)                               |
+| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | over the slow corner's budget in   |
+| capture registers, both modes,     |                                 | both modes (run m9, section 6.2),  |
+| each corner's budget               |                                 | open                               |
 |                                    |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Skew and insertion of every clock, | ``scripts/clock_tree.tcl``      | ``clk_core`` skew and insertion    |
 | both modes, all three corners      |                                 | and ``clk_bx`` insertion over      |
-|                                    |                                 | their targets (run m7), open       |
+|                                    |                                 | their targets (run m9), open       |
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
@@ -1758,11 +1799,13 @@ seen to fail on a bad input kept with it.
 +------------------------------------+---------------------------------+------------------------------------+
 | Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
 | orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
-| routed signal layers               |                                 | to Metal5 (run m7)                 |
+| routed signal layers               |                                 | to Metal5 (run m9)                 |
 +------------------------------------+---------------------------------+------------------------------------+
 | Spare groups (count, cells, ties,  | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
-| open outputs, every register       |                                 | CI: 53 and 2 groups, farthest      |
-| within 250 µm), section 5.6        |                                 | register 229.0 and 201.4 µm        |
+| open outputs, every register       |                                 | CI and on both finished levels of  |
+| within 250 µm), section 5.6        |                                 | run m9 (run x1): 53 and 2 groups,  |
+|                                    |                                 | farthest register 230.2 and 196.7  |
+|                                    |                                 | µm                                 |
 +------------------------------------+---------------------------------+------------------------------------+
 | Final overflow of every global     | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
 | placement at or under the level's  | on the overflows that the       | CI: 0.0961 at the top and 0.0991   |
@@ -1832,24 +1875,19 @@ left to the clocks check of the sign-off command.
 8.6  Sign-off runs
 ------------------
 
-Run m5 (``make signoff`` from a clean checkout) gave SIGNOFF PASS for
-``walk_pipe``, with every check and the recorded figures, and left the items
-below open at the top. Every other check of the top passed, among them slack
-in both modes at every corner, LVS, equivalence and the gate-level runs.
+Run m9 (``make signoff`` from a clean checkout of commit e9200f8) gave SIGNOFF
+PASS for ``walk_pipe``, and its release run r3 passed every release bar. The
+top passed every check but the item below, which stays open, and its release
+run r4 failed on that item alone. Among the checks that passed are slack in
+both modes at every corner, LVS, DRC without a waiver, equivalence and the
+gate-level runs.
 
 +---------------------+------------------------------------------------------------+
 | Item                | Result                                                     |
 +=====================+============================================================+
-| electrical          | ``spi_miso`` at 10.24 pF against its pad's 10 pF tables    |
-+---------------------+------------------------------------------------------------+
 | routing             | the layer rule counts the ports' shapes on the bond pads   |
+|                     | as nets above Metal5, a listed fault of the check          |
 +---------------------+------------------------------------------------------------+
-| drc                 | GatPoly 14.983% of the die against 15%; clean with the     |
-|                     | taller GatPoly fill rows of commit 0a81460 (run d1)        |
-+---------------------+------------------------------------------------------------+
-| record              | no row for the top                                         |
-+---------------------+------------------------------------------------------------+
-
 
 9  Sources of figures
 =====================
