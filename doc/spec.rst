@@ -829,7 +829,8 @@ input, so a fix that uses one leaves the scan chains as they are.
 
 The spares take about 1% of each level's placed cell area, counted without
 them. The number of groups is that share divided by the group's area, rounded
-up, and is set in each level's layout settings.
+up, and is set in each level's layout settings. The figures below are those
+of run m9, the farthest register measured on the finished layout (run x1).
 
 +-------------------------------------+--------------------+--------------------+
 | Item                                | rcc_top            | walk_pipe          |
@@ -844,7 +845,7 @@ up, and is set in each level's layout settings.
 | Spare cells and area                | 795, 12,405 µm²    | 30, 468 µm²        |
 |                                     | (1.02%)            | (1.07%)            |
 +-------------------------------------+--------------------+--------------------+
-| Farthest register from a group      | 229.0 µm           | 201.4 µm           |
+| Farthest register from a group      | 230.2 µm           | 196.7 µm           |
 +-------------------------------------+--------------------+--------------------+
 
 No register of a level may stand more than 250 µm from the centre of one of
@@ -859,7 +860,7 @@ over its registers (each new centre on the register farthest from those
 chosen), and each is then moved to the mean of the registers nearest to it.
 Registers of no region, such as the reset synchronizers and the scan lockup
 latches, that stand more than 200 µm from every centre get groups of their own,
-taken out of the same count. At this commit five groups serve them, and the
+taken out of the same count. In run m9 five groups serve them, and the
 regions hold the other 48 (inside 14, east 7, each filter region 6, north-west
 4, link regions 1 or 2). walk_pipe has no regions, so its two groups are
 spread over all its registers. Each group is set on the nearest rows that are
