@@ -313,3 +313,14 @@ edge-timing-selftest: $(PIPE_SIGNOFF_LIBS)
 	  test $$status -eq 1 && grep -q "^FAIL edge timing: func hold, the view is" $(PROJECT_CHECKS)/edge_timing_bad.log \
 	  || { echo "a partition view with the slow corner's delays at fast was not refused"; exit 1; }
 	@echo "partition view with the slow corner's delays refused as expected"
+	@rm -rf $(EDGE_BAD_VIEWS)_spef; mkdir -p $(EDGE_BAD_VIEWS)_spef
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  python3 $(CHECK_CASES)/flat_timing/drop_net.py $(BUILD)/signoff/walk_pipe/parasitics/$$corner.spef \
+	    $(EDGE_BAD_VIEWS)_spef/$$corner.spef || exit 1; \
+	done
+	@PIPE_PARASITICS=$(EDGE_BAD_VIEWS)_spef THREADS=$(THREADS) \
+	  bash scripts/edge_timing.sh $(BUILD) $(PROJECT_CHECKS)/edge_timing_spef > $(PROJECT_CHECKS)/edge_timing_spef.log 2>&1; \
+	  status=$$?; grep -m 1 "^EDGE TIMING FAIL:" $(PROJECT_CHECKS)/edge_timing_spef.log; \
+	  test $$status -eq 1 && grep -q "without parasitics" $(PROJECT_CHECKS)/edge_timing_spef.log \
+	  || { echo "a partition net with loads and no parasitics was not refused"; exit 1; }
+	@echo "partition net with loads and no parasitics refused as expected"

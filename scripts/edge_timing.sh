@@ -9,6 +9,7 @@ build=$1
 out=$2
 threads=${THREADS:-4}
 pipe_views=${PIPE_VIEWS:-$build/walk_pipe/signoff_views}
+pipe_parasitics=${PIPE_PARASITICS:-$build/signoff/walk_pipe/parasitics}
 margin=${EDGE_MARGIN_NS:-0.050}
 
 rm -rf "$out"
@@ -42,7 +43,7 @@ for mode in func shift; do
             TOP_SPEF=$build/signoff/rcc_top/parasitics/$corner.spef PATHS=$paths"
     session "$out/${mode}_${check}_view.log" $common PIPE_LIB=$pipe_views/walk_pipe_$corner.lib || { status=1; continue; }
     session "$out/${mode}_${check}_flat.log" $common PIPE_NETLIST=$build/walk_pipe/final.v \
-      PIPE_SPEF=$build/signoff/walk_pipe/parasitics/$corner.spef || { status=1; continue; }
+      PIPE_SPEF=$pipe_parasitics/$corner.spef || { status=1; continue; }
 
     # The view may read worse than the flat netlist, never better by more
     # than the margin
