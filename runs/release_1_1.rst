@@ -152,7 +152,9 @@ and it needs a new closing run.
 
 The partition edge check and the spare group check were added to the
 sign-off steps after commit e9200f8 and ran on run m9's build in run x1, not
-inside run m9. The self-test of the edge check's parasitics rule has no bad
-case of its own. The routing check's layer rule was run again with signoff
+inside run m9. The new bad cases of the flat timing, edge timing and hand-off
+self-tests, a SPEF without one net that has loads, were run on run m9's build
+with the scripts directly, and each failed as it must; their make targets were
+not run. The routing check's layer rule was run again with signoff
 1.6d on run m7's build (run u1, 1,020 s) and still counts the bond pads'
 shapes.
