@@ -194,6 +194,93 @@ if {$captures != [llength $link_ports]} {
 }
 
 # ---------------------------------------------------------------------------
+# Link receiver registers off the tree
+# ---------------------------------------------------------------------------
+# Nine in ten clk_bx registers are in the link receivers at the west and
+# south pads. On the builder's tree they came 0.5 ns after the capture
+# registers at the slow corner (run m9), and since the capture registers are
+# port registers timed against the clock's mean, the trunk then had to be
+# deepened past the link hold budget. Each receiver's other clk_bx registers
+# and clock gates are therefore taken off as well and hang from their link's
+# trunk below.
+set receiver_groups {}
+dict for {link pins} $capture_groups {
+  set prefix "[join [lrange [split [plain_name [[[lindex $pins 0] getInst] getName]] .] 0 end-1] .]."
+  set found {}
+  foreach iterm [$capture_root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string first $prefix [plain_name [$inst getName]]] != 0} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne $iterm} {
+      error "clock tree: [plain_name [$inst getName]] takes clk_bx on a pin other than CLK"
+    }
+    lappend found $iterm
+  }
+  if {[llength $found] == 0} {
+    error "clock tree: no clk_bx registers found under $prefix"
+  }
+  foreach iterm $found {
+    $iterm disconnect
+  }
+  dict set receiver_groups $link $found
+}
+
+# ---------------------------------------------------------------------------
+# clk_bx mux between the pad and the links
+# ---------------------------------------------------------------------------
+# The link trunks start beside the clk_bx mux, so the longest clock path to a
+# capture register runs from the pad to the mux and on to the farthest link.
+# Left free, the tree builder moved the mux to the east, towards the sinks
+# left on its tree (run c1), and at the centre of the links the path to link
+# 1 ran 4.2 mm (run c2). The mux is placed where the longest of these paths
+# is shortest, nearest the centre of the links among equal places, and held
+# there for the build. Held, it is not sized by the repair, so it takes the
+# larger mux here.
+proc span_um {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDefUnits])}]
+}
+
+set bx_pad [$block findInst [pad_of_port clk_bx]]
+lassign [[$bx_pad findITerm p2c] getAvgXY] found pad_x pad_y
+set link_places {}
+dict for {link pins} $capture_groups {
+  lappend link_places [centre_of $pins]
+}
+set links_centre [centre_of [concat {*}[dict values $capture_groups]]]
+set units        [$block getDefUnits]
+lassign [[$block getCoreArea] ll] core_x0 core_y0
+lassign [[$block getCoreArea] ur] core_x1 core_y1
+set grid_step [expr {20 * $units}]
+set best_path ""
+for {set x $core_x0} {$x <= $core_x1} {incr x $grid_step} {
+  for {set y $core_y0} {$y <= $core_y1} {incr y $grid_step} {
+    set longest 0.0
+    foreach place $link_places {
+      set longest [expr {max($longest, [span_um [list $pad_x $pad_y] [list $x $y]] + [span_um [list $x $y] $place])}]
+    }
+    set off_centre [span_um [list $x $y] $links_centre]
+    if {$best_path eq "" || $longest < $best_path - 1.0} {
+      set best_path  $longest
+      set best_off   $off_centre
+      set best_place [list $x $y]
+    } elseif {$longest <= $best_path + 1.0 && $off_centre < $best_off} {
+      set best_off   $off_centre
+      set best_place [list $x $y]
+    }
+  }
+}
+set bx_mux [$block findInst u_core.u_clk_rst.u_bx_mux.u_cell]
+$bx_mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
+$bx_mux setLocation {*}$best_place
+detailed_placement
+$bx_mux setPlacementStatus FIRM
+puts [format "clock tree: clk_bx mux at (%.0f, %.0f) um, longest path from the pad to a link %.0f um" \
+  [expr {[lindex $best_place 0] / double($units)}] [expr {[lindex $best_place 1] / double($units)}] $best_path]
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer takes
@@ -228,7 +315,6 @@ proc trunk_buffer {master net x y} {
   return [trunk_buffer_named $name $master $net $x $y]
 }
 
-set units [$block getDefUnits]
 set trunk_cells 0
 
 # A chain of a given number of buffers from one point to another, first
@@ -300,8 +386,7 @@ set trunk_master sg13g2_buf_16
 set leaf_master  sg13g2_buf_8
 set trunk_hop    600
 
-set bx_mux   [$block findInst u_core.u_clk_rst.u_bx_mux.u_cell]
-set mux_xy   [$bx_mux getLocation]
+set mux_xy [$bx_mux getLocation]
 
 # One root beside the mux keeps the mux's own load small
 set trunk_root [trunk_buffer $trunk_master $capture_root {*}$mux_xy]
@@ -316,6 +401,38 @@ dict for {link pins} $capture_groups {
   set farthest [expr {max($farthest, $distance)}]
 }
 set steps [expr {max(1, int(ceil($farthest / $trunk_hop)))}]
+
+# A receiver's registers and clock gates take leaves of at most leaf_size
+# sinks each, placed among them, and the leaves as many levels of larger
+# buffers as their count needs up to the chain's end
+proc receiver_tree {link sinks source} {
+  set inputs {}
+  foreach cluster [split_by_place $sinks $::leaf_size] {
+    set net [trunk_buffer_named "link_tree_${link}_$::trunk_cells" $::leaf_master $source {*}[centre_of $cluster]]
+    incr ::trunk_cells
+    foreach iterm $cluster {
+      $iterm connect $net
+    }
+    lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
+  }
+  set levels 1
+  while {[llength $inputs] > $::leaf_size} {
+    set upper {}
+    foreach cluster [split_by_place $inputs $::leaf_size] {
+      set net [trunk_buffer_named "link_tree_${link}_$::trunk_cells" $::trunk_master $source {*}[centre_of $cluster]]
+      incr ::trunk_cells
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend upper [[[$net getFirstOutput] getInst] findITerm A]
+    }
+    set inputs $upper
+    incr levels
+  }
+  return $levels
+}
+
 set leaves {}
 dict for {link pins} $capture_groups {
   set place [centre_of $pins]
@@ -325,8 +442,10 @@ dict for {link pins} $capture_groups {
     $pin connect $leaf
   }
   lappend leaves [list [[$leaf getFirstOutput] getInst] $place]
+  set receiver_levels [receiver_tree $link [dict get $receiver_groups $link] $net]
 }
 puts "clock tree: a chain of $steps buffers to each link, the farthest [format %.0f $farthest] um from the mux"
+puts "clock tree: receiver registers $receiver_levels levels below each chain"
 
 # ---------------------------------------------------------------------------
 # Trunk depth against the clk_bx mean
@@ -334,10 +453,13 @@ puts "clock tree: a chain of $steps buffers to each link, the farthest [format %
 # The sign-off command holds each port register within 3% of the period
 # (0.75 ns) of its clock's mean arrival. A trunk of three buffers on one
 # placement left the capture registers too early for that, one of four on
-# another just within it (runs k1, k2). At the slow corner, in the tree's
-# estimate, a buffer is put ahead of every leaf until the earliest capture
+# another just within it (runs k1, k2), while the receivers' other registers
+# were on the builder's tree. At the slow corner, in the tree's estimate, a
+# buffer is put ahead of every capture leaf until the earliest capture
 # register is at most trunk_lead ahead of the mean of the other clk_bx
 # registers, which leaves about 0.1 ns of the window for the extracted wires.
+# With the receivers on the trunks the lead was 0.32 ns and none was added
+# (run c3).
 set trunk_lead  0.60
 set trunk_extra 4
 
