@@ -402,10 +402,44 @@ dict for {link pins} $capture_groups {
 }
 set steps [expr {max(1, int(ceil($farthest / $trunk_hop)))}]
 
+# A receiver's clock gate drives its registers through a leaf buffer beside
+# them. Off the builder's tree, the gate's own output reached slews of 0.84 ns
+# at the slow corner (run c3). Some gates also clock a lockup latch of a scan
+# chain up to 540 um away, and their buffer is a large one.
+proc buffer_gated_clock {link gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend loads $iterm
+    }
+  }
+  set place  [centre_of $loads]
+  set master $::leaf_master
+  foreach iterm $loads {
+    if {[span_um [[$iterm getInst] getLocation] $place] > $::leaf_diameter} {
+      set master $::trunk_master
+    }
+  }
+  set net [trunk_buffer_named "link_tree_${link}_$::trunk_cells" $master $output {*}$place]
+  incr ::trunk_cells
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # A receiver's registers and clock gates take leaves of at most leaf_size
 # sinks each, placed among them, and the leaves as many levels of larger
 # buffers as their count needs up to the chain's end
 proc receiver_tree {link sinks source} {
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      buffer_gated_clock $link $inst
+    }
+  }
+
   set inputs {}
   foreach cluster [split_by_place $sinks $::leaf_size] {
     set net [trunk_buffer_named "link_tree_${link}_$::trunk_cells" $::leaf_master $source {*}[centre_of $cluster]]
