@@ -431,7 +431,9 @@ proc buffer_gated_clock {link gate} {
 
 # A receiver's registers and clock gates take leaves of at most leaf_size
 # sinks each, placed among them, and the leaves as many levels of larger
-# buffers as their count needs up to the chain's end
+# buffers as their count needs up to the chain's end. The chain's end also
+# drives the capture leaf, so it takes one load less; with eight leaves on it
+# the sign-off command found a fanout of 9 (run m10).
 proc receiver_tree {link sinks source} {
   foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -450,9 +452,9 @@ proc receiver_tree {link sinks source} {
     lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
   }
   set levels 1
-  while {[llength $inputs] > $::leaf_size} {
+  while {[llength $inputs] > $::leaf_size - 1} {
     set upper {}
-    foreach cluster [split_by_place $inputs $::leaf_size] {
+    foreach cluster [split_by_place $inputs [expr {$::leaf_size - 1}]] {
       set net [trunk_buffer_named "link_tree_${link}_$::trunk_cells" $::trunk_master $source {*}[centre_of $cluster]]
       incr ::trunk_cells
       foreach iterm $cluster {
