@@ -1,6 +1,6 @@
-==================================
-Release 1.1 candidate (run m9)
-==================================
+=====================================
+Release 1.1, first candidate (run m9)
+=====================================
 
 1  Result
 =========
@@ -14,10 +14,10 @@ every check (SIGNOFF PASS) and its release run r3 passed every release bar.
 The top passed every check but the routing check's layer rule, a listed fault
 of the check (SIGNOFF OPEN).
 
-Release 1.1 is not declared. The link insertion check failed at the slow
-corner in both modes, a miss that run m7 did not have, so its bar for the
-release is not met. Release 1.0 (run m7, commit 30f4e01) stays the last
-release. The figures of the README and the documents are those of run m9.
+Run m9 did not become release 1.1. The link insertion check failed at the
+slow corner in both modes, a miss that run m7 did not have, so its bar for the
+release was not met. The clock tree change that followed and the closing run
+m10 are recorded in ``runs/release_1_1.rst``.
 
 2  Steps
 ========

@@ -317,8 +317,25 @@ check (SIGNOFF PASS) and the top every check but the layer rule (SIGNOFF OPEN),
 and both wrote their figures into ``runs/signoff.csv``. The link insertion
 check failed at the slow corner, and three project checks failed on the spare
 cells' open outputs until the following commit corrected them (run x1). The
-record, with the release runs r2 to r4, is ``runs/release_1_1.rst``. The
+record, with the release runs r2 to r4, is ``runs/candidate_m9.rst``. The
 excerpts are in ``runs/rcc_top_m9_signoff.txt``, ``runs/walk_pipe_signoff.txt``
 and ``runs/rcc_top_m9_paths.txt`` (the five worst setup and hold paths of each
 mode at the slow and fast corners), and the spare groups that the flow listed
 in ``runs/rcc_top_m9_spares.txt`` and ``runs/walk_pipe_m9_spares.txt``.
+
+
+8  make signoff on commits 8ae0a58 and 8bfc2bd (runs m10 and m11)
+==================================================================
+
+Run m10 ran ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a fresh clone
+of commit 8ae0a58, which hangs the link receivers from the link trunk. The
+partition passed as before, and the top failed the electrical check on a
+fanout of 9 at the end of each link's chain; the run was stopped during its
+project checks. Run m11 on commit 8bfc2bd, with at most seven receiver
+branches on a chain's end, took 96 minutes. ``walk_pipe`` passed every check
+(SIGNOFF PASS) and the top every check but the layer rule (SIGNOFF OPEN), and
+every project check passed but the clock tree targets. It is release 1.1.
+The record of both runs, with the release runs r5 to r7 and the clock tree
+trials c1 to c6, is ``runs/release_1_1.rst``. The excerpts are in
+``runs/rcc_top_m11_signoff.txt``, ``runs/walk_pipe_signoff.txt`` and
+``runs/rcc_top_m11_paths.txt``.

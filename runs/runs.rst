@@ -32,7 +32,7 @@ The record of each run is in the file named in the first column.
    m5 (make_signoff.rst)  both       make signoff  +0.416    0         +0.028  0         1    sign-off figures; DRC: GatPoly 14.983%
    d1 (make_signoff.rst)  rcc_top    GDS, DRC      --        --        --      --        0    m5 refilled: GatPoly 15.30%, Activ 35.20%
    e1 (eco.rst)           rcc_top    ECO           +0.416    0         +0.080  --        --   m5 + 14 hold buffers; slack check only
-   c1 (clock_tree_m5)     rcc_top    checks        --        --        --      --        --   m5's trees: clk_core skew 0.749 ns at slow
+   g1 (clock_tree_m5)     rcc_top    checks        --        --        --      --        --   m5's trees: clk_core skew 0.749 ns at slow
    m6 (make_signoff.rst)  both       make signoff  +0.441    0         +0.054  0         2    sdc: spi_miso entry; M2Fil.h, M5Fil.h
    f1 (make_signoff.rst)  rcc_top    GDS, density  --        --        --      --        0    m6 refilled: Activ 35.24%, GatPoly 15.27%
    k1 (clock_trees.rst)   rcc_top    routed        +0.405    0         +0.022  0         --   link trunk, mux at pad: port skew fails
@@ -44,10 +44,23 @@ The record of each run is in the file named in the first column.
    m7 (make_signoff.rst)  both       make signoff  +0.353    0         +0.081  0         0    closing run; top OPEN on tool row only
    r1 (make_signoff.rst)  rcc_top    record        +0.353    0         +0.081  --        --   runs/signoff.csv row from m7's build
    m8 (make_signoff.rst)  both       make signoff  +0.373    0         +0.092  0         0    timed trunk depth; port skew 0.593 ns
-   u1 (release_1_1.rst)   rcc_top    routing       --        --        --      --        --   m7's build, signoff 1.6d: layer rule still open
-   r2 (release_1_1.rst)   rcc_top    release       +0.353    0         +0.081  --        0    m7's build: FAIL, layer rule, levels, record
-   m9 (release_1_1.rst)   both       make signoff  +0.314    0         +0.077  0         0    spares, timed trunk: link insertion over at slow
-   r3 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m9's build: SIGNOFF PASS, mutants 30 of 30
-   r4 (release_1_1.rst)   rcc_top    release       +0.314    0         +0.077  --        0    m9's build: FAIL on the layer rule alone
-   x1 (release_1_1.rst)   both       checks        +0.314    0         +0.077  --        --   m9's build: flat, edge, spares, read-back pass
+   u1 (candidate_m9.rst)  rcc_top    routing       --        --        --      --        --   m7's build, signoff 1.6d: layer rule still open
+   r2 (candidate_m9.rst)  rcc_top    release       +0.353    0         +0.081  --        0    m7's build: FAIL, layer rule, levels, record
+   m9 (candidate_m9.rst)  both       make signoff  +0.314    0         +0.077  0         0    spares, timed trunk: link insertion over at slow
+   r3 (candidate_m9.rst)  walk_pipe  release       +0.454    0         +0.097  --        0    m9's build: SIGNOFF PASS, mutants 30 of 30
+   r4 (candidate_m9.rst)  rcc_top    release       +0.314    0         +0.077  --        0    m9's build: FAIL on the layer rule alone
+   x1 (candidate_m9.rst)  both       checks        +0.314    0         +0.077  --        --   m9's build: flat, edge, spares, read-back pass
+   u2 (release_1_1.rst)   rcc_top    routing       --        --        --      --        --   m9's build, signoff 1.6d: layer rule still open
+   c1 (release_1_1.rst)   rcc_top    clock tree    --        --        --      --        --   receivers on the trunk; builder moved the mux east
+   c2 (release_1_1.rst)   rcc_top    clock tree    --        --        --      --        --   mux held at the links' centre: 4.2 mm to link 1
+   c3 (release_1_1.rst)   rcc_top    routed        +0.188    0         +0.081  --        --   mux by longest path: clock slew 429 ps, fails
+   c4 (release_1_1.rst)   rcc_top    clock tree    --        --        --      --        --   buffer behind each receiver gate: 0.148 ns slew
+   c5 (release_1_1.rst)   rcc_top    routed        +0.263    0         +0.070  --        --   large gate buffers: slack, clocks, insertion pass
+   m10 (release_1_1.rst)  both       make signoff  +0.263    0         +0.070  0         0    top FAIL: fanout 9 at the eight chain ends
+   r5 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m10's build: SIGNOFF PASS, mutants 30 of 30
+   c6 (release_1_1.rst)   rcc_top    routed        +0.409    0         +0.063  --        --   seven branches a chain end: electrical passes
+   m11 (release_1_1.rst)  both       make signoff  +0.409    0         +0.063  0         0    release 1.1; top OPEN on the layer rule alone
+   r6 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m11's build: SIGNOFF PASS, mutants 30 of 30
+   r7 (release_1_1.rst)   rcc_top    release       --        --        --      --        --   m11's build: cut off by a machine shutdown
+   m12 (release_1_1.rst)  both       make signoff  --        --        --      --        --   running: rebuild of 8bfc2bd after the shutdown
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
