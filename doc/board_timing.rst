@@ -64,8 +64,9 @@ the kit's ``sg13g2_buf_4`` at the pin.
 The link hold of 2.0 ns is counted at the chip's pin. The board must therefore
 route ``clk_bx`` to the chip and to the TDCs with a known skew and count it in
 the hold. Inside the chip the link capture registers take ``clk_bx`` from a
-trunk of their own, so that the insertion from the pad to them stays within the
-budgets of the Emerson-RCC Specification, section 6.2.
+trunk of their own, which also clocks the rest of each link receiver, so that
+the insertion from the pad to them stays within the budgets of the Emerson-RCC
+Specification, section 6.2.
 
 The remaining inputs are not timed against a clock. ``reset_n`` must be low for
 at least 100 ns with ``spi_cs_n`` high. ``test_mode`` and ``scan_en`` must be
@@ -124,7 +125,7 @@ valid time follows from the 12.0 ns output delay at the 40 ns period.
 =================
 
 The slack that the chip keeps at each interface is given below, from the
-routed and extracted chip of run m9 (``make signoff`` on commit e9200f8), as
+routed and extracted chip of run m11 (``make signoff`` on commit 8bfc2bd), as
 the project's port slack report gives it (``make port-slack``). Each figure is
 the worst path of the interface at the pins, with the port budgets above, the
 board loads of section 2.2 and 5% OCV. An input's figure is its worst path to
@@ -132,34 +133,34 @@ a register and an output's its worst path from one. A path from an input pin
 straight to an output pin has a row of its own. A positive figure is time in
 hand.
 
-.. table:: Functional mode, run m9
+.. table:: Functional mode, run m11
 
    ==========================  ====  ===============  ==============  ===============  ==============
    Interface                   Dir   Setup, slow      Hold, slow      Setup, fast      Hold, fast
    ==========================  ====  ===============  ==============  ===============  ==============
-   links                       in    6.694 ns         0.996 ns        7.778 ns         1.489 ns
-   bx_zero, trig_accept        in    9.110 ns         2.039 ns        11.561 ns        0.798 ns
-   ro_busy                     in    9.194 ns         2.442 ns        11.540 ns        0.898 ns
-   spi_mosi, spi_cs_n          in    55.546 ns        1.195 ns        57.881 ns        0.363 ns
-   ro_data, ro_valid           out   3.069 ns         6.884 ns        7.823 ns         2.722 ns
-   spi_miso                    out   51.975 ns        6.577 ns        56.435 ns        2.597 ns
-   spi_cs_n to spi_miso        thru  13.678 ns        2.709 ns        17.020 ns        1.033 ns
+   links                       in    6.755 ns         1.021 ns        7.957 ns         1.500 ns
+   bx_zero, trig_accept        in    9.818 ns         1.538 ns        11.837 ns        0.600 ns
+   ro_busy                     in    10.321 ns        1.460 ns        11.997 ns        0.529 ns
+   spi_mosi, spi_cs_n          in    55.754 ns        1.027 ns        57.964 ns        0.308 ns
+   ro_data, ro_valid           out   3.714 ns         6.309 ns        8.140 ns         2.450 ns
+   spi_miso                    out   51.977 ns        6.575 ns        56.438 ns        2.594 ns
+   spi_cs_n to spi_miso        thru  13.898 ns        2.652 ns        17.108 ns        1.014 ns
    ==========================  ====  ===============  ==============  ===============  ==============
 
-.. table:: Scan shift mode, run m9
+.. table:: Scan shift mode, run m11
 
    ==========================  ====  ===============  ==============  ===============  ==============
    Interface                   Dir   Setup, slow      Hold, slow      Setup, fast      Hold, fast
    ==========================  ====  ===============  ==============  ===============  ==============
-   chain inputs, scan_en       in    22.718 ns        0.627 ns        23.418 ns        1.349 ns
-   other tester inputs         in    19.771 ns        3.093 ns        22.179 ns        2.308 ns
-   ro_data, ro_valid           out   17.353 ns        6.944 ns        23.600 ns        2.761 ns
+   chain inputs, scan_en       in    23.149 ns        0.671 ns        23.606 ns        1.368 ns
+   other tester inputs         in    20.508 ns        2.921 ns        22.484 ns        2.250 ns
+   ro_data, ro_valid           out   17.569 ns        6.400 ns        23.666 ns        2.497 ns
    ==========================  ====  ===============  ==============  ===============  ==============
 
-The ``clk_bx`` insertion from the pad to the link capture registers was 0.83
-to 0.89 ns at the fast corner, within its 1.00 ns budget, and 1.83 to 1.95 ns
-at the slow corner in run m9, over its 1.84 ns budget (an open item). The link
-inputs' hold at the pins is met at every corner. The readout outputs were timed
+The ``clk_bx`` insertion from the pad to the link capture registers was 0.68
+to 0.75 ns at the fast corner and 1.54 to 1.64 ns at the slow corner in run
+m11, within its budgets of 1.00 and 1.84 ns (1.72 ns at most in shift mode).
+The link inputs' hold at the pins is met at every corner. The readout outputs were timed
 into 10 pF and ``spi_miso`` into 5 pF.
 
 ``spi_cs_n`` enables the ``spi_miso`` pad through one gate, so the constraints

@@ -15,7 +15,7 @@ Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the top testbench are named by their
 run name (for example the ``busy`` run), and every run named here exists and
 passes on the RTL and on the synthesized and routed netlists of the top (run
-m9, the closing run of release 1.1, Emerson-RCC Specification, section 8.1). A
+m11, the closing run of release 1.1, Emerson-RCC Specification, section 8.1). A
 test marked open does not exist yet or has not run.
 
 
@@ -201,7 +201,11 @@ The findings of the review are listed below, serious ones first.
 |     |                                    |          |                                  | 1.49 to 1.57 ns slow, every      |
 |     |                                    |          |                                  | budget met. Run m9: 0.83 to 0.89 |
 |     |                                    |          |                                  | ns fast, but 1.83 to 1.95 ns     |
-|     |                                    |          |                                  | slow, over (open).               |
+|     |                                    |          |                                  | slow, over. Run m11, with the    |
+|     |                                    |          |                                  | receivers on the trunk: 0.68 to  |
+|     |                                    |          |                                  | 0.75 ns fast, 1.54 to 1.64 ns    |
+|     |                                    |          |                                  | slow (1.72 ns in shift mode),    |
+|     |                                    |          |                                  | every budget met.                |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 | 14  | **The locked cell ceilings are     | minor    | No change. The ceilings are      | Size check of run m5: 51,607     |
 |     | twice the estimates.** Ceilings of |          | deliberate, because synthesis    | cells at the top without buffers |
@@ -338,7 +342,8 @@ reset, in the guard of ``LAT_MIN``, in the area and density inside and outside
 the ring, in the ``clk_bx`` insertion at the link registers (0.873 to 0.972 ns
 at the fast corner against the 1.00 ns budget on run t2), or in shift timing at
 25 MHz (hold 0.02 ns in hand at the fast corner). Run m5 later exceeded the
-insertion budget, and run m7 met it with the link trunk, as finding 13 gives.
+insertion budget, run m7 met it with the link trunk, run m9 exceeded it again
+at the slow corner, and run m11 met it, as finding 13 gives.
 
 
 4  Checked and found sound

@@ -208,44 +208,43 @@ each copy in both modes, setup at the slow corner and hold at the fast one. A
 path into a copy ends at its pin in the view and runs on to a register inside
 in the flat netlist. A path out of a copy starts at its clock in the view and
 at its own registers in the flat netlist. The table below gives the figures of
-run m9's build (commit e9200f8), as ``make edge-timing`` gave them on that build
-from the commit that follows the run (run x1). A negative difference means that the view reads worse
-than flat.
+run m11, ``make edge-timing`` on commit 8bfc2bd. A negative difference means
+that the view reads worse than flat.
 
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
 | Mode  | Check | Path | Partition pin                  |      View |      Flat | Difference |
 +=======+=======+======+================================+===========+===========+============+
-| func  | setup | into | ``u_pipe0/orbit_length[8]``    |  1.120 ns |  1.119 ns |  +0.000 ns |
+| func  | setup | into | ``u_pipe0/link_word[20]``      |  0.978 ns |  0.978 ns |  +0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | setup | out  | ``u_pipe0/cal_rdata[22]``      |  1.145 ns |  1.150 ns |  -0.005 ns |
+| func  | setup | out  | ``u_pipe0/cal_ack``            |  1.277 ns |  1.278 ns |  -0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | setup | into | ``u_pipe1/orbit_length[5]``    |  1.127 ns |  1.127 ns |  +0.000 ns |
+| func  | setup | into | ``u_pipe1/orbit_length[3]``    |  0.630 ns |  0.630 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | setup | out  | ``u_pipe1/cal_ack``            |  1.558 ns |  1.559 ns |  -0.001 ns |
+| func  | setup | out  | ``u_pipe1/cal_ack``            |  1.617 ns |  1.617 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | into | ``u_pipe0/cal_wdata[2]``       |  0.565 ns |  0.568 ns |  -0.002 ns |
+| func  | hold  | into | ``u_pipe0/cal_wdata[2]``       |  0.576 ns |  0.578 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | out  | ``u_pipe0/hit0_data[17]``      |  0.168 ns |  0.168 ns |  +0.000 ns |
+| func  | hold  | out  | ``u_pipe0/hit0_valid``         |  0.147 ns |  0.147 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | into | ``u_pipe1/link_valid[3]``      |  0.617 ns |  0.618 ns |  -0.001 ns |
+| func  | hold  | into | ``u_pipe1/link_valid[3]``      |  0.671 ns |  0.673 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| func  | hold  | out  | ``u_pipe1/hit1_data[14]``      |  0.136 ns |  0.135 ns |  +0.000 ns |
+| func  | hold  | out  | ``u_pipe1/hit1_data[14]``      |  0.135 ns |  0.135 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | into | ``u_pipe0/scan_in``            | 23.913 ns | 23.912 ns |  +0.001 ns |
+| shift | setup | into | ``u_pipe0/scan_in``            | 23.871 ns | 23.870 ns |  +0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | out  | ``u_pipe0/scan_out``           | 19.033 ns | 19.035 ns |  -0.002 ns |
+| shift | setup | out  | ``u_pipe0/scan_out``           | 18.797 ns | 18.798 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | into | ``u_pipe1/scan_in``            | 23.722 ns | 23.722 ns |  +0.001 ns |
+| shift | setup | into | ``u_pipe1/scan_in``            | 23.769 ns | 23.768 ns |  +0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | setup | out  | ``u_pipe1/scan_out``           | 18.870 ns | 18.872 ns |  -0.002 ns |
+| shift | setup | out  | ``u_pipe1/scan_out``           | 18.887 ns | 18.889 ns |  -0.002 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | into | ``u_pipe0/cal_wdata[2]``       |  0.565 ns |  0.568 ns |  -0.002 ns |
+| shift | hold  | into | ``u_pipe0/link_word[125]``     |  0.530 ns |  0.530 ns |  -0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | out  | ``u_pipe0/hit0_data[17]``      |  0.168 ns |  0.168 ns |  +0.000 ns |
+| shift | hold  | out  | ``u_pipe0/hit0_valid``         |  0.147 ns |  0.147 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | into | ``u_pipe1/link_valid[3]``      |  0.617 ns |  0.618 ns |  -0.001 ns |
+| shift | hold  | into | ``u_pipe1/link_word[108]``     |  0.526 ns |  0.527 ns |  -0.001 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
-| shift | hold  | out  | ``u_pipe1/hit1_data[14]``      |  0.136 ns |  0.135 ns |  +0.000 ns |
+| shift | hold  | out  | ``u_pipe1/hit1_data[14]``      |  0.135 ns |  0.135 ns |  +0.000 ns |
 +-------+-------+------+--------------------------------+-----------+-----------+------------+
 
 The view and the flat netlist agree within 5 ps on every path, because the
@@ -381,9 +380,10 @@ sg13g2_tiehi cells that tie every input. The outputs are open. A fix takes a
 cell's inputs off its tie net and connects its output. The flip-flops' clock is
 tied low, so a fix that uses one also hangs it on a clock tree.
 
-The groups of run m9's placement are listed below, with the centre of each
-group's cells. The flow's own lists of that run are kept in
-``runs/rcc_top_m9_spares.txt`` and ``runs/walk_pipe_m9_spares.txt``. The top's groups are in chip coordinates, and the
+The groups of run m9's placement, which run m11 rebuilt unchanged, are listed
+below with the centre of each group's cells. The flow's own lists of that run
+are kept in ``runs/rcc_top_m9_spares.txt`` and ``runs/walk_pipe_m9_spares.txt``,
+and run m11 wrote the same lists. The top's groups are in chip coordinates, and the
 partition's in its own, with both copies also in chip coordinates. The flow
 writes the list of each new placement to ``build/rcc_top/spares.txt`` and
 ``build/walk_pipe/spares.txt``, and that list is the one to use for a fix.
@@ -513,24 +513,19 @@ writes the list of each new placement to ``build/rcc_top/spares.txt`` and
 6  Open items
 =============
 
-The chip is not signed off. In run m9, ``make signoff`` on commit e9200f8,
+The chip is not signed off. In run m11, ``make signoff`` on commit 8bfc2bd,
 the partition passed every check of the sign-off command (SIGNOFF PASS), as
-did its release run r3, and the top passed every check but the layer rule of
+did its release run r6, and the top passed every check but the layer rule of
 the routing check (SIGNOFF OPEN). That rule counts the ports' shapes on the
 bond pads, which the pad ring needs on TopMetal2, as nets above Metal5, and is
 listed as a fault of the check; the project's own check of the routed wiring
-passes in its place. Two of the project's checks stay open:
+passes in its place. One of the project's checks stays open:
 
-- The link capture registers take ``clk_bx`` 1.949 ns after its pad at the
-  slow corner in func mode and 1.993 ns in shift mode, against the budget of
-  1.84 ns (Emerson-RCC Specification, section 6.2). The typical and fast
-  corners pass, and the sign-off command's hold on the link inputs passes at
-  every corner with delay cells. The trunk is deepened until the registers
-  are within 0.6 ns of the ``clk_bx`` mean, and that mean was 2.726 ns.
-- The clock tree targets: ``clk_core`` skew 0.408 ns against 0.36 ns and
-  insertion 2.244 ns against 2.00 ns at the slow corner, with the ``clk_bx``
-  and shift insertions also over (Emerson-RCC Specification, section 6.5).
-  Hold is met in sign-off at every corner with the delay cells of hold repair.
+- The clock tree targets: ``clk_core`` skew 0.425 ns against 0.36 ns and
+  insertion 2.245 ns against 2.00 ns at the slow corner, with the ``clk_bx``
+  insertion (2.219 ns at the slow corner) and the shift insertion also over
+  at every corner (Emerson-RCC Specification, section 6.5). Hold is met in sign-off at every
+  corner with the delay cells of hold repair.
 
 No proof covers the gap between the worst write wait found at the lowest
 latency and the store model's bound (Emerson-RCC Specification, section 4.5).

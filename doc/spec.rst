@@ -830,7 +830,8 @@ input, so a fix that uses one leaves the scan chains as they are.
 The spares take about 1% of each level's placed cell area, counted without
 them. The number of groups is that share divided by the group's area, rounded
 up, and is set in each level's layout settings. The figures below are those
-of run m9, the farthest register measured on the finished layout (run x1).
+of run m11, whose placement is run m9's, with the farthest register measured
+on the finished layout.
 
 +-------------------------------------+--------------------+--------------------+
 | Item                                | rcc_top            | walk_pipe          |
@@ -845,7 +846,7 @@ of run m9, the farthest register measured on the finished layout (run x1).
 | Spare cells and area                | 795, 12,405 µm²    | 30, 468 µm²        |
 |                                     | (1.02%)            | (1.07%)            |
 +-------------------------------------+--------------------+--------------------+
-| Farthest register from a group      | 230.2 µm           | 196.7 µm           |
+| Farthest register from a group      | 229.4 µm           | 196.7 µm           |
 +-------------------------------------+--------------------+--------------------+
 
 No register of a level may stand more than 250 µm from the centre of one of
@@ -860,7 +861,7 @@ over its registers (each new centre on the register farthest from those
 chosen), and each is then moved to the mean of the registers nearest to it.
 Registers of no region, such as the reset synchronizers and the scan lockup
 latches, that stand more than 200 µm from every centre get groups of their own,
-taken out of the same count. In run m9 five groups serve them, and the
+taken out of the same count. In runs m9 and m11 five groups serve them, and the
 regions hold the other 48 (inside 14, east 7, each filter region 6, north-west
 4, link regions 1 or 2). walk_pipe has no regions, so its two groups are
 spread over all its registers. Each group is set on the nearest rows that are
@@ -1005,26 +1006,33 @@ registers. The chain's delay is mostly wire and scales less with the corner.
 The trunk cannot make the capture registers arbitrarily early. They are port
 registers, and the sign-off command holds every port register of a clock
 within 3% of its period (0.75 ns for ``clk_bx``) of the mean arrival of all
-registers of that clock. At the slow corner the capture registers must
-therefore be reached no more than 0.75 ns before the mean of the ``clk_bx``
-tree, about 2.66 ns from the pin. The capture registers must lie between the
-mean less 0.75 ns and the hold limit of the slow corner, a window of a few
-tenths of a nanosecond. In runs k1 to k6 and m7 the trunk's depth followed
-the distance from the mux alone, which the tree builder places. The clock tree
-stage now adds one buffer ahead of every leaf until, in the tree's own
-estimate at the slow corner, the earliest capture register is at most 0.6 ns
-ahead of the ``clk_bx`` mean (runs m8 and m9). The rule holds the port window,
-but not the budget: in run m9 the mean was 2.726 ns at the slow corner, two
-buffers were added, and the capture registers came 0.109 ns over the slow
-budget in func mode and 0.153 ns over it in shift mode. A trunk depth bounded
-by both needs a ``clk_bx`` tree that is earlier below the mux, and is open.
+registers of that clock. Nine in ten ``clk_bx`` registers are in the link
+receivers (190 in each), so the receivers set that mean. While the receivers'
+other registers were on the tree builder's ``clk_bx`` tree, they came about
+0.5 ns after the capture registers at the slow corner, and the trunk had to be
+deepened until the capture registers were at most 0.6 ns ahead of the mean.
+In run m9 that took two buffers and put the capture registers 0.109 ns over
+the slow budget.
+
+Each receiver's other registers and its clock gates therefore hang from the
+end of their link's chain as well, through two levels of buffers placed among
+them, with at most eight sinks on a leaf, and each clock gate drives its
+registers through a buffer beside them.
+The trunks start at the clock mux, so the longest clock path runs from the pad
+to the mux and on to the farthest link. The clock tree stage places the mux
+where the longest of these paths is shortest (2.8 mm) and holds it there while
+the tree builder builds the rest of ``clk_bx``, which is the bunch event
+capture, the readout's output registers and the reset synchronizers. The
+capture registers then lead the ``clk_bx`` mean by 0.429 ns at the slow corner,
+no buffer is added to the trunk, and the insertion stays within every budget
+(run m11).
 
 A check of the project measures the insertion from the clock pad to each of the
 40 link capture registers in both modes at every corner against these budgets.
 The skew of the port registers against their mean is left to the clocks check
 of the sign-off command. The insertion on the routed top of run m5, with the
-capture registers in the balanced tree, and of runs m7 and m9, with the trunk,
-is given below.
+capture registers in the balanced tree, of runs m7 and m9, with the trunk, and
+of run m11, with the receivers on the trunk, is given below.
 
 +----------------------+----------------------+----------------------+----------------------+
 | Run, mode            | Slow                 | Typical              | Fast                 |
@@ -1043,10 +1051,16 @@ is given below.
 | m9, shift            | 1.876 to 1.993 ns,   | 1.225 to 1.309 ns    | 0.859 to 0.919 ns    |
 |                      | over                 |                      |                      |
 +----------------------+----------------------+----------------------+----------------------+
+| m11, func            | 1.536 to 1.641 ns    | 0.992 to 1.078 ns    | 0.681 to 0.754 ns    |
++----------------------+----------------------+----------------------+----------------------+
+| m11, shift           | 1.613 to 1.717 ns    | 1.046 to 1.132 ns    | 0.724 to 0.796 ns    |
++----------------------+----------------------+----------------------+----------------------+
 
 Run m7 meets every budget, and its ``clk_bx`` port skew was 0.718 ns at the
 slow corner against the command's 0.7485 ns. Run m9 misses the slow budget in
-both modes, with a port skew of 0.611 ns.
+both modes, with a port skew of 0.611 ns. Run m11 meets every budget, with
+0.123 ns in hand at the slow corner in shift mode, and its port skew is
+0.429 ns.
 
 Setup is not at risk, because data that arrive 16.2 ns after the edge leave 8.75
 ns, a third of the bunch period, for the pad, the wire and the setup. These need
@@ -1280,6 +1294,33 @@ at the slow corner fell to 0.408 ns, all of it the registers' own spread, while
 |       |         | over                   |                        |                        |
 +-------+---------+------------------------+------------------------+------------------------+
 
+The trees of run m11, with the link receivers on the trunk (section 6.2), are
+given below. The ``clk_bx`` insertion fell from 2.597 to 2.219 ns at the slow
+corner, and the shift tree now ends near where ``clk_core`` ends.
+
++-------+---------+------------------------+------------------------+------------------------+
+| Mode  | Corner  | clk_core skew,         | clk_bx skew,           | spi_sclk skew,         |
+|       |         | insertion              | insertion              | insertion              |
++=======+=========+========================+========================+========================+
+| func  | slow    | 0.425 ns, 2.245 ns,    | 0.683 ns, 2.219 ns,    | 0.006 ns, 1.067 ns     |
+|       |         | over                   | insertion over         |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | typical | 0.236 ns, 1.403 ns,    | 0.461 ns, 1.453 ns,    | 0.005 ns, 0.679 ns     |
+|       |         | over                   | insertion over         |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | fast    | 0.165 ns, 0.948 ns,    | 0.327 ns, 1.009 ns,    | 0.006 ns, 0.458 ns     |
+|       |         | skew over              | insertion over         |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | slow    | 1.141 ns, 2.295 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | typical | 0.771 ns, 1.507 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | fast    | 0.545 ns, 1.051 ns,    |                        |                        |
+|       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+
 The ``clk_core`` skew fell from 0.749 to 0.524 ns at the slow corner and its
 insertion from 2.524 to 2.189 ns, but both stay over their targets, as does
 the insertion of ``clk_bx`` and of shift mode. The tree builder balances the
@@ -1404,12 +1445,12 @@ every asynchronous clear a falling edge. All twelve runs pass on the RTL from
 random start states 1 to 3, in the simulator and in four states. The workload
 run takes all eight links at line rate with no hit lost and measures 40.08 M
 hits/s (commit "Add the reference model, generated top cases and the top
-testbench"). In runs m5, m7 and m9 the sign-off command's gate-level step passed all
+testbench"). In runs m5, m7, m9 and m11 the sign-off command's gate-level step passed all
 twelve runs (workload, window, crosstalk, calib, overflow, latency, busy, orbit,
 link_reset, core_reset, resets and spi) on the top's synthesized netlist and on
 its routed netlist, 24 runs in all, each from random start states 1 to 3 and
-from all ones, with both ``walk_pipe`` copies simulated from their RTL. In run
-m9 these included the shift mode spells of the core_reset run, the tag check of
+from all ones, with both ``walk_pipe`` copies simulated from their RTL. In runs
+m9 and m11 these included the shift mode spells of the core_reset run, the tag check of
 the orbit run and the held ``ro_busy`` of the link_reset run.
 
 Three runs carry checks beyond their events. The orbit run first checks that the
@@ -1749,10 +1790,10 @@ With the partition testbench as the design bench, the grant mutants 13 and 109
 survived until the grant run was added, because the other runs keep several
 links valid at once. The sign-off command's design, bench, coverage and
 mutant checks then gave 30 of 30 drawn mutants and 20 of 20 in control logic,
-with 100% of lines and of branches covered. The release run r3 on run m9's
-build gave the same figures.
+with 100% of lines and of branches covered. The release runs r3 and r6 on the
+builds of runs m9 and m11 gave the same figures.
 
-The sign-off run of ``walk_pipe`` in run m9 passed the gate-level step for all
+The sign-off run of ``walk_pipe`` in runs m9 and m11 passed the gate-level step for all
 seven runs on the synthesized and on the routed netlist, each from random
 starts 1 to 3 and from all ones. Its workload gave 20.04 M hits/s, the pipe's
 share of line rate (section 3.1), and a power of 4.09 mW. The run wrote these
@@ -1775,21 +1816,21 @@ seen to fail on a bad input kept with it.
 | Scan shift through all chains with | ``tb/scan/``                    | passes on the placed top in CI     |
 | walking zeros and ones             |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run x1 on run m9's build): |
-| modes, slow and fast corners       |                                 | setup +0.314 ns slow, hold +0.077  |
-|                                    |                                 | ns fast                            |
+| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run m11): setup +0.409 ns  |
+| modes, slow and fast corners       |                                 | slow, hold +0.063 ns fast          |
+|                                    |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m9)     |
+| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m11)    |
 | grid                               |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | over the slow corner's budget in   |
-| capture registers, both modes,     |                                 | both modes (run m9, section 6.2),  |
-| each corner's budget               |                                 | open                               |
-|                                    |                                 |                                    |
+| Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | passes in both modes at every      |
+| capture registers, both modes,     |                                 | corner, 1.717 ns at most against   |
+| each corner's budget               |                                 | 1.84 ns at the slow corner (run    |
+|                                    |                                 | m11, section 6.2)                  |
 +------------------------------------+---------------------------------+------------------------------------+
 | Skew and insertion of every clock, | ``scripts/clock_tree.tcl``      | ``clk_core`` skew and insertion    |
 | both modes, all three corners      |                                 | and ``clk_bx`` insertion over      |
-|                                    |                                 | their targets (run m9), open       |
+|                                    |                                 | their targets (run m11), open      |
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
@@ -1800,13 +1841,13 @@ seen to fail on a bad input kept with it.
 +------------------------------------+---------------------------------+------------------------------------+
 | Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
 | orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
-| routed signal layers               |                                 | to Metal5 (run m9)                 |
+| routed signal layers               |                                 | to Metal5 (run m11)                |
 +------------------------------------+---------------------------------+------------------------------------+
 | Spare groups (count, cells, ties,  | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
 | open outputs, every register       |                                 | CI and on both finished levels of  |
-| within 250 µm), section 5.6        |                                 | run m9 (run x1): 53 and 2 groups,  |
-|                                    |                                 | farthest register 230.2 and 196.7  |
-|                                    |                                 | µm                                 |
+| within 250 µm), section 5.6        |                                 | run m11: 53 and 2 groups, farthest |
+|                                    |                                 | register 229.4 and 196.7 µm        |
+|                                    |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Final overflow of every global     | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
 | placement at or under the level's  | on the overflows that the       | CI: 0.0961 at the top and 0.0991   |
@@ -1876,12 +1917,13 @@ left to the clocks check of the sign-off command.
 8.6  Sign-off runs
 ------------------
 
-Run m9 (``make signoff`` from a clean checkout of commit e9200f8) gave SIGNOFF
-PASS for ``walk_pipe``, and its release run r3 passed every release bar. The
-top passed every check but the item below, which stays open, and its release
-run r4 failed on that item alone. Among the checks that passed are slack in
-both modes at every corner, LVS, DRC without a waiver, equivalence and the
-gate-level runs.
+Run m11 (``make signoff`` from a clean checkout of commit 8bfc2bd) gave
+SIGNOFF PASS for ``walk_pipe``, and its release run r6 passed every release
+bar. The top passed every check but the item below, which stays open. Its
+release run r7 was cut off by a machine shutdown before its verdict; the
+release run on run m9's build, r4, failed on that item alone. Among the checks that passed are
+slack in both modes at every corner, LVS, DRC without a waiver, equivalence
+and the gate-level runs.
 
 +---------------------+------------------------------------------------------------+
 | Item                | Result                                                     |
