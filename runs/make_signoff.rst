@@ -335,7 +335,8 @@ project checks. Run m11 on commit 8bfc2bd, with at most seven receiver
 branches on a chain's end, took 96 minutes. ``walk_pipe`` passed every check
 (SIGNOFF PASS) and the top every check but the layer rule (SIGNOFF OPEN), and
 every project check passed but the clock tree targets. It is release 1.1.
-The record of both runs, with the release runs r5 to r7 and the clock tree
-trials c1 to c6, is ``runs/release_1_1.rst``. The excerpts are in
-``runs/rcc_top_m11_signoff.txt``, ``runs/walk_pipe_signoff.txt`` and
-``runs/rcc_top_m11_paths.txt``.
+The record of both runs and of run m12, which repeated run m11 on the same
+commit after a machine shutdown, with the release runs r5 to r9 and the clock
+tree trials c1 to c6, is ``runs/release_1_1.rst``. The excerpts are in
+``runs/rcc_top_m11_signoff.txt``, ``runs/walk_pipe_signoff.txt``,
+``runs/rcc_top_m11_paths.txt`` and ``runs/rcc_top_release_r9.txt``.

@@ -167,12 +167,42 @@ equivalent)".
 
 Run r7 was ``signoff run signoff/rcc_top.toml --release`` on run m11's
 build. It was cut off when the machine was shut down, before it printed a
-verdict, and run m11's build was lost with the machine's cache folder.
-Run m12 therefore makes ``make signoff`` again on a fresh clone of commit
-8bfc2bd, and the release runs of both levels on its build (section 7). Until
-they end, the top has no release verdict on record for release 1.1; its
-release run on run m9's build (r4, ``runs/candidate_m9.rst``) failed on the
-layer rule alone.
+verdict, and run m11's build was lost with the machine's cache folder. Run
+m12 (section 7) made ``make signoff`` again on a fresh clone of commit
+8bfc2bd, and the release runs r8 and r9 ran on its build beside it.
+
+Run r8 was ``signoff run signoff/walk_pipe.toml --release -j 3`` on run
+m12's build, in 16 minutes on three cores that a CI run shared. It printed
+the same lines as run r6: SIGNOFF PASS, 29 passed, with the mutant items
+"30 of 30 caught (2 others proved equivalent, 1 set aside)" and "20 of 20
+caught (1 others proved equivalent)" in control logic.
+
+Run r9 was ``signoff run signoff/rcc_top.toml --release -j 4`` on run m12's
+build, in 95 minutes beside the top's own sign-off run. It printed, among
+its 36 check lines:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 3210 s
+           fail top_layer: 69 nets above Metal5: bx_zero on TopMetal2 at 838.000 2614.000 um, clk_bx on TopMetal2 at 1396.000 2614.000 um, clk_core on TopMetal2 at 1303.000 2614.000 um, link1_data[0] on TopMetal2 at 105.000 1954.000 um, link1_data[1] on TopMetal2 at 105.000 2047.000 um and 64 more [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 4695 s
+           note: survivor 93 (control): rtl/walk_pipe.sv:51: u_core.u_regs.cal_req[0] inverted as the condition of 'end else if (cal_req) begin', in the logic of u_core.u_pipe0.cal_wdata_held
+           note: survivor 100 (control): rtl/walk_pipe.sv:51: u_core.u_regs.cal_req[1] inverted as the condition of 'end else if (cal_req) begin', in the logic of u_core.u_pipe1.cal_wdata_held
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL rcc_top (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, faults
+
+Every release bar but the routing check's layer rule passed, and that rule
+fails on the 69 bond-pad shapes that ``signoff/pending`` lists as a fault of
+the check. The mutant items read "30 of 30 caught (1 others proved
+equivalent)" and, in control logic, "18 of 20 caught (2 others proved
+equivalent)", 90% against 70%. The two survivors are the ``cal_req``
+mutants of each pipe, which the top testbench cannot tell apart at the pins,
+since the register interface holds the calibration data still while a
+request is pending; the partition's testbench catches the same change (runs
+r6 and r8). Every check's line is in ``runs/rcc_top_release_r9.txt``,
+written by ``scripts/signoff_excerpt.py`` from the run's report.
 
 6  Figures
 ==========
