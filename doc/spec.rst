@@ -1920,8 +1920,9 @@ left to the clocks check of the sign-off command.
 Run m11 (``make signoff`` from a clean checkout of commit 8bfc2bd) gave
 SIGNOFF PASS for ``walk_pipe``, and its release run r6 passed every release
 bar. The top passed every check but the item below, which stays open. Its
-release run r7 was cut off by a machine shutdown before its verdict; the
-release run on run m9's build, r4, failed on that item alone. Among the checks that passed are
+release run failed on that item alone (run r9, on the build of run m12, which
+made ``make signoff`` on the same commit again after a machine shutdown had
+cut off run r7). Among the checks that passed are
 slack in both modes at every corner, LVS, DRC without a waiver, equivalence
 and the gate-level runs.
 
