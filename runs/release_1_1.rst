@@ -236,15 +236,31 @@ The sign-off figures of run m11 are given below against run m9.
 
 Run m12 is ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a fresh
 clone of commit 8bfc2bd, the commit of run m11, started after the machine's
-shutdown had taken run m11's build. Its results are added here when it ends.
+shutdown had taken run m11's build. It took 179 minutes of wall time, since
+the release runs r8 and r9 and a CI run shared the machine with it. It gave
+the same results as run m11, step for step:
+
+- ``walk_pipe`` SIGNOFF PASS (28 passed) and ``rcc_top`` SIGNOFF OPEN (28
+  passed, the routing check's layer rule open). The sign-off excerpts written
+  by ``scripts/signoff_excerpt.py`` from both reports match those of run m11
+  line for line but their header, and the figures that ``--record`` wrote
+  into ``runs/signoff.csv`` are the same to the last digit (setup +0.408757
+  ns, hold +0.063001 ns, power 59.6691 mW).
+- Every project check passed but the clock trees, which failed on the same
+  targets and figures as in run m11: at the slow corner ``clk_core`` skew
+  0.425 ns against 0.36 ns, ``clk_core`` insertion 2.245 ns, ``clk_bx``
+  insertion 2.219 ns and shift insertion 2.295 ns against 2.00 ns. Link
+  insertion, flat and edge timing, spares (53 groups, farthest register
+  229.4 um), hand-off and read-back passed.
 
 8  Not run and notes
 ====================
 
 The routing check's layer rule was run again with signoff 1.6d on run m9's
 build (run u2, ``--only routing``) and still counts the 69 ports' shapes on
-the bond pads as nets above Metal5, as it did in runs m10 and m11. The partition's timing views are written one session per corner, so the fast view holds the fast
-clock-to-output (0.478 ns against 1.198 ns at the slow corner at
-``cal_ack``, run m9's views); no view was written with several corners
-loaded. Runs c1 to c6 were judged on run m9's placement; their own project
-checks other than link insertion and the clock trees were not run.
+the bond pads as nets above Metal5, as it did in runs m10, m11, m12 and r9.
+The partition's timing views are written one session per corner, so the fast
+view holds the fast clock-to-output (0.478 ns against 1.198 ns at the slow
+corner at ``cal_ack``, run m9's views); no view was written with several
+corners loaded. Runs c1 to c6 were judged on run m9's placement; their own
+project checks other than link insertion and the clock trees were not run.

@@ -62,7 +62,7 @@ The record of each run is in the file named in the first column.
    m11 (release_1_1.rst)  both       make signoff  +0.409    0         +0.063  0         0    release 1.1; top OPEN on the layer rule alone
    r6 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m11's build: SIGNOFF PASS, mutants 30 of 30
    r7 (release_1_1.rst)   rcc_top    release       --        --        --      --        --   m11's build: cut off by a machine shutdown
-   m12 (release_1_1.rst)  both       make signoff  --        --        --      --        --   running: rebuild of 8bfc2bd after the shutdown
+   m12 (release_1_1.rst)  both       make signoff  +0.409    0         +0.063  0         0    8bfc2bd again after a shutdown: as m11
    r8 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m12's build: SIGNOFF PASS, mutants 30 of 30
    r9 (release_1_1.rst)   rcc_top    release       +0.409    0         +0.063  --        0    m12's build: FAIL on the layer rule alone
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
