@@ -264,3 +264,11 @@ view holds the fast clock-to-output (0.478 ns against 1.198 ns at the slow
 corner at ``cal_ack``, run m9's views); no view was written with several
 corners loaded. Runs c1 to c6 were judged on run m9's placement; their own
 project checks other than link insertion and the clock trees were not run.
+
+The test command, ``make ci``, passed 24 of 24 steps on fresh clones of
+commit 72847b4 with an empty home folder: in 20.5 minutes with every step
+held to three cores, on an idle machine, and in 12.0 minutes on all fifteen
+cores of the same machine. The sign-off command's bench step is most of it
+(705 and 311 seconds), and within it the top's mutant check (637 seconds on
+three cores). The same command on three cores took 30 minutes on commit
+9894d19 while run m12 and run r8 shared the machine.
