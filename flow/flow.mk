@@ -6,6 +6,7 @@ SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 PIPE_DIR     := $(BUILD)/walk_pipe
 TOP_DIR      := $(BUILD)/rcc_top
+ECO_TOP_DIR  := $(BUILD)/rcc_top_eco1
 PIPE_NETLIST ?= $(BUILD)/synth/walk_pipe/walk_pipe.v
 TOP_NETLIST  ?= $(BUILD)/synth/rcc_top/rcc_top.v
 PIPE_VIEWS   := $(PIPE_DIR)/views
@@ -108,8 +109,10 @@ check-floorplan: $(PIPE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 # The check must pass the bank ring as placed and fail it with one bank
 # upright, pass routed wiring on Metal5 and fail it on TopMetal1, pass a
 # spare group within reach of its registers and fail it with one register
-# 400 um away, with a buffer on a tie or with a group too few, and pass a stage whose placements
-# converged and fail one that stopped above the target overflow
+# 400 um away, with a buffer on a tie or with a group too few, pass a group
+# that a metal change used where one was expected and fail it where none
+# was, and pass a stage whose placements converged and fail one that
+# stopped above the target overflow
 FLOORPLAN_CASES := tests/cases/floorplan
 SPARE_CASE      := --settings flow/walk_pipe/settings.tcl --settings $(SPARE_SETTINGS) $(KIT_LEFS)
 
@@ -130,6 +133,10 @@ test-check-floorplan:
 	  $(SPARE_CASE) --settings $(FLOORPLAN_CASES)/spares_one_group.tcl --only spares
 	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \
 	  $(SPARE_CASE) --only spares
+	python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_used.def \
+	  $(SPARE_CASE) --settings $(FLOORPLAN_CASES)/spares_two_groups.tcl --only spares --used-spares 1
+	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_used.def \
+	  $(SPARE_CASE) --settings $(FLOORPLAN_CASES)/spares_two_groups.tcl --only spares
 	python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \
 	  $(SPARE_CASE) --overflow $(FLOORPLAN_CASES)/overflow_converged.txt --only overflow
 	! python3 scripts/check_floorplan.py --level walk_pipe --def $(FLOORPLAN_CASES)/spares_near.def \

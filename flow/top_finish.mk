@@ -48,25 +48,25 @@ TOP_GDS  := $(abspath $(KIT_CELL_GDS) $(IO_GDS) $(BOND_GDS) $(SRAM_DIR)/gds/$(BA
 SEAL_SCRIPT := $(KLAYOUT_TECH)/tech/scripts/sealring.py
 FILL_JOBS   ?= 4
 
-$(TOP_DIR)/routed.gds: $(TOP_DIR)/final.odb $(PIPE_VIEWS)/walk_pipe.gds scripts/stream_gds.py
+$(TOP_DIR)/routed.gds $(ECO_TOP_DIR)/routed.gds: %/routed.gds: %/final.odb $(PIPE_VIEWS)/walk_pipe.gds scripts/stream_gds.py
 	klayout -b -r scripts/stream_gds.py \
-	  -rd design=$(TOP_DIR)/final.def -rd out=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd design=$*/final.def -rd out=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" \
-	  > $(TOP_DIR)/routed.gds.log 2>&1 || (tail -n 20 $(TOP_DIR)/routed.gds.log; rm -f $@; false)
-	@tail -n 1 $(TOP_DIR)/routed.gds.log
+	  > $*/routed.gds.log 2>&1 || (tail -n 20 $*/routed.gds.log; rm -f $@; false)
+	@tail -n 1 $*/routed.gds.log
 
 # The kit's seal ring spans the whole die, as the DEF gives it
-$(TOP_DIR)/sealring.gds: $(TOP_DIR)/final.odb
-	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(TOP_DIR)/final.def); \
+$(TOP_DIR)/sealring.gds $(ECO_TOP_DIR)/sealring.gds: %/sealring.gds: %/final.odb
+	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $*/final.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(SEAL_SCRIPT) \
-	  -rd width=$$side -rd height=$$side -rd output=$(abspath $@) > $(TOP_DIR)/sealring.log 2>&1 \
-	  || (tail -n 20 $(TOP_DIR)/sealring.log; rm -f $@; false)
+	  -rd width=$$side -rd height=$$side -rd output=$(abspath $@) > $*/sealring.log 2>&1 \
+	  || (tail -n 20 $*/sealring.log; rm -f $@; false)
 
 # Seal ring and density fill are drawn into the design's own top cell
-$(TOP_DIR)/final.gds: $(TOP_DIR)/routed.gds $(TOP_DIR)/sealring.gds flow/top/gds.py
-	taskset -c $(PNR_CPUS) python3 flow/top/gds.py $(TOP_DIR)/routed.gds $(TOP_DIR)/sealring.gds $@ $(FILL_JOBS) \
-	  > $(TOP_DIR)/final.gds.log 2>&1 || (tail -n 20 $(TOP_DIR)/final.gds.log; rm -f $@; false)
-	@tail -n 9 $(TOP_DIR)/final.gds.log
+$(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds: %/final.gds: %/routed.gds %/sealring.gds flow/top/gds.py
+	taskset -c $(PNR_CPUS) python3 flow/top/gds.py $*/routed.gds $*/sealring.gds $@ $(FILL_JOBS) \
+	  > $*/final.gds.log 2>&1 || (tail -n 20 $*/final.gds.log; rm -f $@; false)
+	@tail -n 9 $*/final.gds.log
 
 gds-rcc_top: $(TOP_DIR)/final.gds
 

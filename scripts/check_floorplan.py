@@ -514,7 +514,7 @@ def centre(component, masters):
     return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
 
 
-def check_spares(report, design, masters, settings):
+def check_spares(report, design, masters, settings, used_expected=0):
     unset = [name for name in ("spare_prefix", "spare_mix", "spare_ties", "spare_groups", "spare_reach")
              if name not in settings]
     if unset:
@@ -542,6 +542,8 @@ def check_spares(report, design, masters, settings):
 
     netlist = Netlist(design)
     centres = {}
+    used = []
+    used_wiring = []
     for group, names in sorted(groups.items()):
         held = {}
         for name in names:
@@ -557,7 +559,9 @@ def check_spares(report, design, masters, settings):
         points = [centre(design["components"][name], masters) for name in names]
         centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-        # Every input on a tie of its own group, every output open
+        # Every input on a tie of its own group, every output open; a group
+        # that a metal change took is used and no longer counts as complete
+        wiring = []
         for name in names:
             master = masters[design["components"][name]["master"]]
             for pin in sorted(master["inputs"]):
@@ -567,12 +571,19 @@ def check_spares(report, design, masters, settings):
                            if design["components"].get(inst, {}).get("master", "").startswith("sg13g2_tie")]
                 strangers = [inst for inst, _ in members if inst not in names]
                 if net is None or len(drivers) != 1 or strangers:
-                    faults.append("%s/%s is not tied within %s" % (plain(name), pin, group))
+                    wiring.append("%s/%s is not tied within %s" % (plain(name), pin, group))
             if not design["components"][name]["master"].startswith("sg13g2_tie"):
                 for pin in sorted(master["outputs"]):
                     net = netlist.net_of.get((name, pin))
                     if net is not None and len(design["nets"][net]) > 1:
-                        faults.append("%s/%s drives %s" % (plain(name), pin, plain(net)))
+                        wiring.append("%s/%s drives %s" % (plain(name), pin, plain(net)))
+        if wiring:
+            used.append(group)
+            used_wiring.extend(wiring)
+            del centres[group]
+    if len(used) != used_expected:
+        faults.append("%d spare groups used, %d expected%s" % (len(used), used_expected,
+                      ": " + "; ".join(used_wiring[:2]) if used_wiring else ""))
 
     registers = [(name, centre(c, masters)) for name, c in design["components"].items()
                  if REGISTER.match(c["master"]) and c["at"] and not is_spare(name, settings)]
@@ -588,6 +599,8 @@ def check_spares(report, design, masters, settings):
         faults.append("no registers found")
     elif farthest[0] > reach:
         faults.append("%s is %.1f um from %s, over %.0f um" % (plain(farthest[1]), farthest[0], farthest[2], reach))
+    if registers and not centres:
+        faults.append("no complete spare group is left")
 
     def area(names):
         total = 0.0
@@ -600,9 +613,10 @@ def check_spares(report, design, masters, settings):
              and "SPACER" not in masters[c["master"]]["class"]]
     spare_cells = [name for name in cells if is_spare(name, settings)]
     function_area = area(cells) - area(spare_cells)
-    detail = ("%d groups, %d cells, %.0f um2 (%.2f%% of the function's %d cells, %.0f um2); "
-              "%d registers, the farthest %.1f um from a group (reach %.0f um)"
-              % (len(groups), len(spare_cells), area(spare_cells),
+    detail = ("%d groups%s, %d cells, %.0f um2 (%.2f%% of the function's %d cells, %.0f um2); "
+              "%d registers, the farthest %.1f um from a complete group (reach %.0f um)"
+              % (len(groups), " (%d complete, used: %s)" % (len(centres), ", ".join(used)) if used else "",
+                 len(spare_cells), area(spare_cells),
                  100.0 * area(spare_cells) / function_area if function_area else 0.0,
                  len(cells) - len(spare_cells), function_area, len(registers), farthest[0], reach))
     report.result("spares", not faults, detail if not faults else "; ".join(faults[:3]))
@@ -663,6 +677,8 @@ def main():
     parser.add_argument("--segment", help="scan segment length of walk_pipe")
     parser.add_argument("--overflow", help="final overflows of the placement stage's global placements")
     parser.add_argument("--only", help="comma-separated checks to run")
+    parser.add_argument("--used-spares", type=int, default=0,
+                        help="spare groups that a metal change is expected to have used")
     args = parser.parse_args()
 
     report = Report()
@@ -703,7 +719,7 @@ def main():
         if wanted("layers"):
             check_layers(report, design, masters, settings, "TopMetal2")
         if wanted("spares"):
-            check_spares(report, design, masters, settings)
+            check_spares(report, design, masters, settings, args.used_spares)
         if wanted("overflow"):
             check_overflow(report, args.overflow, settings.get("place_overflow"))
     else:
@@ -716,7 +732,7 @@ def main():
         if wanted("layers"):
             check_layers(report, design, masters, settings, "TopMetal1")
         if wanted("spares"):
-            check_spares(report, design, masters, settings)
+            check_spares(report, design, masters, settings, args.used_spares)
         if wanted("overflow"):
             check_overflow(report, args.overflow, settings.get("place_overflow"))
 
