@@ -76,7 +76,7 @@ signoff:
 	  failed=0; \
 	  for step in "$$@"; do \
 	    echo "== $$step"; \
-	    $(MAKE) $$step || { failed=1; echo "== $$step: FAIL"; }; \
+	    $(MAKE) HANDOFF_REVISIONS= $$step || { failed=1; echo "== $$step: FAIL"; }; \
 	  done; \
 	  return $$failed; \
 	}; \

@@ -324,12 +324,27 @@ puts "eco1: [llength $used] spare groups used ([join $used {, }]), [llength $fre
 # ---------------------------------------------------------------------------
 # Record
 # ---------------------------------------------------------------------------
-set record [open $::env(RESULTS)/eco1.txt w]
-puts $record "# Spare cells used and gates freed by the metal revision 0x02, written by eco/rcc_top_eco1.tcl"
+# The base's group list with each group's state, then the cells that the
+# revision used, the gates that it freed and the nets that it routes again
+set base_list [open $::env(BASE_RESULTS)/spares.txt]
+set groups [split [string trimright [read $base_list]] \n]
+close $base_list
+
+set record [open $::env(RESULTS)/spares.txt w]
+puts $record "# Spare groups of rcc_top after metal revision 0x02, written by eco/rcc_top_eco1.tcl"
+foreach line [lrange $groups 1 end] {
+  if {[string match "#*" $line]} {
+    puts $record "$line   state"
+  } else {
+    puts $record [format "%s   %s" $line [expr {[lindex $line 0] in $used ? "used" : "complete"}]]
+  }
+}
+
+puts $record "\n# Spare cells used: cell, master, x_um, y_um, output net"
 foreach group $used {
   foreach inst [$block getInsts] {
     if {[string match ${group}_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} {
-      set out [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm X]}]
+      set out [output_of $inst]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
         lassign [$inst getLocation] ix iy
         puts $record [format "used   %-28s %-16s %9.2f %9.2f  %s" [$inst getName] [[$inst getMaster] getName] \
@@ -338,6 +353,8 @@ foreach group $used {
     }
   }
 }
+
+puts $record "\n# Gates freed, outputs open: cell, master, x_um, y_um, input nets"
 foreach name $freed {
   set inst [$block findInst $name]
   lassign [$inst getLocation] ix iy
@@ -347,9 +364,11 @@ foreach name $freed {
       lappend held "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
     }
   }
-  puts $record [format "freed  %-28s %-16s %9.2f %9.2f  inputs %s" $name [[$inst getMaster] getName] \
+  puts $record [format "freed  %-28s %-16s %9.2f %9.2f  %s" $name [[$inst getMaster] getName] \
     [expr {$ix / 1000.0}] [expr {$iy / 1000.0}] [join $held " "]]
 }
+
+puts $record "\n# Nets routed again"
 foreach name [lsort -dictionary [dict keys $touched]] {
   puts $record "net    $name"
 }

@@ -75,8 +75,10 @@ $(HANDOFF)/rcc_top/SHA256SUMS: $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb $(TOP_V
 	python3 scripts/signed_off.py $(BUILD)/signoff/rcc_top/report.json $(PIPE_VIEWS)/walk_pipe.lef $(PIPE_SIGNOFF_LIBS)
 	$(call handoff_level,rcc_top,$(TOP_DIR),$(TOP_VIEWS),$(TOP_VIEWS),flow/top/settings.tcl,$(TOP_ENV))
 
+# Later metal revisions write theirs beside release 1.1's
 handoff: $(HANDOFF)/walk_pipe/SHA256SUMS $(HANDOFF)/rcc_top/SHA256SUMS
 	@ls -l $(HANDOFF)/walk_pipe $(HANDOFF)/rcc_top
+	$(foreach revision,$(HANDOFF_REVISIONS),$(MAKE) handoff-$(revision) &&) true
 
 # ---------------------------------------------------------------------------
 # Read-back
@@ -85,6 +87,7 @@ HANDOFF_CHECK = $(BUILD)/checks/handoff
 
 handoff-check: $(HANDOFF)/walk_pipe/SHA256SUMS $(HANDOFF)/rcc_top/SHA256SUMS
 	THREADS=$(THREADS) bash scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_CHECK)
+	$(foreach revision,$(HANDOFF_REVISIONS),$(MAKE) handoff-check-$(revision) &&) true
 
 # A file that is not the one signed off, a mode that a plain SDC cannot carry,
 # and the partition's hand-off with one bad file each: an abstract and a

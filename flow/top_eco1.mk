@@ -6,7 +6,7 @@
 # the touched nets are routed again. Fill, GDS and the checks are the base's.
 
 .PHONY: eco-rcc_top_eco1 final-rcc_top_eco1 gds-rcc_top_eco1 signoff-rcc_top_eco1
-.PHONY: eco1-view eco1-checks check-spares-eco1 picture-rcc_top_eco1
+.PHONY: eco1-view eco1-checks check-spares-eco1 picture-rcc_top_eco1 handoff-rev02 handoff-check-rev02
 
 ECO_FLOW := eco/rcc_top_eco1.tcl $(TOP_FLOW)
 
@@ -49,26 +49,36 @@ ECO_TAKEN    = $(ECO_VIEW)/rcc_top/final.odb $(ECO_VIEW)/rcc_top/final.gds $(ECO
                $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW)/walk_pipe/signoff_views/walk_pipe_$(corner).lib)
 
 eco1-view:
-	rm -rf $(ECO_VIEW)
 	mkdir -p $(ECO_VIEW)/signoff $(ECO_VIEW)/synth $(ECO_VIEW)/checks $(ECO_HANDOFF)
-	ln -s $(abspath $(ECO_TOP_DIR)) $(ECO_VIEW)/rcc_top
-	ln -s $(abspath $(PIPE_DIR)) $(ECO_VIEW)/walk_pipe
-	ln -s $(abspath $(BUILD)/signoff/rcc_top_eco1) $(ECO_VIEW)/signoff/rcc_top
-	ln -s $(abspath $(BUILD)/signoff/walk_pipe) $(ECO_VIEW)/signoff/walk_pipe
-	ln -s $(abspath $(dir $(ECO_NETLIST))) $(ECO_VIEW)/synth/rcc_top
-	ln -s $(abspath $(SYNTH_DIR)/walk_pipe) $(ECO_VIEW)/synth/walk_pipe
-	ln -s $(abspath $(ECO_HANDOFF)) $(ECO_VIEW)/handoff
+	ln -sfn $(abspath $(ECO_TOP_DIR)) $(ECO_VIEW)/rcc_top
+	ln -sfn $(abspath $(PIPE_DIR)) $(ECO_VIEW)/walk_pipe
+	ln -sfn $(abspath $(BUILD)/signoff/rcc_top_eco1) $(ECO_VIEW)/signoff/rcc_top
+	ln -sfn $(abspath $(BUILD)/signoff/walk_pipe) $(ECO_VIEW)/signoff/walk_pipe
+	ln -sfn $(abspath $(dir $(ECO_NETLIST))) $(ECO_VIEW)/synth/rcc_top
+	ln -sfn $(abspath $(SYNTH_DIR)/walk_pipe) $(ECO_VIEW)/synth/walk_pipe
+	ln -sfn $(abspath $(ECO_HANDOFF)) $(ECO_VIEW)/handoff
+
+ECO_MAKE = $(MAKE) BUILD=$(ECO_VIEW) HANDOFF_REVISIONS= $(addprefix -o ,$(ECO_TAKEN))
 
 # Each check runs whatever the others gave, and the target fails if any did
 eco1-checks: eco1-view
 	@status=0; \
 	for step in $(ECO_CHECKS); do \
 	  echo "== $$step (revision 0x02)"; \
-	  $(MAKE) BUILD=$(ECO_VIEW) $(addprefix -o ,$(ECO_TAKEN)) $$step || { status=1; echo "== $$step (revision 0x02): FAIL"; }; \
+	  $(ECO_MAKE) $$step || { status=1; echo "== $$step (revision 0x02): FAIL"; }; \
 	done; \
 	$(MAKE) check-spares-eco1 || { status=1; echo "== check-spares-eco1: FAIL"; }; \
 	$(MAKE) base-layers || { status=1; echo "== base-layers: FAIL"; }; \
 	exit $$status
+
+# Hand-off views of the revision, in a folder of their own beside release 1.1's
+HANDOFF_REVISIONS ?= rev02
+
+handoff-rev02: eco1-view
+	$(ECO_MAKE) handoff
+
+handoff-check-rev02: eco1-view
+	$(ECO_MAKE) handoff-check
 
 # Two groups are taken by the revision; every register must still lie within
 # reach of a complete group
@@ -84,3 +94,13 @@ check-spares-eco1: $(ECO_TOP_DIR)/final.odb
 # Base layers of the GDS
 # ---------------------------------------------------------------------------
 include scripts/base_layers.mk
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# The finished revision, with a ring around each spare group that it used
+picture-rcc_top_eco1: $(ECO_TOP_DIR)/final.odb
+	@mkdir -p $(PICTURES)
+	$(call layout_picture,rcc_top,$(ECO_TOP_DIR)/final.def,eco1)
+	python3 scripts/mark_spares.py $(ECO_TOP_DIR)/spares.txt $(ECO_TOP_DIR)/final.def \
+	  $(PICTURES)/rcc_top_eco1.png $(PICTURES)/rcc_top_eco1.png
