@@ -71,7 +71,7 @@ $(TOP_NETLIST): tools/synth.tcl constraints/func.sdc $(SYNTH_DIR)/rcc_top.files 
 ECO_NETLIST = $(BUILD)/eco1/synth/rcc_top/rcc_top.v
 ECO_RTL     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 
-$(ECO_NETLIST): tools/synth.tcl constraints/func.sdc $(BUILD)/eco1/src/design.json $(PIPE_VIEW_LEF)
+$(ECO_NETLIST): tools/synth.tcl constraints/func.sdc $(BUILD)/eco1/rtl.sha256 $(PIPE_VIEW_LEF)
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) $(GATESYN) tools/synth.tcl rcc_top $(@D) constraints/func.sdc $(PIPE_VIEW_LIB) \
 	  -- $$($(ECO_RTL) $(BUILD)/eco1/src/design.json) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
