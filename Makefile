@@ -127,7 +127,7 @@ scan-shift-routed: $(BUILD)/rcc_top/final.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS = signoff-bench signoff-bench-eco1 eco-model-test eco-bench-selftest unit read-bound read-bound-top bench-run-latency bench-random model-test \
+CI_STEPS = signoff-bench signoff-bench-eco1 eco-model-test eco-bench-selftest eco-unit eco-unit-selftest unit read-bound read-bound-top bench-run-latency bench-random model-test \
            cases-check walk-cases-check pads-check \
            checks-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest \
            pads-selftest port-slack-selftest \

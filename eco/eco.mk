@@ -5,18 +5,19 @@
 # change of the revision is a patch in eco/, applied to the copy.
 ECO_DIR       = $(BUILD)/eco1
 ECO_SRC       = $(ECO_DIR)/src
-ECO_PATCHES   = eco/spi_regs.patch eco/model.patch eco/testbench.patch
+ECO_PATCHES   = eco/spi_regs.patch eco/model.patch eco/testbench.patch eco/unit.patch
 ECO_TREES     = rtl tb model tests/cases/top
 ECO_FILES     = $(shell find $(ECO_TREES) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort)
 ECO_INPUTS    = $(ECO_PATCHES) design.json eco/design_json.py eco/eco.mk $(ECO_FILES)
 ECO_BAD       = $(ECO_DIR)/bad_clear
 ECO_BAD_PATCH = tests/cases/eco/keeps_old_clear.patch
+ECO_UNIT_BAD  = $(ECO_DIR)/bad_clear_unit
 
 # No fuzz and no guess at a reversed patch: a patch that does not apply as
 # written stops the build
 ECO_PATCH = patch -p1 --force --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
-.PHONY: eco-sources eco-model-test signoff-bench-eco1 eco-bench-selftest eco-inputs
+.PHONY: eco-sources eco-model-test signoff-bench-eco1 eco-bench-selftest eco-unit-bad-copy eco-inputs
 
 eco-sources: $(ECO_SRC)/design.json
 
@@ -48,6 +49,12 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/inputs.sha256
 	python3 eco/design_json.py $(ECO_SRC) > $(ECO_SRC)/design.json.new
 	mv $(ECO_SRC)/design.json.new $@
 
+# The copy's RTL by content, which the revision's synthesis follows, so that a
+# change of the benches or cases alone leaves its netlist
+$(ECO_DIR)/rtl.sha256: $(ECO_SRC)/design.json
+	@cd $(ECO_SRC) && sha256sum rtl/*.sv > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-sources: RTL changed"; fi
+
 eco-model-test: eco-sources
 	cd $(ECO_SRC) && python3 model/test_model.py
 
@@ -75,3 +82,15 @@ eco-bench-selftest: eco-sources
 	    && grep -q "fail run/test=spi,.*address 003 .*expected 0002, seen 0000" $$log \
 	  || { echo "eco-bench-selftest: the bench did not fail on a STATUS read of a copy that keeps the old clear"; exit 1; }
 	@echo "eco-bench-selftest: the bench failed on a copy that keeps the old clear, as expected"
+
+# ----------------------------------------------------------------------------
+# Unit bench of the patched copy
+# ----------------------------------------------------------------------------
+# A copy that keeps revision 0x01's clear, for the unit bench's selftest. It
+# has a folder of its own, so that selftest and eco-bench-selftest may run side
+# by side.
+eco-unit-bad-copy: eco-sources
+	rm -rf $(ECO_UNIT_BAD)
+	mkdir -p $(ECO_UNIT_BAD)
+	cp -R $(ECO_SRC) $(ECO_UNIT_BAD)/src
+	$(ECO_PATCH) -d $(ECO_UNIT_BAD)/src -i $(CURDIR)/$(ECO_BAD_PATCH)
