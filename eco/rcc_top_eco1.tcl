@@ -23,23 +23,24 @@ set block [ord::get_db_block]
 # Each patch is one spare group's worth of gates: kind, output net and the
 # input pins with their nets. Nets named by a number are release 1.1's own
 # nets, found by their function in its netlist:
-#   _029432_  write in its execute step             _029433_  not (that and write_accept)
-#   _031063_  read in its execute step              _031072_  address bits 14:7 not all zero
-#   _040150_  address bits 6:0 equal 3 (STATUS)     _040175_  address bits 2:0 equal 1
-#   _031081_  address bits 6:3 all zero             _040214_, _040270_  release 1.1's next
-#                                                   read_data[0] and read_data[1]
-# The last gate of a patch drives the register's D pin.
+#   _029432_  write in its execute step             _031063_  read in its execute step
+#   _031072_  address bits 14:7 not all zero        _040150_  address bits 6:0 equal 3 (STATUS)
+#   _040175_  address bits 2:0 equal 1              _031081_  address bits 6:3 all zero
+#   _042445_, _040214_, _040270_  release 1.1's next rejected, read_data[0] and read_data[1]
+# Each patch takes its register's old next state as an input, so the old
+# cone keeps its load and no gate of it is left without one. The last gate
+# of a patch drives the register's D pin.
 set patches {
   rejected {
     register {u_core.u_regs.rejected$_DFFE_PN0P_}
     gates {
-      {nand eco1_reject_n      {A _029432_ B _029433_}}
-      {inv  eco1_reject        {A eco1_reject_n}}
-      {nand eco1_status_read_n {A _031063_ B _040150_}}
-      {nor  eco1_status_read   {A eco1_status_read_n B _031072_}}
-      {mux  eco1_rejected_kept {S eco1_status_read A0 u_core.u_regs.rejected}}
-      {nor  eco1_rejected_n    {A eco1_reject B eco1_rejected_kept}}
-      {inv  eco1_rejected_next {A eco1_rejected_n}}
+      {nand eco1_write_rejected_n {A _029432_ B u_core.u_regs.rejected}}
+      {inv  eco1_write_rejected   {A eco1_write_rejected_n}}
+      {nor  eco1_rejected_held_n  {A _042445_ B eco1_write_rejected}}
+      {inv  eco1_rejected_held    {A eco1_rejected_held_n}}
+      {nand eco1_status_read_n    {A _031063_ B _040150_}}
+      {nor  eco1_status_read      {A eco1_status_read_n B _031072_}}
+      {mux  eco1_rejected_next    {S eco1_status_read A0 eco1_rejected_held}}
     }
   }
   revision {
@@ -301,21 +302,20 @@ if {[llength [$tie getITerms]] > 9} {
   error "eco1: [$tie getName] drives more than 8 inputs"
 }
 
-# A net left with its driver alone, such as a tie whose gates all went to the
-# patch, is removed, and the driver's output is left open
+# A net left with no pin is removed. A tie whose gates all went to the patches
+# keeps its net with the tie alone, so that the cell stays in the netlist;
+# that net loses its wiring and guides and is not routed again.
+set lone {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0} {
     dict unset touched $name
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $inst setDoNotTouch $kept
-    }
     odb::dbNet_destroy $net
+  } elseif {[llength [$net getITerms]] == 1} {
+    lappend lone $net
   }
 }
 set freed [dict keys $freed]
@@ -355,6 +355,9 @@ foreach group $used {
 }
 
 puts $record "\n# Gates freed, outputs open: cell, master, x_um, y_um, input nets"
+if {[llength $freed] == 0} {
+  puts $record "none"
+}
 foreach name $freed {
   set inst [$block findInst $name]
   lassign [$inst getLocation] ix iy
@@ -389,7 +392,10 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-puts "eco1: [dict size $touched] nets touched"
+foreach net $lone {
+  $net clearGuides
+}
+puts "eco1: [dict size $touched] nets touched, [llength $lone] of them left with their driver alone"
 
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(RESULTS)/$stage.drc.rpt \

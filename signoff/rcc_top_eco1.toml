@@ -20,11 +20,13 @@ gds   = "$layout_dir/final.gds"
 # ----------------------------------------------------------------------------
 # Metal-only change on release 1.1
 # ----------------------------------------------------------------------------
-# Release 1.1's final database is the start: the revision may change wiring
+# Release 1.1's final layout is the start: the revision may change wiring
 # and vias between metals only, and leaves its cells, fill, pins and clock
-# trees where they stand.
+# trees where they stand. The start is given as the DEF that the final stage
+# writes beside its database, since the sign-off command's reader refuses the
+# newer schema of the router's database.
 [frozen]
-start  = "$base_dir/final.odb"
+start  = "$base_dir/final.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "revision 0x02 is a metal-only change of release 1.1, whose base layers are fixed"
 
@@ -45,9 +47,8 @@ figure = "cells_resized"
 max    = 0
 
 # Two patches of seven spare gates: 14 new nets, 10 of release 1.1's nets
-# that gain or lose a pin, the low ties of the two groups, and 4 nets that
-# lose their last pin (the groups' high ties and the freed cone's two)
-# (Emerson-RCC Specification, section 5.7)
+# that gain or lose a pin, the low ties of the two groups, and the two high
+# ties, which lose their last load (Emerson-RCC Specification, section 5.7)
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 28
