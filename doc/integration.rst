@@ -17,7 +17,9 @@ Both levels are handed to chip integration as the views of section 1.1.
 ``make handoff`` writes them into ``build/handoff/rcc_top/`` and
 ``build/handoff/walk_pipe/`` from the signed-off layouts, with a
 ``SHA256SUMS`` file in each folder, and ``make handoff-check`` reads every view
-back. The hand-off stops when the GDS, or the layout behind the SPEF, differs
+back. The views of metal revision 0x02 (section 1.6) are written and read back
+in the same way, in ``build/handoff/rev02/rcc_top/`` and
+``build/handoff/rev02/walk_pipe/``. The hand-off stops when the GDS, or the layout behind the SPEF, differs
 from the file that the level's sign-off run read. It also stops when that run
 has left no extraction. The chip is not signed off (section 6).
 
@@ -255,6 +257,18 @@ views of the layout tool's extraction (``build/walk_pipe/views``). Compared in
 the same way on run m7's build, those differ from flat timing by -0.019 to +0.062 ns, and read
 0.062 ns better than flat for setup out of ``u_pipe1`` (``cal_rdata[0]``) and
 0.013 ns better for hold out of it (``hit1_valid``), so they fail the check.
+
+1.6  Metal revision 0x02
+------------------------
+
+Revision 0x02 changes ``STATUS.rejected`` and ``VERSION`` (Emerson-RCC
+Interface, section 10.2) in the metal layers alone. Its GDS has release 1.1's
+cells, fill cells and Activ and GatPoly fill, and differs in the wiring of
+Metal2 to Metal5, its vias and the metal fill. Its views are the same kinds as
+release 1.1's, made by the same steps from the revision's layout and its own
+sign-off extraction. Its walk_pipe views are release 1.1's, since the
+partition is not changed. The host tells the revisions apart by ``VERSION``,
+0x0801 or 0x0802.
 
 2  Supplies and pads
 ====================

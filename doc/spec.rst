@@ -934,6 +934,95 @@ and unbuffered at every stage of walk_pipe through the finished layout, and at
 the top through global routing, each as the floorplan check counts them.
 
 
+5.7  Metal revision 0x02
+------------------------
+
+Revision 0x02 changes the register rule of ``STATUS.rejected`` and the revision
+in ``VERSION`` (Emerson-RCC Interface, section 10.2) in the metal layers alone,
+on release 1.1's base layers. The RTL, model and testbenches of release 1.1 stay
+as they are. The revision's changes to them are patches that the build applies
+to a copy, and the layout change is a script on release 1.1's routed top, taken
+after its timing ECO stage. walk_pipe is not changed.
+
+Three registers of the register block take a new next state. The table below
+gives each in terms of signals that release 1.1's netlist already computes. W is
+a write in its execute step, R a read in its execute step, L an address whose
+bits 14:7 are all zero, and D the register's next state in release 1.1.
+
++-------------------+-----------------------------------+-----------------------------------------+
+| Register          | Release 1.1                       | Revision 0x02                           |
++===================+===================================+=========================================+
+| ``rejected``      | W ? not ``write_accept`` :        | (D or (W and ``rejected``)) and not     |
+|                   | ``rejected``                      | (R and L and address 0x003)             |
++-------------------+-----------------------------------+-----------------------------------------+
+| ``read_data[0]``  | read data, 1 for ``VERSION``      | D and not (R and L and address 0x001)   |
++-------------------+-----------------------------------+-----------------------------------------+
+| ``read_data[1]``  | read data, 0 for ``VERSION``      | D or (R and L and address 0x001)        |
++-------------------+-----------------------------------+-----------------------------------------+
+
+Each new next state takes the old one as an input, so every gate of the old
+cones keeps a load and none is freed. The decodes are built from nets of release
+1.1 that compute a part of them. They were found by simulating the
+combinational logic of release 1.1's netlist for random register values and
+matching each net's response to the parts of the decodes. The equivalence
+checks of the revision's sign-off prove the result against the patched RTL.
+
++---------------+------------------------------------------+
+| Net           | Function in release 1.1                  |
++===============+==========================================+
+| ``_029432_``  | W                                        |
++---------------+------------------------------------------+
+| ``_031063_``  | R                                        |
++---------------+------------------------------------------+
+| ``_031072_``  | not L                                    |
++---------------+------------------------------------------+
+| ``_040150_``  | address bits 6:0 equal 3                 |
++---------------+------------------------------------------+
+| ``_040175_``  | address bits 2:0 equal 1                 |
++---------------+------------------------------------------+
+| ``_031081_``  | address bits 6:3 all zero                |
++---------------+------------------------------------------+
+| ``_042445_``  | D of ``rejected``                        |
++---------------+------------------------------------------+
+| ``_040214_``  | D of ``read_data[0]``                    |
++---------------+------------------------------------------+
+| ``_040270_``  | D of ``read_data[1]``                    |
++---------------+------------------------------------------+
+
+Each of the two changes takes exactly one spare group's gates: two NAND2, two
+NOR2, two inverters and the multiplexer. The multiplexer's second data input
+stays on the group's low tie, so it passes 0 while its select is high. The
+buffers and flip-flops of both groups stay tied. A used group no longer counts
+as complete, and every register must still lie within 250 µm of a complete
+group (section 5.6). Each change therefore takes the free group nearest the
+mean of its registers that keeps that reach, and the read data, whose next
+state comes through the deeper logic, chooses first. The read data take
+spare_15, 110.3 µm from their registers. For ``rejected`` the two nearer
+groups would each leave a register beyond reach (spare_16 would leave
+``bunch_now[6]`` 286.6 µm and spare_18 ``frame_address[1]`` 275.5 µm from a
+complete group), so it takes spare_19, 302.0 µm away. Its path starts at the
+access sequence's registers through two gates of release 1.1, so the longer
+wire costs no setup margin that matters. The 51 complete groups leave every
+register within 236.0 µm of one.
+
+The count of rerouted nets follows from the patches. Each gate output is a new
+net (14). Ten nets of release 1.1 gain or lose a pin, the nine in the table
+above and ``rejected``. Both groups' low ties lose the inverter and
+multiplexer inputs, and both high ties lose all eight NAND2 and NOR2 inputs.
+A high tie then drives nothing, so its net is removed and its output left
+open. That makes 28 nets, the bound on ``nets_rerouted`` in the revision's
+sign-off configuration. No cell is added, removed, moved or resized.
+
+The layout step reconnects the gates, destroys the wiring of the touched nets
+only, and routes them again by incremental global and detailed routing on
+Metal2 to Metal5. No diode can be added in a metal-only change, so the step
+stops on any antenna violation. The base's final stage (fill cells and the
+router's checks), stream-out, seal ring and density fill then follow
+unchanged. The filler cells land where they stood in release 1.1, since no
+cell moved. A comparison of the two GDS files checks that every layer below
+Metal1, and the contacts, are equal, the Activ and GatPoly fill included.
+
+
 6  Clock trees and resets
 =========================
 
@@ -1435,8 +1524,11 @@ counters over SPI. Its twelve runs are listed below.
 |                | ``reset_n`` stepped across the bunch event, readout and      |
 |                | register crossings, ``core_reset`` across the bunch events   |
 +----------------+--------------------------------------------------------------+
-| spi            | frames, accept rules, counter snapshots, a short frame, a    |
-|                | frame right after ``reset_n``                                |
+| spi            | frames, accept rules, ``STATUS.rejected`` held through       |
+|                | accepted writes until a read of ``STATUS`` returns it, set   |
+|                | again in the frame after that read and cleared by            |
+|                | ``reset_n`` between writes, ``VERSION``, counter snapshots,  |
+|                | a short frame, a frame right after ``reset_n``               |
 +----------------+--------------------------------------------------------------+
 
 The testbench starts the chip with two pulses on ``reset_n``, each at least

@@ -31,18 +31,6 @@ set block [ord::get_db_block]
 # cone keeps its load and no gate of it is left without one. The last gate
 # of a patch drives the register's D pin.
 set patches {
-  rejected {
-    register {u_core.u_regs.rejected$_DFFE_PN0P_}
-    gates {
-      {nand eco1_write_rejected_n {A _029432_ B u_core.u_regs.rejected}}
-      {inv  eco1_write_rejected   {A eco1_write_rejected_n}}
-      {nor  eco1_rejected_held_n  {A _042445_ B eco1_write_rejected}}
-      {inv  eco1_rejected_held    {A eco1_rejected_held_n}}
-      {nand eco1_status_read_n    {A _031063_ B _040150_}}
-      {nor  eco1_status_read      {A eco1_status_read_n B _031072_}}
-      {mux  eco1_rejected_next    {S eco1_status_read A0 eco1_rejected_held}}
-    }
-  }
   revision {
     register {{u_core.u_regs.read_data[0]$_DFFE_PN0P_} {u_core.u_regs.read_data[1]$_DFFE_PN0P_}}
     gates {
@@ -57,6 +45,18 @@ set patches {
     drives {
       {u_core.u_regs.read_data[0]$_DFFE_PN0P_} eco1_read_data0
       {u_core.u_regs.read_data[1]$_DFFE_PN0P_} eco1_read_data1
+    }
+  }
+  rejected {
+    register {u_core.u_regs.rejected$_DFFE_PN0P_}
+    gates {
+      {nand eco1_write_rejected_n {A _029432_ B u_core.u_regs.rejected}}
+      {inv  eco1_write_rejected   {A eco1_write_rejected_n}}
+      {nor  eco1_rejected_held_n  {A _042445_ B eco1_write_rejected}}
+      {inv  eco1_rejected_held    {A eco1_rejected_held_n}}
+      {nand eco1_status_read_n    {A _031063_ B _040150_}}
+      {nor  eco1_status_read      {A eco1_status_read_n B _031072_}}
+      {mux  eco1_rejected_next    {S eco1_status_read A0 eco1_rejected_held}}
     }
   }
 }
@@ -106,6 +106,41 @@ proc group_centres {} {
     dict set centres $group [list [expr {$x / $count}] [expr {$y / $count}]]
   }
   return $centres
+}
+
+# Every register's centre, and the farthest register from the nearest group
+# that is left complete when the groups named are used
+proc register_points {} {
+  global block spare_prefix
+  set points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [$master isSequential] && ![string match ${spare_prefix}* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend points [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  return $points
+}
+
+proc farthest_register {points centres taken} {
+  set worst {0.0 ""}
+  foreach {name x y} $points {
+    set nearest -1
+    dict for {group centre} $centres {
+      if {$group in $taken} {
+        continue
+      }
+      set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > [lindex $worst 0]} {
+      set worst [list $nearest $name]
+    }
+  }
+  return $worst
 }
 
 proc registers_centre {names} {
@@ -174,21 +209,34 @@ proc connect {inst pin name} {
   }
 }
 
+# Each patch takes the free group nearest its registers that leaves every
+# register within reach of a complete group; the patch with the deeper paths
+# chooses first. With no such group the nearest free one is taken, and the
+# spares check reports the shortfall.
 set centres [group_centres]
+set points  [register_points]
+set reach   [expr {$spare_reach * 1000}]
 dict for {patch spec} $patches {
   set registers [dict get $spec register]
   lassign [registers_centre $registers] x y
-  set group ""
-  set best 0
+  set ranked {}
   dict for {name centre} $centres {
-    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
-    if {$name ni $used && [group_free $name] && ($group eq "" || $distance < $best)} {
-      set group $name
-      set best $distance
+    if {$name ni $used && [group_free $name]} {
+      lappend ranked [list $name [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]]
     }
   }
-  if {$group eq ""} {
+  set ranked [lsort -real -index 1 $ranked]
+  if {[llength $ranked] == 0} {
     error "eco1: no free spare group for $patch"
+  }
+  lassign [lindex $ranked 0] group best
+  foreach candidate $ranked {
+    lassign [farthest_register $points $centres [concat $used [lindex $candidate 0]]] worst register
+    if {$worst <= $reach} {
+      lassign $candidate group best
+      break
+    }
+    puts [format "eco1: %s would leave %s %.1f um from a complete group" [lindex $candidate 0] $register [expr {$worst / 1000.0}]]
   }
   lappend used $group
   puts [format "eco1: %s from %s, %.1f um from its registers" $patch $group [expr {$best / 1000.0}]]
