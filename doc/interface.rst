@@ -676,10 +676,11 @@ others decimal.
 Address            Name              Bits                                   Reset       Type
 =================  ================  =====================================  ==========  =====
 0x000              ID                15:0, 0x5243                           0x5243      R
-0x001              VERSION           15:8 ``WINDOW_DEPTH``, 7:0 revision    0x0801      R
+0x001              VERSION           15:8 ``WINDOW_DEPTH``, 7:0 revision    0x0802      R
 0x002              CONTROL           0 core_reset, 1 link_reset,            0x0000      RW
                                      2 cal_enable, 3 xtalk_enable
-0x003              STATUS            0 synced, 1 rejected                   0x0000      R
+0x003              STATUS            0 synced, 1 rejected, held until a     0x0000      R
+                                     read of ``STATUS`` returns it
 0x004              ORBIT_LENGTH      11:0, bunches                          3564        RW
 0x005              LATENCY           9:0, bunches                           500         RW
 0x006              XTALK_INTERVAL    11:0, fine units                       16          RW
@@ -701,9 +702,10 @@ Address            Name              Bits                                   Rese
 0x1000 to 0x1FFF   CAL               see section 10.3                       none        RW
 =================  ================  =====================================  ==========  =====
 
-The revision in ``VERSION`` is 0x01, and ``WINDOW_DEPTH`` is 8. With the reset
-values of the windows and the mask, a hit passes when its age is 0 to 16
-bunches. Reads of unmapped addresses return 0.
+The revision in ``VERSION`` is 0x02, and ``WINDOW_DEPTH`` is 8. Revision 0x02
+differs from revision 0x01 in ``VERSION`` and in when ``STATUS.rejected`` clears
+(section 10.2). With the reset values of the windows and the mask, a hit passes
+when its age is 0 to 16 bunches. Reads of unmapped addresses return 0.
 
 10.2  Accept rules
 ------------------
@@ -720,10 +722,26 @@ cases:
 
 ``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 5, which is 21 with
 the reset values. The margin of 5 bunches lets the hits of an event reach the
-store under full write load (Emerson-RCC Specification, section 4.5). A rejected
-write sets ``STATUS.rejected``, which stays set until the next accepted write.
-To widen a window beyond the present latency, the host raises ``LATENCY``
-first.
+store under full write load (Emerson-RCC Specification, section 4.5). To widen a
+window beyond the present latency, the host raises ``LATENCY`` first.
+
+A rejected write sets ``STATUS.rejected``. The bit stays set through later
+writes, accepted or rejected, and through reads of other registers, until a
+read of ``STATUS`` has returned it. The read that returns 1 clears it.
+``reset_n`` also clears it, and ``core_reset`` leaves it alone. After writing a
+block of registers the host reads ``STATUS`` once, and a 1 shows that at least
+one write of the block was rejected since the previous read of ``STATUS``.
+
+The register block carries out one access at a time, one for each SPI frame, so
+the clearing read and a rejected write are separate accesses and never meet in
+one cycle. The read returns the value held before it clears, and a rejected
+write in the next frame sets the bit again. A read frame of ``STATUS`` cut short
+after its 16th rising edge has made its read (section 9.3) and clears the bit,
+although the host has not received it.
+
+In chips of revision 0x01 (``VERSION`` 0x0801) an accepted write clears
+``STATUS.rejected`` and a read leaves it set, so the bit shows whether the last
+write was rejected.
 
 10.3  Calibration access
 ------------------------
@@ -902,6 +920,11 @@ free order allows.
 | two SPI frames back to back    | Requests are carried out in frame order. A read    |
 |                                | after a write returns the written value, because   |
 |                                | the write lands within seven ``clk_core`` cycles.  |
++--------------------------------+----------------------------------------------------+
+| read of ``STATUS`` and a       | They never meet, since each frame is one access.   |
+| rejected write                 | The read returns the bit as it stood before the    |
+|                                | read, and a rejected write in a later frame sets   |
+|                                | it again (section 10.2).                           |
 +--------------------------------+----------------------------------------------------+
 | trigger and bunch-zero on one  | The bunch-zero applies first and the trigger is    |
 | tick                           | for bunch 0.                                       |
