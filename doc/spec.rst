@@ -962,10 +962,12 @@ bits 14:7 are all zero, and D the register's next state in release 1.1.
 
 Each new next state takes the old one as an input, so every gate of the old
 cones keeps a load and none is freed. The decodes are built from nets of release
-1.1 that compute a part of them. They were found by simulating the
-combinational logic of release 1.1's netlist for random register values and
-matching each net's response to the parts of the decodes. The equivalence
-checks of the revision's sign-off prove the result against the patched RTL.
+1.1 that compute a part of them. ``make eco-nets`` finds them: it simulates
+the combinational logic of release 1.1's netlist for random register values
+and matches each net's response to the parts of the decodes. The old next
+states are the nets on the registers' D pins. A match found by simulation is
+a candidate only, and the equivalence checks of the revision's sign-off prove
+the result against the patched RTL.
 
 +---------------+------------------------------------------+
 | Net           | Function in release 1.1                  |

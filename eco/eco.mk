@@ -94,3 +94,11 @@ eco-unit-bad-copy: eco-sources
 	mkdir -p $(ECO_UNIT_BAD)
 	cp -R $(ECO_SRC) $(ECO_UNIT_BAD)/src
 	$(ECO_PATCH) -d $(ECO_UNIT_BAD)/src -i $(CURDIR)/$(ECO_BAD_PATCH)
+
+# ----------------------------------------------------------------------------
+# Nets of release 1.1 that the layout change reads
+# ----------------------------------------------------------------------------
+# Lists the candidates for each decode that eco/rcc_top_eco1.tcl names
+.PHONY: eco-nets
+eco-nets:
+	python3 eco/net_functions.py $(BUILD)/rcc_top/6_eco.v $(CELL_LIB)
