@@ -55,10 +55,12 @@ SIGNOFF_FLAGS ?=
 # Every level from a clean checkout to GDS, then the sign-off command, the
 # project's own checks one by one and the hand-off views; partition first,
 # since the top reads its views. Release 1.1 and its metal revision 0x02 are
-# laid out first, and their sign-offs and checks then run side by side.
+# laid out first. The revision's sign-off starts once release 1.1's has
+# ended, since two sign-off runs of the top side by side came within 10 GB of
+# the machine's memory and a third was killed for want of it (run m15); the
+# revision's steps then run beside release 1.1's checks.
 SIGNOFF_LAYOUTS = $(TOP_DIR)/final.gds $(PIPE_SIGNOFF_LIBS) $(ECO_TOP_DIR)/final.gds $(ECO_NETLIST) eco-sources
-SIGNOFF_STEPS   = signoff-rcc_top \
-                  flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers check-spares read-path \
+SIGNOFF_STEPS   = flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers check-spares read-path \
                   port-slack em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
 ECO_SIGNOFF_STEPS = signoff-rcc_top_eco1 eco1-checks
 
@@ -80,8 +82,9 @@ signoff:
 	  done; \
 	  return $$failed; \
 	}; \
+	branch signoff-rcc_top 2>&1 | tee $(SIGNOFF_OUT)/rev01.log; \
 	branch $(ECO_SIGNOFF_STEPS) > $(SIGNOFF_OUT)/rev02.log 2>&1 & eco=$$!; \
-	branch $(SIGNOFF_STEPS) 2>&1 | tee $(SIGNOFF_OUT)/rev01.log; \
+	branch $(SIGNOFF_STEPS) 2>&1 | tee -a $(SIGNOFF_OUT)/rev01.log; \
 	base=$$(grep -c ": FAIL$$" $(SIGNOFF_OUT)/rev01.log); \
 	wait $$eco || status=1; \
 	sed 's/^/rev02: /' $(SIGNOFF_OUT)/rev02.log; \
