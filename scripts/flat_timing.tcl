@@ -39,8 +39,22 @@ foreach pipe {u_core.u_pipe0 u_core.u_pipe1} {
 }
 
 # Ports and the pads' board side carry no wire of the layout. An output that
-# is left open, such as a spare cell's, starts no path, so it is counted
+# is left open, such as a spare cell's, or whose net has no load, such as a
+# spare tie whose gates a metal change took, starts no path, so it is counted
 # apart.
+proc drives_nothing {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "input"} {
+      return 0
+    }
+  }
+  return [expr {[get_ports -quiet -of_objects $net] eq ""}]
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set open_outputs 0
@@ -53,7 +67,7 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [$pin net] eq "NULL"} {
+  if {$pin ne "" && [drives_nothing $pin]} {
     incr open_outputs
     continue
   }

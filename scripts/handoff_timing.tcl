@@ -66,7 +66,20 @@ foreach cell [get_cells -quiet -filter "ref_name == walk_pipe" *] {
 # Parasitics
 # ----------------------------------------------------------------------------
 # Ports and the pads' board side carry no wire of the layout, nor does a
-# spare cell's open output, which starts no path
+# spare cell's open output or a net with no load, which start no path
+proc drives_nothing {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "input"} {
+      return 0
+    }
+  }
+  return [expr {[get_ports -quiet -of_objects $net] eq ""}]
+}
+
 read_spef $::env(SPEF)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
@@ -79,7 +92,7 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [$pin net] eq "NULL"} {
+  if {$pin ne "" && [drives_nothing $pin]} {
     continue
   }
   lappend unannotated $name
