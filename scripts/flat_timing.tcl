@@ -42,19 +42,7 @@ foreach pipe {u_core.u_pipe0 u_core.u_pipe1} {
 # is left open, such as a spare cell's, or whose net has no load, such as a
 # spare tie whose gates a metal change took, starts no path, so it is counted
 # apart.
-proc drives_nothing {pin} {
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return 1
-  }
-  foreach other [get_pins -quiet -of_objects $net] {
-    if {[get_property $other direction] eq "input"} {
-      return 0
-    }
-  }
-  return [expr {[get_ports -quiet -of_objects $net] eq ""}]
-}
-
+source [file join [file dirname [info script]] open_outputs.tcl]
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set open_outputs 0

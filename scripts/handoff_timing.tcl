@@ -67,19 +67,7 @@ foreach cell [get_cells -quiet -filter "ref_name == walk_pipe" *] {
 # ----------------------------------------------------------------------------
 # Ports and the pads' board side carry no wire of the layout, nor does a
 # spare cell's open output or a net with no load, which start no path
-proc drives_nothing {pin} {
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return 1
-  }
-  foreach other [get_pins -quiet -of_objects $net] {
-    if {[get_property $other direction] eq "input"} {
-      return 0
-    }
-  }
-  return [expr {[get_ports -quiet -of_objects $net] eq ""}]
-}
-
+source [file join [file dirname [info script]] open_outputs.tcl]
 read_spef $::env(SPEF)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
