@@ -56,7 +56,7 @@ SIGNOFF_FLAGS ?=
 # project's own checks one by one and the hand-off views; partition first,
 # since the top reads its views. Release 1.1 and its metal revision 0x02 are
 # laid out first. The revision's sign-off starts once release 1.1's has
-# ended, since two sign-off runs of the top side by side came within 10 GB of
+# ended, since two sign-off runs of the top side by side came within 4 GB of
 # the machine's memory and a third was killed for want of it (run m15); the
 # revision's steps then run beside release 1.1's checks.
 SIGNOFF_LAYOUTS = $(TOP_DIR)/final.gds $(PIPE_SIGNOFF_LIBS) $(ECO_TOP_DIR)/final.gds $(ECO_NETLIST) eco-sources

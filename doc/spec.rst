@@ -1002,10 +1002,13 @@ state comes through the deeper logic, chooses first. The read data take
 spare_15, 110.3 µm from their registers. For ``rejected`` the two nearer
 groups would each leave a register beyond reach (spare_16 would leave
 ``bunch_now[6]`` 286.6 µm and spare_18 ``frame_address[1]`` 275.5 µm from a
-complete group), so it takes spare_19, 302.0 µm away. Its path starts at the
-access sequence's registers through two gates of release 1.1, so the longer
-wire costs no setup margin that matters. The 51 complete groups leave every
-register within 236.0 µm of one.
+complete group), so it takes spare_19, 302.0 µm away. The 51 complete
+groups leave every register within 236.0 µm of one. The price is on the read
+paths. The decode of the high address bits (``_031072_``, driven by a NAND3
+of the smallest size) now also runs to both groups, its slew at the slow
+corner rises to 2.19 ns, and the worst clk_core setup path, from
+``access_address[7]`` to ``read_data[7]``, has +0.215 ns against release
+1.1's worst of +0.409 ns (flat timing on the extraction of run m15b).
 
 The count of rerouted nets follows from the patches. Each gate output is a new
 net (14). Ten nets of release 1.1 gain or lose a pin, the nine in the table
@@ -1949,6 +1952,16 @@ seen to fail on a bad input kept with it.
 +------------------------------------+---------------------------------+------------------------------------+
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |
++------------------------------------+---------------------------------+------------------------------------+
+| Layers below Metal1 and the        | ``scripts/compare_base_layers.  | 24 layers equal, revision 0x02     |
+| contacts of revision 0x02's GDS    | py``                            | against release 1.1 (run m15)      |
+| equal to release 1.1's, fill       |                                 |                                    |
+| included (section 5.7)             |                                 |                                    |
++------------------------------------+---------------------------------+------------------------------------+
+| Spare groups after revision 0x02:  | ``scripts/check_floorplan.py``  | passes on revision 0x02 (run m15): |
+| the used groups counted apart,     | with ``--used-spares``          | 51 complete groups of 53, farthest |
+| every register within 250 µm of a  |                                 | register 236.0 µm                  |
+| complete group                     |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 
 The electromigration check reads the current table that the sign-off IR

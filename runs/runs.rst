@@ -65,4 +65,14 @@ The record of each run is in the file named in the first column.
    m12 (release_1_1.rst)  both       make signoff  +0.409    0         +0.063  0         0    8bfc2bd again after a shutdown: as m11
    r8 (release_1_1.rst)   walk_pipe  release       +0.454    0         +0.097  --        0    m12's build: SIGNOFF PASS, mutants 30 of 30
    r9 (release_1_1.rst)   rcc_top    release       +0.409    0         +0.063  --        0    m12's build: FAIL on the layer rule alone
+   v1 (release_1_2.rst)   rev 0x02   ECO           --        --        --      --        0    frozen start refused; on the DEF 30 nets, 2 removed
+   m13 (release_1_2.rst)  both       make signoff  --        --        --      --        --   876052f; stopped in the base's layout for v1, v2
+   v2 (release_1_2.rst)   rev 0x02   ECO           --        --        --      --        --   old cones kept: ties without pins still removed
+   v3 (release_1_2.rst)   rev 0x02   ECO           --        --        --      --        0    lone tie nets kept: frozen and goals pass, 28 nets
+   v4 (release_1_2.rst)   rev 0x02   GDS, checks   --        --        --      --        --   spares fail: a register 286.6 um from a group
+   m14 (release_1_2.rst)  both       make signoff  --        --        --      --        --   5f8d28b; stopped in the base's layout for v4
+   v5 (release_1_2.rst)   rev 0x02   sign-off      --        --        --      --        --   reach kept; stopped after 16 checks passed
+   m15 (release_1_2.rst)  both       make signoff  --        --        --      --        --   c5d9e8c: layouts, walk_pipe PASS; then cut (OOM)
+   r10 (release_1_2.rst)  rev 0x02   release       --        --        --      --        --   m15's build: stopped with run m15
+   m15b (release_1_2)     both       sign-off      +0.215    0         +0.063  --        --   m15's tree: both tops' runs not ended at landing
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
