@@ -104,9 +104,9 @@ left every other as it was (run m15, ``final.log`` of each top).
 
 Both sign-off runs of run m15b were still running when this revision landed,
 and the landing stopped them. The checks that had ended gave the lines below
-(logs of run m15b). The revision's run had passed 22 checks, the frozen check
-among them, and release 1.1's run 23. Each left the routing check's layer
-rule open, as ``signoff/pending`` lists for both tops.
+(logs of run m15b, read at 13:36). The revision's run had passed 23 checks,
+the frozen check among them, and release 1.1's run 25. Each left the routing
+check's layer rule open, as ``signoff/pending`` lists for both tops.
 
 .. code-block:: text
 
@@ -135,12 +135,14 @@ rule open, as ``signoff/pending`` lists for both tops.
    PASS  macros       11 of 11 items passed
    PASS  lvs          24 of 24 items passed
    PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
 
-   rcc_top (release 1.1): the same checks passed and routing open, with ir and
-   drc passed as well, the frozen check not applying
+   rcc_top (release 1.1): the same checks passed and routing open, with drc
+   (3 of 3), gatesim (24 of 24) and rtl (6 of 6) passed as well, the frozen
+   check not applying
 
-Not run to their end on either top: mutants, gatesim, rtl, rebuilt, levels,
-goals, faults and record, and on the revision also ir and drc. The frozen
+Not run to their end: mutants, rebuilt, levels, goals, faults and record on
+both tops, and on the revision also drc, gatesim and rtl. The frozen
 check's six items (base_layers, placement, pins, pin_order, outline,
 clock_tree) read 0 changes, as in run v3, whose goals gave no cell added,
 removed, moved or resized and 28 nets rerouted against the bound of 28.
