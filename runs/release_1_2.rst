@@ -1,17 +1,21 @@
-=======================================
-Metal revision 0x02 (release 1.2, open)
-=======================================
+==================================
+Metal revision 0x02 (release 1.2)
+==================================
 
 1  Status
 =========
 
-Release 1.2 is to be metal revision 0x02 of the chip: release 1.1's base
-layers with the register change of the Emerson-RCC Interface, section 10.2,
-made in the metal layers with two spare groups (Emerson-RCC Specification,
-section 5.7). It is not released. No ``make signoff`` from a clean checkout
-has yet ended with the revision signed off, and no release run has judged
-its current layout. The first two layouts each failed one bar of their
-sign-off, and the third passed in a trial run:
+Release 1.2 is metal revision 0x02 of the chip, commit e9d2cf1: release
+1.1's base layers with the register change of the Emerson-RCC Interface,
+section 10.2, made in the metal layers with two spare groups (Emerson-RCC
+Specification, section 5.7). Its closing runs are run m18, ``make signoff``
+on a clean clone of that commit, and run r14, the revision's release run on
+run m18's build (section 6). The revision ended SIGNOFF OPEN with the listed
+layer rule alone open, and its release run failed on that rule alone, every
+other bar passing. The chip is not signed off, since the layer rule and the
+clock tree targets stay open on both revisions.
+
+Three layouts of the revision were judged on the way:
 
 - commit c5d9e8c (runs m15, m15b, and release run r11 on run m15's build):
   the detailed router moved four neighbours of the touched nets, so that 32
@@ -20,12 +24,13 @@ sign-off, and the third passed in a trial run:
   fixed, 28 nets, but the high-address decode's longer, closer-packed wires
   took the read paths to -0.404 ns setup and eight spare inputs over the
   slew limit;
-- commit 258d052 (trial run v7) buffers that decode with a spare buffer in
-  the read data's group: SIGNOFF OPEN with the layer rule alone open, and
-  the project's checks pass but the clock tree targets (section 5).
+- commit 258d052 buffers that decode with a spare buffer in the read data's
+  group. Trial run v7 on a copy of run m17's build ended SIGNOFF OPEN with
+  the layer rule alone open (section 5), and runs m18 and r14 built and
+  judged the same layout from a clean clone (section 6).
 
-Release 1.1 (commit 8bfc2bd, ``runs/release_1_1.rst``) is the latest
-release, and run m17 rebuilt and signed it off again as before.
+Release 1.1 (commit 8bfc2bd, ``runs/release_1_1.rst``) is the base, and runs
+m17 and m18 rebuilt and signed it off again as before.
 
 2  Trial runs
 =============
@@ -225,14 +230,117 @@ views, passed its 45 items with the same +0.086 ns. Its ``--record`` row is
 the revision's row of ``runs/signoff.csv``, which a release run compares
 with.
 
-6  Not run and notes
+6  Closing runs m18, r13 and r14 (commit e9d2cf1)
+=================================================
+
+Run m18 is ``make signoff THREADS=4 PNR_CPUS=10-13 SIGNOFF_FLAGS=--record``
+on a fresh clone of commit e9d2cf1 with an empty home folder, started at
+19:37 on all 15 cores. Two release runs of the revision
+(``signoff run signoff/rcc_top_eco1.toml --release -D eco_dir=build/eco1 -j
+8``, each from its own clone of the same commit) ran beside it: run r13 on
+trial run v7's build from 19:38, and run r14, the closing one, on run m18's
+own build from 20:34, once its layouts were written. The memory in use
+peaked at 38.6 GB of 47 GB, with both tops' sign-off runs side by side.
+
+.. table:: Steps of run m18
+
+   ==============================  =============================================================
+   Step                            Result
+   ==============================  =============================================================
+   walk_pipe to GDS, its sign-off  SIGNOFF PASS, 28 checks
+   Layouts (release 1.1's top,     pass 24 minutes from the start; release 1.1's final DEF
+   partition views, patched        byte for byte that of runs m11, m12, m15, m16 and m17,
+                                   and the revision's
+   synthesis, the revision)        final DEF and database byte for byte those of trial run v7
+   Sign-off of rcc_top             SIGNOFF OPEN in 113 minutes: 28 checks passed, the layer
+                                   rule open, every check as in run m17
+                                   (``runs/rcc_top_m17_signoff.txt``)
+   Release 1.1's project checks    flat timing, edge timing, link insertion, read bound, pads,
+                                   routed layers, spares, read paths, port slack,
+                                   electromigration of both levels, routed scan shift, hand-off
+                                   and read-back pass; clock trees fail on the listed targets
+                                   (``clk_core`` skew 0.425 ns and insertion 2.245 ns at the
+                                   slow corner)
+   Sign-off of rcc_top_eco1        SIGNOFF OPEN in 101 minutes: 29 checks passed, the layer
+                                   rule alone open (``runs/rcc_top_eco1_m18_signoff.txt``);
+                                   frozen 6 of 6 unchanged; goals: no cell added, removed,
+                                   moved or resized, 29 nets rerouted against 29; slack 45
+                                   of 45, setup +0.086 ns; DRC with the kit's extra rules,
+                                   and LVS, pass
+   Revision's project checks       flat timing (func setup +0.086 ns slow, hold +0.063 ns
+                                   fast), edge timing, link insertion, read bound, pads,
+                                   routed layers, read paths, port slack, electromigration of
+                                   both levels, routed scan shift, hand-off and read-back
+                                   pass; spares pass (51 complete groups, farthest register
+                                   236.0 um); base layers pass (24 compared, 0 differ); clock
+                                   trees fail on the listed targets (``clk_core`` skew 0.448
+                                   ns and insertion 2.267 ns at the slow corner)
+   ==============================  =============================================================
+
+``make signoff`` ended with exit 2 after 266 minutes, since the clock tree
+targets fail on both tops as listed. No other step failed. The revision's
+figures in the table equal trial run v7's.
+
+Run r14 ended SIGNOFF FAIL in 48 minutes with 30 checks passed and the
+layer rule alone failed (``runs/rcc_top_eco1_r14_release.txt``), since a
+release run allows nothing open. Its frozen check gave 0 changes in each of
+``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, its goals 0 cells added, removed, moved or resized and 29
+nets rerouted against at most 29, and its record check matched every figure
+of the revision's row in ``runs/signoff.csv`` (trial run v7's, which run
+m18's ``--record`` wrote again unchanged, as it did the other two levels'
+rows). A release run of this size leaves out the kit's extra DRC rules, as
+its own note says; run m18's sign-off of the revision ran them, and they
+passed. Run r13, on trial run v7's build, gave the same verdict and
+figures in 41 minutes.
+
+The table gives the revision's slack against release 1.1's at each corner
+and mode, from the sign-off runs of run m18 (release 1.1) and run r14
+(revision 0x02). Only the functional setup at the slow corner moves.
+
+.. table:: Worst slack of sign-off, release 1.1 and revision 0x02
+
+   ======  ===============  =========  ==========  =========  ==========
+   Mode    Corner           Setup 1.1  Setup 0x02  Hold 1.1   Hold 0x02
+   ======  ===============  =========  ==========  =========  ==========
+   func    slow_1p08V_125C  +0.409     +0.086      +0.221     +0.221
+   func    typ_1p20V_25C    +3.108     +3.108      +0.135     +0.135
+   func    fast_1p32V_m40C  +3.444     +3.444      +0.063     +0.063
+   shift   slow_1p08V_125C  +15.125    +15.125     +0.199     +0.199
+   shift   typ_1p20V_25C    +16.953    +16.954     +0.135     +0.135
+   shift   fast_1p32V_m40C  +17.985    +17.985     +0.063     +0.063
+   ======  ===============  =========  ==========  =========  ==========
+
+The five worst paths of each check are in ``runs/rcc_top_eco1_r14_paths.txt``.
+The head of the functional setup list at the slow corner is below. Only the
+first path is the revision's; the next ones are release 1.1's.
+
+::
+
+   0.086  u_core.u_regs.access_address[1]$_DFFE_PN0P_  ->  u_core.u_regs.read_data[1]$_DFFE_PN0P_
+   0.387  u_core.u_store.g_slice[7].u_slice.u_bank.u_macro  ->  u_core.u_store.g_slice[7].u_slice.data[28]$_DFF_P_
+   0.416  u_core.g_tube[2].u_filter.capture_hit[27]$_DFF_PN0_  ->  u_core.g_tube[2].u_filter.check_static_ok$_DFF_PN0_
+
+The bank path reads 0.387 ns here against 0.409 ns in release 1.1. Its data
+side is unchanged, and the SRAM's clock arrives 22 ps later: the load of the
+clock trunk net ``clkbuf_7_0_0__000609_`` rose from 139.5 to 167.2 fF on the
+sign-off extraction. That net's cells and wiring are release 1.1's (frozen
+check), so the added load comes from the changed wiring beside it. The same
+22 ps stand in the ``clk_core`` insertion at the slow corner (2.245 against
+2.267 ns).
+
+7  Not run and notes
 ====================
 
-- No ``make signoff`` from a clean clone of commit 258d052, and no release
-  run of the revision on its layout, have run. The revision's row of
-  ``runs/signoff.csv`` comes from run v7.
+- The chip is not signed off. The layer rule of the routing check stays
+  open on both tops as a fault of the check, and the clock tree targets stay
+  missed (``signoff/pending``).
+- Run m18's revision layout was compared with trial run v7's by its final
+  DEF and database, which are equal byte for byte. Its GDS files were not
+  compared with run v7's; the sign-off and base-layer checks ran on them.
 - The revision's hand-off views of run v7 were written from a copied tree
-  and are not kept; ``make signoff`` on a clean clone writes them again.
+  and are not kept; those of run m18 are in its build folder, which is not
+  committed.
 - A run's GDS files repeat as sets of shapes, not byte for byte: runs m15
   and m16 wrote the same elements of each level in another order (the fill
   is written by several threads), while the DEF, netlist and extraction

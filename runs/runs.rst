@@ -81,4 +81,7 @@ The record of each run is in the file named in the first column.
    m17 (release_1_2.rst)  both       make signoff  +0.409    0         +0.063  0         0    384feb1: release 1.1 as m11; revision stopped
    r12 (release_1_2.rst)  rev 0x02   record        -0.404    -1.842    +0.063  --        0    m17's build: FAIL, read paths and spare slew
    v7 (release_1_2.rst)   rev 0x02   sign-off      +0.086    0         +0.063  --        --   258d052 on m17's build: OPEN, layer rule alone
+   r13 (release_1_2.rst)  rev 0x02   release       +0.086    0         +0.063  --        0    v7's build: FAIL on the layer rule alone
+   m18 (release_1_2.rst)  both       make signoff  +0.086    0         +0.063  --        0    e9d2cf1: both tops OPEN, layer rule alone
+   r14 (release_1_2.rst)  rev 0x02   release       +0.086    0         +0.063  --        0    m18's build: FAIL on the layer rule alone
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
