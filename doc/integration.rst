@@ -549,8 +549,9 @@ passes in its place. One of the project's checks stays open:
 No proof covers the gap between the worst write wait found at the lowest
 latency and the store model's bound (Emerson-RCC Specification, section 4.5).
 
-Metal revision 0x02 (section 1.6) keeps release 1.1's layer rule item and
-clock trees. It is not released: no sign-off of the revision has ended with
-only the listed items open, and its release run has not run on its current
-layout (runs/release_1_2.rst lists what ran). Its views are therefore not
-yet for use.
+Metal revision 0x02 (section 1.6) is release 1.2. It keeps release 1.1's
+layer rule item and clock trees, and its sign-off ended with only the listed
+layer rule open. The extracted load of one clock trunk net near the changed
+wiring moves the ``clk_core`` insertion at the slow corner from 2.245 to
+2.267 ns, and the worst functional setup path is now a register read
+(+0.086 ns at the slow corner).

@@ -1965,13 +1965,13 @@ seen to fail on a bad input kept with it.
 | Interface, section 1.1             | generates the list from the RTL |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Layers below Metal1 and the        | ``scripts/compare_base_layers.  | 24 layers equal, revision 0x02     |
-| contacts of revision 0x02's GDS    | py``                            | against release 1.1 (runs m15, v7) |
-| equal to release 1.1's, fill       |                                 |                                    |
+| contacts of revision 0x02's GDS    | py``                            | against release 1.1 (runs m15, v7  |
+| equal to release 1.1's, fill       |                                 | and m18)                           |
 | included (section 5.7)             |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Spare groups after revision 0x02:  | ``scripts/check_floorplan.py``  | passes on revision 0x02 (run v7):  |
-| the used groups counted apart,     | with ``--used-spares``          | 51 complete groups of 53, farthest |
-| every register within 250 µm of a  |                                 | register 236.0 µm                  |
+| Spare groups after revision 0x02:  | ``scripts/check_floorplan.py``  | passes on revision 0x02 (runs v7   |
+| the used groups counted apart,     | with ``--used-spares``          | and m18): 51 complete groups of    |
+| every register within 250 µm of a  |                                 | 53, farthest register 236.0 µm     |
 | complete group                     |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 
