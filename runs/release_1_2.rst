@@ -351,4 +351,6 @@ check), so the added load comes from the changed wiring beside it. The same
   hand.
 - CI (run ci19, commit 01bf5bc, a fresh clone with an empty home folder, on
   five cores while runs m16 and m17 shared the machine): 29 passed, 0
-  failed, in 12.6 minutes, the mutant step (499 s) beside the others.
+  failed, in 12.6 minutes, the mutant step (499 s) beside the others. Run
+  ci20, the same on commit 388d0ed with the machine otherwise idle: 29
+  passed, 0 failed, in 10.6 minutes.
