@@ -111,6 +111,7 @@ class Case:
         self.end_cycle = None
         self.variant_words = []
         self.next_read = 0
+        self.literals = []
         self.shadow = model.RccModel(depth)
 
     # Links
@@ -213,6 +214,10 @@ class Case:
         if check:
             self.reads.append((index, spread))
         return index
+
+    def expect(self, index, value):
+        """A read whose value the register rules fix; the model must agree."""
+        self.literals.append((index, value))
 
     def read_counter(self, name, cycle=None, spread=0):
         address = model.COUNTERS[name]
@@ -349,6 +354,11 @@ def policy_of(case, tick):
 
 
 def build_expect(case, results):
+    for index, value in case.literals:
+        seen = {chip.reads.get(index) for chip in results}
+        if seen != {value}:
+            raise CaseError("%s: read %d is %04x by the register rules, the model gives %s"
+                            % (case.name, index, value, sorted(seen, key=str)))
     lines = []
     counts = {len(chip.events) for chip in results}
     if len(counts) != 1:
@@ -939,9 +949,9 @@ def case_latency(depth):
     case.trig(case.trigger_for(requested + 24, cycle + 40))
     three_bunches(cycle + 24, [1, 3, 5])
 
-    # Isolated hit on a quiet tube at latency = upper bound + 10
+    # Isolated hit on a quiet tube at LAT_MIN
     case.spi_free = max(case.spi_free, cycle + 100)
-    effect = case.write(model.LATENCY, 26)
+    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
     cycle = effect + 20
     bunch = case.hit(cycle, 6, 17, 2, 99, 77)
     case.trig(case.trigger_for(bunch, cycle + 10))
@@ -991,11 +1001,81 @@ def case_latency(depth):
         for before in back_to_back_patterns():
             event_under_load(case, cycle, before, False, crowded)
             cycle += 65
+
+    # Piles released into one bank at one tick by tubes whose hi_eff differ
+    # by eight, alone and a tick after a pile of the bunch before, with the
+    # slot of R - 1, R or R + 1 last at its port
+    case.spi_free = max(case.spi_free, cycle + 20)
+    case.write(model.LATENCY, 1000)
+    for tube, (low, high) in enumerate(PILE_WINDOWS):
+        case.write(model.WIN_HI + tube, high)
+        case.write(model.WIN_LO + tube, low)
+    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
+    case.read(model.LATENCY)
+    cycle = effect + 60
+    for piles in PILE_SHAPES:
+        for relation in (-1, 0, 1):
+            for before in ((), (2,), (4, 2), (5, 3, 1)):
+                pile_event(case, cycle, piles, relation, before)
+                cycle += 90
     case.spi_free = max(case.spi_free, cycle + 20)
     for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "TRIGGERS"):
         case.read_counter(name)
     case.end(case.spi_free + 100)
     return case
+
+
+def max_hi_eff(case):
+    return max(case.shadow.registers.hi_eff(tube) for tube in range(4))
+
+
+# Windows (WIN_LO, WIN_HI) of the piles: hi_eff 48, 40, 32 and 24, so that
+# every tick the four tubes release bunches that share a bank
+PILE_WINDOWS = ((22, 48), (14, 40), (6, 32), (0, 24))
+
+# Words of each tube released at the pile's tick and at the tick before. The
+# last shape fills every window that line rate can fill in its span.
+PILE_SHAPES = (
+    ((4, 0), (4, 0), (4, 0), (4, 0)),
+    ((4, 2), (3, 3), (3, 3), (2, 2)),
+    ((4, 4), (4, 4), (4, 4), (3, 3)),
+)
+
+
+def pile_event(case, trigger, piles, relation, before):
+    """Words piled into one bank: tube t releases piles[t][0] words at the
+    pile's tick and piles[t][1] at the tick before, into the bank of the
+    next. The pile of tube 0, whose hi_eff is the largest, is the slot of
+    bunch R + relation of the trigger at 'trigger', and its words leave
+    last at its port. Earlier triggers come 'before' ticks ahead."""
+    registers = case.shadow.registers
+    windows = [(registers[model.WIN_LO + tube], registers.hi_eff(tube)) for tube in range(4)]
+    requested_tick = trigger - case.latency
+    pile_tick = requested_tick + relation + windows[0][1] + 2
+    words = []
+    for tube, (now, older) in enumerate(piles):
+        low, high = windows[tube]
+        bunches = [pile_tick - 1 - high - 2] * older + [pile_tick - high - 2] * now
+        links = [2 * tube, 2 * tube + 1]
+        for index, bunch_tick in enumerate(bunches):
+            first = bunch_tick + max(low - 1, 0)
+            last = bunch_tick + high - 3
+            placed = False
+            for end in range(first, last + 1):
+                link = min(links, key=lambda item: case.link_free[item])
+                if end - 7 >= case.link_free[link]:
+                    bunch = case.bunch_at(bunch_tick)
+                    word = model.link_word(4 * tube + index, bunch, 11 + 29 * index + 7 * tube,
+                                           20 + 13 * tube + index)
+                    case.word(end - 7, link, word)
+                    placed = True
+                    break
+            if not placed:
+                raise CaseError("%s: no link free for tube %d, bunch at tick %d"
+                                % (case.name, tube, bunch_tick))
+    for ahead in before:
+        case.trig(trigger - ahead)
+    case.trig(trigger)
 
 
 def event_under_load(case, trigger, before, split, crowded=False):
@@ -1598,11 +1678,13 @@ def core_reset_across_bunch_events(case):
 def case_spi(depth):
     case = Case("spi", depth, seed=22)
 
-    # Reset values
+    # Reset values; revision 0x02
     for address in (model.ID, model.VERSION, model.CONTROL, model.STATUS,
                     model.ORBIT_LENGTH, model.LATENCY, model.XTALK_INTERVAL,
                     model.LINK_ENABLE):
-        case.read(address)
+        index = case.read(address)
+        if address == model.VERSION:
+            case.expect(index, (depth << 8) | 0x02)
     for base in (model.WIN_LO, model.WIN_HI, model.FINE_LO, model.FINE_HI):
         for tube in range(4):
             case.read(base + tube)
@@ -1617,7 +1699,7 @@ def case_spi(depth):
         (model.COUNTERS["HITS_IN"], 5), (model.COUNTERS["TRIGGERS"] + 1, 5),
         (0x008, 1), (0x052, 1), (0x0FFF, 1),
         (model.ORBIT_LENGTH, 1039), (model.ORBIT_LENGTH, 4096), (model.ORBIT_LENGTH, 0),
-        (model.LATENCY, case.shadow.registers.latency_min() - 1), (model.LATENCY, 1001),
+        (model.LATENCY, max_hi_eff(case) + 4), (model.LATENCY, 1001),
         (model.WIN_HI + 2, 200),
     ]
     for address, data in rejected:
@@ -1625,19 +1707,43 @@ def case_spi(depth):
         case.read(model.STATUS)
         if address < 0x40 and address not in (0x008,):
             case.read(address)
+
+    # STATUS.rejected holds through accepted writes and reads of other
+    # registers, and the STATUS read that returns it clears it
+    case.write(model.ORBIT_LENGTH, 1039)
     case.write(model.ORBIT_LENGTH, 1040)
-    case.read(model.STATUS)
+    case.write(model.XTALK_INTERVAL, 20)
     case.read(model.ORBIT_LENGTH)
+    case.expect(case.read(model.STATUS), 0x0002)
+    case.expect(case.read(model.STATUS), 0x0000)
     case.write(model.ORBIT_LENGTH, 4095)
     case.read(model.ORBIT_LENGTH)
     case.write(model.LATENCY, 1000)
     case.write(model.WIN_HI + 2, 200)
-    case.read(model.STATUS)
+    case.expect(case.read(model.STATUS), 0x0000)
     case.read(model.WIN_HI + 2)
     case.write(model.WIN_LO + 2, 190)
     case.read(model.WIN_LO + 2)
-    case.read(model.STATUS)
+    case.expect(case.read(model.STATUS), 0x0000)
+
+    # A rejected write in the frame right after the clearing read sets it again
+    case.write(model.LATENCY, 1001)
+    case.expect(case.read(model.STATUS), 0x0002)
+    case.write(model.ORBIT_LENGTH, 4096)
     case.write(model.ORBIT_LENGTH, 3564)
+    case.expect(case.read(model.STATUS), 0x0002)
+    case.expect(case.read(model.STATUS), 0x0000)
+
+    # reset_n between the writes of a block, after a rejected write, clears it
+    case.write(model.LATENCY, 1001)
+    case.write(model.XTALK_INTERVAL, 24)
+    case.reset_n(case.spi_free + 2, 0, RESET_N_NS)
+    case.write(model.LINK_ENABLE, 0x0F)
+    case.write(model.ANODE_MASK + 7, 0x1234)
+    case.expect(case.read(model.STATUS), 0x0000)
+    case.expect(case.read(model.XTALK_INTERVAL), 16)
+    case.expect(case.read(model.LATENCY), 500)
+    case.expect(case.read(model.ANODE_MASK + 7), 0x1234)
 
     # Writable registers take every bit of their field
     for address, data in ((model.XTALK_INTERVAL, 0xFFF), (model.XTALK_INTERVAL, 0xA5A),

@@ -19,13 +19,12 @@ import dataclasses
 ORBIT_MIN = 1040
 ORBIT_MAX = 4095
 LATENCY_MAX = 1000
-LATENCY_GUARD = 5
 QUEUE_DEPTH = 4
 FIFO_WORDS = 64
 EVENT_WORDS = 25
 SLOT_WORDS = 4
 SLOTS = 1024
-REVISION = 0x01
+REVISION = 0x02
 
 ID = 0x000
 VERSION = 0x001
@@ -82,6 +81,11 @@ def walk_correction(segment, tot):
 
 def max_span(depth):
     return 4 * (depth - 1) - 2
+
+
+def latency_guard(depth):
+    """Ticks from the largest hi_eff to LAT_MIN (Specification, section 4.5)."""
+    return (4 * depth + 12) // 3
 
 
 # ----------------------------------------------------------------------------
@@ -152,7 +156,7 @@ class Registers:
         return min(high, low + max_span(self.depth))
 
     def latency_min(self):
-        return max(self.hi_eff(tube) for tube in range(4)) + LATENCY_GUARD
+        return max(self.hi_eff(tube) for tube in range(4)) + latency_guard(self.depth)
 
     def accepts(self, address, data):
         """Whether a write of data to a configuration address is accepted."""
@@ -176,7 +180,7 @@ class Registers:
                 new_hi = self.hi_eff(tube, win_lo=data)
             else:
                 new_hi = self.hi_eff(tube, win_hi=data)
-            return new_hi + LATENCY_GUARD <= self.values[LATENCY]
+            return new_hi + latency_guard(self.depth) <= self.values[LATENCY]
         if FINE_LO <= address < FINE_HI + 4:
             return data < 256
         if ANODE_MASK <= address < ANODE_MASK + 16:
@@ -279,13 +283,11 @@ class RccModel:
             return False
         if address >= CAL_BASE:
             self._write_calibration(address, data)
-            self.registers.rejected = 0
             return True
         if not self.registers.accepts(address, data):
             self.registers.rejected = 1
             return False
         self.registers.values[address] = data
-        self.registers.rejected = 0
         if address == CONTROL and data & CONTROL_CORE_RESET:
             self.reset_core()
         return True
@@ -307,8 +309,11 @@ class RccModel:
             return 0x5243
         if address == VERSION:
             return (self.depth << 8) | REVISION
+        # STATUS.rejected holds until the read that returns it
         if address == STATUS:
-            return int(self.synced and not self.core_reset) | (self.registers.rejected << 1)
+            value = int(self.synced and not self.core_reset) | (self.registers.rejected << 1)
+            self.registers.rejected = 0
+            return value
         if address in COUNTER_BY_ADDRESS:
             value = self.counters[COUNTER_BY_ADDRESS[address]]
             self.snapshot[address + 1] = (value >> 16) & 0xFFFF

@@ -38,12 +38,13 @@ def test_adjacency():
 
 
 def test_register_limits():
+    assert [model.latency_guard(depth) for depth in (8, 12, 16)] == [14, 20, 25]
     registers = model.Registers(12)
-    assert registers.latency_min() == 21
-    assert not registers.accepts(model.LATENCY, 20) and registers.accepts(model.LATENCY, 21)
+    assert registers.latency_min() == 36
+    assert not registers.accepts(model.LATENCY, 35) and registers.accepts(model.LATENCY, 36)
     assert not registers.accepts(model.LATENCY, 1001)
     assert not registers.accepts(model.ORBIT_LENGTH, 1039) and registers.accepts(model.ORBIT_LENGTH, 4095)
-    registers.values[model.LATENCY] = 21
+    registers.values[model.LATENCY] = 36
     assert not registers.accepts(model.WIN_HI + 1, 17) and registers.accepts(model.WIN_HI + 1, 16)
     assert not registers.accepts(model.ID, 0)
 
@@ -100,6 +101,18 @@ def test_calibration_closed_during_core_reset():
     chip = model.run_model(stimulus)
     assert chip.reads["status"] == 2 and chip.reads["during"] == 0xFFFF
     assert chip.reads["low"] == 0x1111 and chip.reads["high"] == 0x7777
+
+
+def test_rejected_held_until_read():
+    stimulus = [(10, "write", model.ORBIT_LENGTH, 1039), (11, "write", model.LATENCY, 40),
+                (12, "write", model.LINK_ENABLE, 0x0F), (13, "read", model.STATUS, "held"),
+                (14, "read", model.STATUS, "cleared"), (15, "write", model.ID, 0),
+                (16, "read", model.STATUS, "again"), (17, "write", model.VERSION, 0),
+                (18, "reset",), (19, "read", model.STATUS, "reset"),
+                (20, "read", model.VERSION, "version")]
+    chip = model.run_model(stimulus, depth=8)
+    assert chip.reads["held"] == 2 and chip.reads["cleared"] == 0 and chip.reads["again"] == 2
+    assert chip.reads["reset"] == 0 and chip.reads["version"] == 0x0802
 
 
 def test_bad_inputs_fail():

@@ -7,6 +7,10 @@ package rcc_pkg;
   localparam int WINDOW_DEPTH = 8;
   localparam int MAX_SPAN     = 4 * (WINDOW_DEPTH - 1) - 2;
 
+  // Ticks from the largest hi_eff to LAT_MIN: every word that four full
+  // windows can hold drains through one bank before the fetch reads its slot
+  localparam int LATENCY_GUARD = (4 * WINDOW_DEPTH + 12) / 3;
+
   // Bunch and slot counters
   localparam int BUNCH_W = 12;
   localparam int SLOT_W  = 10;

@@ -49,8 +49,7 @@ module spi_regs
 );
 
   localparam logic [15:0] CHIP_ID     = 16'h5243;
-  localparam logic [7:0]  REVISION    = 8'h01;
-  localparam int          GUARD       = 5;
+  localparam logic [7:0]  REVISION    = 8'h02;
 
   localparam logic [1:0]  ACCESS_IDLE    = 2'd0;
   localparam logic [1:0]  ACCESS_EXECUTE = 2'd1;
@@ -165,7 +164,7 @@ module spi_regs
   logic [3:0]  latency_fits;
 
   for (genvar index = 0; index < 4; index++) begin : g_latency_fits
-    assign latency_fits[index] = (access_data >= {8'd0, hi_eff_value[index]} + 16'(GUARD));
+    assign latency_fits[index] = (access_data >= {8'd0, hi_eff_value[index]} + 16'(LATENCY_GUARD));
   end
 
   // ==========================================================================
@@ -272,7 +271,7 @@ module spi_regs
       window_high    <= 1'b0;
       window_tube    <= '0;
       hi_eff_write   <= '0;
-      latency_room   <= 11'd500 - 11'(GUARD);
+      latency_room   <= 11'd500 - 11'(LATENCY_GUARD);
       core_reset     <= 1'b0;
       link_reset     <= 1'b0;
       cal_enable     <= 1'b0;
@@ -295,7 +294,7 @@ module spi_regs
       cal_req <= '0;
 
       // Registered from the latency, which changes only in an earlier access
-      latency_room <= {1'b0, latency} - 11'(GUARD);
+      latency_room <= {1'b0, latency} - 11'(LATENCY_GUARD);
 
       // Held request, stable since the toggle crossed
       if (access_step == ACCESS_IDLE && request_sync != request_taken) begin
@@ -325,6 +324,9 @@ module spi_regs
           if (access_low && register >= 7'h40 && register <= 7'h51 && !register[0]) begin
             snapshot <= counter_value[31:16];
           end
+          if (access_low && register == 7'h03) begin
+            rejected <= 1'b0;
+          end
           if (access_cal && core_reset) begin
             read_data <= 16'hFFFF;
           end else if (access_cal) begin
@@ -334,8 +336,8 @@ module spi_regs
         end
 
         // Writes
-        if (access_write) begin
-          rejected <= !write_accept;
+        if (access_write && !write_accept) begin
+          rejected <= 1'b1;
         end
         if (access_write && write_accept) begin
           if (access_cal) begin

@@ -110,6 +110,7 @@ module rcc_tb;
   // Run selection and test data
   // --------------------------------------------------------------------------
   string       test_name;
+  string       cases_dir;
   logic [63:0] stim [STIM_MAX];
   logic [63:0] expect_rec [EXPECT_MAX];
   int          stim_count;
@@ -123,6 +124,10 @@ module rcc_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    // Every run starts from the project's root, so a copy of the sources names its own cases
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases/top";
+    end
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin
       $display("rcc_tb: clk_core period %0.3f ns", core_period_ns);
     end
@@ -132,8 +137,8 @@ module rcc_tb;
     for (int index = 0; index < EXPECT_MAX; index++) begin
       expect_rec[index] = {EXP_END, 60'h0};
     end
-    $readmemh({"tests/cases/top/", test_name, "_stim.hex"}, stim);
-    $readmemh({"tests/cases/top/", test_name, "_expect.hex"}, expect_rec);
+    $readmemh({cases_dir, "/", test_name, "_stim.hex"}, stim);
+    $readmemh({cases_dir, "/", test_name, "_expect.hex"}, expect_rec);
     stim_count = 0;
     end_cycle = -1;
     while (stim_count < STIM_MAX && stim[stim_count][63:56] != OP_END) begin

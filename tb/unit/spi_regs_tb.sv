@@ -231,6 +231,7 @@ module spi_regs_tb;
     end
   endtask
 
+  // The STATUS read clears rejected, so each check sees its own write alone
   task automatic write_expect(logic [14:0] address, logic [15:0] data, bit accepted, logic [15:0] read_back,
                               string name);
     write_register(address, data);
@@ -336,7 +337,7 @@ module spi_regs_tb;
     reset_n = 1'b1;
     #500;
     expect_register(15'h000, 16'h5243, "ID");
-    expect_register(15'h001, {8'(WINDOW_DEPTH), 8'h01}, "VERSION");
+    expect_register(15'h001, 16'h0802, "VERSION");
     expect_register(15'h002, 16'h0000, "CONTROL");
     expect_register(15'h003, 16'h0000, "STATUS");
     expect_register(15'h004, 16'd3564, "ORBIT_LENGTH");
@@ -407,9 +408,9 @@ module spi_regs_tb;
     write_expect(15'h004, 16'd4096, 1'b0, 16'd1040, "ORBIT_LENGTH 4096");
     write_expect(15'h004, 16'd4095, 1'b1, 16'd4095, "ORBIT_LENGTH 4095");
     write_expect(15'h004, 16'hF000, 1'b0, 16'd4095, "ORBIT_LENGTH 0xF000");
-    write_expect(15'h005, 16'd20, 1'b0, 16'd500, "LATENCY 20");
-    write_expect(15'h005, 16'd21, 1'b1, 16'd21, "LATENCY 21");
-    write_expect(15'h005, 16'd1001, 1'b0, 16'd21, "LATENCY 1001");
+    write_expect(15'h005, 16'(16 + LATENCY_GUARD - 1), 1'b0, 16'd500, "LATENCY below LAT_MIN");
+    write_expect(15'h005, 16'(16 + LATENCY_GUARD), 1'b1, 16'(16 + LATENCY_GUARD), "LATENCY at LAT_MIN");
+    write_expect(15'h005, 16'd1001, 1'b0, 16'(16 + LATENCY_GUARD), "LATENCY 1001");
     write_expect(15'h005, 16'd1000, 1'b1, 16'd1000, "LATENCY 1000");
     write_expect(15'h005, 16'd100, 1'b1, 16'd100, "LATENCY 100");
 
@@ -426,8 +427,9 @@ module spi_regs_tb;
       $display("ERROR: window ports after WIN_LO");
       errors++;
     end
-    write_expect(15'h005, 16'(100 + MAX_SPAN + 4), 1'b0, 16'd150, "LATENCY below the window");
-    write_expect(15'h005, 16'(100 + MAX_SPAN + 5), 1'b1, 16'(100 + MAX_SPAN + 5), "LATENCY at the window");
+    write_expect(15'h005, 16'(100 + MAX_SPAN + LATENCY_GUARD - 1), 1'b0, 16'd150, "LATENCY below the window");
+    write_expect(15'h005, 16'(100 + MAX_SPAN + LATENCY_GUARD), 1'b1, 16'(100 + MAX_SPAN + LATENCY_GUARD),
+                 "LATENCY at the window");
     write_expect(15'h017, 16'd145, 1'b1, 16'd145, "WIN_HI 145");
     if (win_hi_eff[31:24] !== 8'(MAX_SPAN)) begin
       $display("ERROR: win_hi_eff of tube 3 is %0d", win_hi_eff[31:24]);
@@ -444,7 +446,7 @@ module spi_regs_tb;
 
     // Read-only and unmapped addresses
     write_expect(15'h000, 16'h1234, 1'b0, 16'h5243, "ID write");
-    write_expect(15'h001, 16'h1234, 1'b0, {8'(WINDOW_DEPTH), 8'h01}, "VERSION write");
+    write_expect(15'h001, 16'h1234, 1'b0, 16'h0802, "VERSION write");
     write_register(15'h003, 16'h0000);
     expect_rejected(1'b1, "STATUS write");
     write_expect(15'h040, 16'h1234, 1'b0, 16'h0000, "counter write");
@@ -454,7 +456,37 @@ module spi_regs_tb;
     write_expect(15'h052, 16'h1234, 1'b0, 16'h0000, "unmapped 0x052");
     write_expect(15'h0FFF, 16'h1234, 1'b0, 16'h0000, "unmapped 0x0FFF");
     write_expect(15'h2000, 16'h1234, 1'b0, 16'h0000, "unmapped 0x2000");
-    write_expect(15'h006, 16'h0010, 1'b1, 16'h0010, "accepted write clears rejected");
+    write_expect(15'h006, 16'h0010, 1'b1, 16'h0010, "accepted write after the clearing read");
+
+    // Rejected held through accepted writes, core_reset and other reads
+    write_register(15'h004, 16'd1039);
+    write_register(15'h006, 16'h0020);
+    write_register(15'h002, 16'h0001);
+    write_register(15'h002, 16'h0000);
+    cal_word = {$urandom(), $urandom()};
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      write_register({3'b001, 1'b0, 9'd300, 2'(quarter)}, cal_word[16*quarter +: 16]);
+    end
+    expect_register(15'h006, 16'h0020, "XTALK_INTERVAL write while rejected is held");
+    expect_register(15'h002, 16'h0000, "CONTROL writes while rejected is held");
+    expect_register({3'b001, 1'b0, 9'd300, 2'd3}, cal_word[63:48], "calibration write while rejected is held");
+    expect_rejected(1'b1, "rejected write, then accepted writes");
+    expect_rejected(1'b0, "second STATUS read after a rejected write");
+
+    // A rejected write right after the clearing read sets it again
+    write_register(15'h000, 16'h1234);
+    expect_rejected(1'b1, "rejected write before the clearing read");
+    write_register(15'h001, 16'h1234);
+    expect_rejected(1'b1, "rejected write right after the clearing read");
+    expect_rejected(1'b0, "STATUS read after the second clearing read");
+
+    // A cut STATUS read clears only once it has made its read
+    write_register(15'h000, 16'h1234);
+    frame(1'b0, 15'h003, 16'h0000, data, 12);
+    expect_rejected(1'b1, "STATUS read cut before its 16th edge");
+    write_register(15'h000, 16'h1234);
+    frame(1'b0, 15'h003, 16'h0000, data, 20);
+    expect_rejected(1'b0, "STATUS read cut after its 16th edge");
 
     // Cut frames do nothing
     for (int cut = 1; cut < 40; cut += 3) begin
@@ -572,6 +604,14 @@ module spi_regs_tb;
     #200;
     clear_expected();
     check_counters("after reset_n");
+
+    // reset_n clears rejected
+    write_register(15'h004, 16'd1039);
+    reset_n = 1'b0;
+    #150;
+    reset_n = 1'b1;
+    #200;
+    expect_rejected(1'b0, "reset_n after a rejected write");
 
     if (errors == 0) begin
       $display("FIGURE spi_frames %0d", frames_done);
