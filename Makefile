@@ -23,8 +23,6 @@ include flow/finish.mk
 include flow/checks.mk
 include flow/top_finish.mk
 include flow/handoff.mk
-include eco/eco.mk
-include flow/top_eco1.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and protocol models
@@ -54,18 +52,12 @@ SIGNOFF_FLAGS ?=
 
 # Every level from a clean checkout to GDS, then the sign-off command, the
 # project's own checks one by one and the hand-off views; partition first,
-# since the top reads its views. Release 1.1 and its metal revision 0x02 are
-# laid out first. The revision's sign-off starts once release 1.1's has
-# ended, since two sign-off runs of the top side by side came within 4 GB of
-# the machine's memory and a third was killed for want of it (run m15); the
-# revision's steps then run beside release 1.1's checks.
-SIGNOFF_LAYOUTS = $(TOP_DIR)/final.gds $(PIPE_SIGNOFF_LIBS) $(ECO_TOP_DIR)/final.gds $(ECO_NETLIST) eco-sources
-SIGNOFF_STEPS   = flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers check-spares read-path \
-                  port-slack em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
-ECO_SIGNOFF_STEPS = signoff-rcc_top_eco1 eco1-checks
+# since the top reads its views. Each step runs whatever the others gave, and
+# the target fails if any did.
+SIGNOFF_LAYOUTS = $(TOP_DIR)/final.gds $(PIPE_SIGNOFF_LIBS)
+SIGNOFF_STEPS   = signoff-rcc_top flat-timing edge-timing link-insertion clock-tree read-bound pads-check routed-layers \
+                  check-spares read-path port-slack em-check-walk_pipe em-check-rcc_top scan-shift-routed handoff handoff-check
 
-# Each step runs whatever the others gave, and the target fails if any did.
-# The revision's lines carry a prefix, and each branch keeps its own log.
 signoff:
 	@status=0; \
 	for step in signoff-walk_pipe "$(SIGNOFF_LAYOUTS)"; do \
@@ -73,22 +65,11 @@ signoff:
 	  $(MAKE) $$step || { status=1; echo "== $$step: FAIL"; }; \
 	done; \
 	test $$status -eq 0 || exit 1; \
-	mkdir -p $(SIGNOFF_OUT); \
-	branch() { \
-	  failed=0; \
-	  for step in "$$@"; do \
-	    echo "== $$step"; \
-	    $(MAKE) HANDOFF_REVISIONS= $$step || { failed=1; echo "== $$step: FAIL"; }; \
-	  done; \
-	  return $$failed; \
-	}; \
-	branch signoff-rcc_top 2>&1 | tee $(SIGNOFF_OUT)/rev01.log; \
-	branch $(ECO_SIGNOFF_STEPS) > $(SIGNOFF_OUT)/rev02.log 2>&1 & eco=$$!; \
-	branch $(SIGNOFF_STEPS) 2>&1 | tee -a $(SIGNOFF_OUT)/rev01.log; \
-	base=$$(grep -c ": FAIL$$" $(SIGNOFF_OUT)/rev01.log); \
-	wait $$eco || status=1; \
-	sed 's/^/rev02: /' $(SIGNOFF_OUT)/rev02.log; \
-	test $$base -eq 0 -a $$status -eq 0
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) $$step || { status=1; echo "== $$step: FAIL"; }; \
+	done; \
+	test $$status -eq 0
 
 .PHONY: em-check-walk_pipe em-check-rcc_top
 em-check-walk_pipe:
@@ -133,7 +114,7 @@ scan-shift-routed: $(BUILD)/rcc_top/final.odb
 # The top's and the partition's mutant runs take the longest and share no
 # make target with the rest, so CI runs them beside the other steps
 CI_SIDE_STEPS = signoff-bench
-CI_STEPS = signoff-bench-eco1 eco-model-test eco-bench-selftest eco-unit eco-unit-selftest unit read-bound read-bound-top bench-run-latency bench-random model-test \
+CI_STEPS = unit read-bound read-bound-top bench-run-latency bench-random model-test \
            cases-check walk-cases-check pads-check \
            checks-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest \
            pads-selftest port-slack-selftest \
