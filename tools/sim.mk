@@ -35,34 +35,6 @@ store-tb: tb/store_tb.sv
 	@tail -n 1 $(BUILD)/sim/store/store_tb.log | grep -q "BENCH PASS"
 	@! grep -q "assertion failed" $(BUILD)/sim/store/store_tb.log
 
-# Register block's unit bench on a patched source copy, $(1)
-ECO_UNIT_DIR       = $(BUILD)/sim/eco1
-unit_spi_regs_copy = $(SIM) --threads $(SIM_THREADS) -nospecify \
-                     $(1)/rtl/rcc_pkg.sv $(filter-out $(1)/rtl/rcc_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv))) \
-                     $(patsubst tb/%,$(1)/tb/%,$(KIT_MODELS)) $(1)/tb/unit/spi_regs_tb.sv \
-                     --top spi_regs_tb --seed $(SIM_SEED)
-
-.PHONY: eco-unit eco-unit-selftest
-eco-unit: eco-sources
-	@mkdir -p $(ECO_UNIT_DIR)
-	$(call unit_spi_regs_copy,$(ECO_SRC)) \
-	  > $(ECO_UNIT_DIR)/spi_regs.log 2>&1 || (tail -n 30 $(ECO_UNIT_DIR)/spi_regs.log; exit 1)
-	@tail -n 1 $(ECO_UNIT_DIR)/spi_regs.log
-	@test "$$(tail -n 1 $(ECO_UNIT_DIR)/spi_regs.log)" = "BENCH PASS"
-	@! grep -q "assertion failed" $(ECO_UNIT_DIR)/spi_regs.log
-
-# The same bench on a copy whose registers keep revision 0x01's clear, by an
-# accepted write, must fail on the STATUS read after a rejected write
-eco-unit-selftest: eco-unit-bad-copy
-	@mkdir -p $(ECO_UNIT_DIR)
-	@log=$(ECO_UNIT_DIR)/spi_regs_bad_clear.log; \
-	  $(call unit_spi_regs_copy,$(ECO_UNIT_BAD)/src) > $$log 2>&1; \
-	  status=$$?; tail -n 4 $$log; \
-	  test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "BENCH FAIL" \
-	    && grep -q "ERROR: rejected write, then accepted writes: STATUS.rejected is 0, expected 1" $$log \
-	  || { echo "eco-unit-selftest: the unit bench did not fail on a STATUS read of a copy that keeps the old clear"; exit 1; }
-	@echo "eco-unit-selftest: the unit bench failed on a copy that keeps the old clear, as expected"
-
 # Top testbench in the simulator, four-state, every run of design.json
 TOP_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 TOP_RUNS        = $(shell python3 -c 'import json; print(" ".join(p.split()[0].replace("+test=","") for p in json.load(open("design.json"))["bench"]["plusargs"]))')

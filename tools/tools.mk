@@ -65,22 +65,6 @@ $(TOP_NETLIST): tools/synth.tcl constraints/func.sdc $(SYNTH_DIR)/rcc_top.files 
 	@grep -h "FLOW-040" $(@D)/synth.log | tail -n 1
 	@cat $(@D)/count.txt
 
-# Metal revision 0x02: the patched copy of the RTL, synthesized as the top.
-# Its netlist is the revision's reference for equivalence; the layout keeps
-# release 1.1's gates and takes the changed cones from spare cells.
-ECO_NETLIST = $(BUILD)/eco1/synth/rcc_top/rcc_top.v
-ECO_RTL     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
-
-$(ECO_NETLIST): tools/synth.tcl constraints/func.sdc $(BUILD)/eco1/rtl.sha256 $(PIPE_VIEW_LEF)
-	@mkdir -p $(@D)
-	THREADS=$(THREADS) $(GATESYN) tools/synth.tcl rcc_top $(@D) constraints/func.sdc $(PIPE_VIEW_LIB) \
-	  -- $$($(ECO_RTL) $(BUILD)/eco1/src/design.json) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(@D)/synth.log | tail -n 1
-	@cat $(@D)/count.txt
-
-.PHONY: synth-eco1
-synth-eco1: $(ECO_NETLIST)
-
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist of each level with its RTL
 # ----------------------------------------------------------------------------
