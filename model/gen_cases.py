@@ -1007,15 +1007,20 @@ def case_latency(depth):
     # slot of R - 1, R or R + 1 last at its port
     case.spi_free = max(case.spi_free, cycle + 20)
     case.write(model.LATENCY, 1000)
-    for tube, (low, high) in enumerate(PILE_WINDOWS):
+    for tube, (low, high) in enumerate(pile_windows(depth)):
         case.write(model.WIN_HI + tube, high)
         case.write(model.WIN_LO + tube, low)
     effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
     case.read(model.LATENCY)
     cycle = effect + 60
-    for piles in PILE_SHAPES:
+
+    # With full piles at the larger depths the model cannot tell whether the
+    # output FIFO has room for the loaded event behind more earlier events,
+    # so those depths take fewer earlier triggers
+    befores = ((), (2,), (4, 2), (5, 3, 1))[:{8: 4, 12: 3}.get(depth, 2)]
+    for piles in pile_shapes(depth):
         for relation in (-1, 0, 1):
-            for before in ((), (2,), (4, 2), (5, 3, 1)):
+            for before in befores:
                 pile_event(case, cycle, piles, relation, before)
                 cycle += 90
     case.spi_free = max(case.spi_free, cycle + 20)
@@ -1029,33 +1034,49 @@ def max_hi_eff(case):
     return max(case.shadow.registers.hi_eff(tube) for tube in range(4))
 
 
-# Windows (WIN_LO, WIN_HI) of the piles: hi_eff 48, 40, 32 and 24, so that
-# every tick the four tubes release bunches that share a bank
-PILE_WINDOWS = ((22, 48), (14, 40), (6, 32), (0, 24))
+def pile_windows(depth):
+    """Windows (WIN_LO, WIN_HI) of the piles: the span clamp on tubes 0 to 2
+    and hi_eff eight apart, so that every tick the four tubes release bunches
+    that share a bank."""
+    span = model.max_span(depth)
+    highs = [span + 22 - 8 * tube for tube in range(4)]
+    return [(max(high - span, 0), high) for high in highs]
 
-# Words of each tube released at the pile's tick and at the tick before. The
-# last shape fills every window that line rate can fill in its span.
-PILE_SHAPES = (
-    ((4, 0), (4, 0), (4, 0), (4, 0)),
-    ((4, 2), (3, 3), (3, 3), (2, 2)),
-    ((4, 4), (4, 4), (4, 4), (3, 3)),
-)
+
+def pile_shapes(depth):
+    """Words of each tube released at the pile's tick, the tick before, and so
+    on. The last shape fills every window as far as line rate can fill it in
+    its span, four words to a slot."""
+    shapes = [
+        ((4,), (4,), (4,), (4,)),
+        ((4, 2), (3, 3), (3, 3), (2, 2)),
+    ]
+    full = []
+    for low, high in pile_windows(depth):
+        first = max(low - 1, 0)
+        words = 2 * ((high - 3 - first) // 8 + 1)
+        ticks = (words + 3) // 4
+        full.append(tuple(words // ticks + (tick < words % ticks) for tick in range(ticks)))
+    shapes.append(tuple(full))
+    return shapes
 
 
 def pile_event(case, trigger, piles, relation, before):
-    """Words piled into one bank: tube t releases piles[t][0] words at the
-    pile's tick and piles[t][1] at the tick before, into the bank of the
-    next. The pile of tube 0, whose hi_eff is the largest, is the slot of
-    bunch R + relation of the trigger at 'trigger', and its words leave
-    last at its port. Earlier triggers come 'before' ticks ahead."""
+    """Words piled into one bank: tube t releases piles[t][k] words k ticks
+    before the pile's tick, each tick into one bank. The pile of tube 0,
+    whose hi_eff is the largest, is the slot of bunch R + relation of the
+    trigger at 'trigger', and its words leave last at its port. Earlier
+    triggers come 'before' ticks ahead."""
     registers = case.shadow.registers
     windows = [(registers[model.WIN_LO + tube], registers.hi_eff(tube)) for tube in range(4)]
     requested_tick = trigger - case.latency
     pile_tick = requested_tick + relation + windows[0][1] + 2
     words = []
-    for tube, (now, older) in enumerate(piles):
+    for tube, counts in enumerate(piles):
         low, high = windows[tube]
-        bunches = [pile_tick - 1 - high - 2] * older + [pile_tick - high - 2] * now
+        bunches = []
+        for tick in reversed(range(len(counts))):
+            bunches += [pile_tick - tick - high - 2] * counts[tick]
         links = [2 * tube, 2 * tube + 1]
         for index, bunch_tick in enumerate(bunches):
             first = bunch_tick + max(low - 1, 0)
@@ -1065,7 +1086,7 @@ def pile_event(case, trigger, piles, relation, before):
                 link = min(links, key=lambda item: case.link_free[item])
                 if end - 7 >= case.link_free[link]:
                     bunch = case.bunch_at(bunch_tick)
-                    word = model.link_word(4 * tube + index, bunch, 11 + 29 * index + 7 * tube,
+                    word = model.link_word(4 * tube + index, bunch, (11 + 29 * index + 7 * tube) % 256,
                                            20 + 13 * tube + index)
                     case.word(end - 7, link, word)
                     placed = True
