@@ -1024,7 +1024,7 @@ def case_latency(depth):
                 pile_event(case, cycle, piles, relation, before)
                 cycle += 90
     case.spi_free = max(case.spi_free, cycle + 20)
-    for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "TRIGGERS"):
+    for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "DROP_FULL", "TRIGGERS"):
         case.read_counter(name)
     case.end(case.spi_free + 100)
     return case
@@ -1065,8 +1065,9 @@ def pile_event(case, trigger, piles, relation, before):
     """Words piled into one bank: tube t releases piles[t][k] words k ticks
     before the pile's tick, each tick into one bank. The pile of tube 0,
     whose hi_eff is the largest, is the slot of bunch R + relation of the
-    trigger at 'trigger', and its words leave last at its port. Earlier
-    triggers come 'before' ticks ahead."""
+    trigger at 'trigger', and its words leave last at its port. Each link
+    then sends two more words at line rate. Earlier triggers come 'before'
+    ticks ahead."""
     registers = case.shadow.registers
     windows = [(registers[model.WIN_LO + tube], registers.hi_eff(tube)) for tube in range(4)]
     requested_tick = trigger - case.latency
@@ -1094,6 +1095,16 @@ def pile_event(case, trigger, piles, relation, before):
             if not placed:
                 raise CaseError("%s: no link free for tube %d, bunch at tick %d"
                                 % (case.name, tube, bunch_tick))
+
+        # Each link's next two words as early as line rate allows, while the
+        # pile still holds its entries
+        for link in links:
+            for turn in range(2):
+                start = case.link_free[link]
+                bunch_tick = start + 7 - (max(low - 1, 0) + high - 3) // 2
+                word = model.link_word(4 * tube + 16 + 2 * (link & 1) + turn, case.bunch_at(bunch_tick),
+                                       (101 + 37 * turn + 5 * link) % 256, 90 + link + turn)
+                case.word(start, link, word)
     for ahead in before:
         case.trig(trigger - ahead)
     case.trig(trigger)

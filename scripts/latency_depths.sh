@@ -2,14 +2,15 @@
 # ============================================================================
 # latency_depths.sh : latency run at another window depth, in a copy
 # ============================================================================
-# Usage: scripts/latency_depths.sh DEPTH [GUARD] [DIR]
+# Usage: scripts/latency_depths.sh DEPTH [GUARD]
 # The copy's WINDOW_DEPTH is set, and with GUARD also the guard of LAT_MIN in
-# the RTL and the model; its latency case is generated and run there.
+# the RTL and the model; its latency case is generated and run there, in
+# build/latency_depths.
 set -euo pipefail
 
 depth=$1
 guard=${2:-}
-dir=${3:-build/latency_depths/depth${depth}${guard:+_guard${guard}}}
+dir=build/latency_depths/depth${depth}${guard:+_guard${guard}}
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rm -rf "$dir"
