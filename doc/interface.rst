@@ -244,7 +244,9 @@ is lost without a count, and starts a new word. Nibbles after the eighth with
 the frame bit at 0 are ignored. When bit N-1 of ``LINK_ENABLE`` is 0, link N
 takes no words. The bit is applied to whole words at their eighth nibble, so a
 word is taken when its link is enabled at that nibble, whatever the bit was
-before.
+before. A write of ``LINK_ENABLE`` applies to words whose eighth nibble comes at
+the fifth rising ``clk_bx`` edge after its 40th rising ``spi_sclk`` edge or
+later. Earlier words may see either value.
 
 3.2  Word format
 ----------------
@@ -420,6 +422,10 @@ A hit is dropped and counted in ``DROP_WINDOW`` when any of the following holds:
   passes when ``fine'`` is at least ``FINE_LO`` or at most ``FINE_HI``,
 - its age lies outside ``WIN_LO`` to ``hi_eff`` of its tube.
 
+A hit is aged against ``bunch_now`` of the first to third tick after the
+``clk_bx`` edge that captures its eighth nibble, and of the second when its
+pipe takes it at once (Emerson-RCC Specification, section 3.2).
+
 The effective upper bound is ``hi_eff = min(WIN_HI, WIN_LO + MAX_SPAN)`` with
 ``MAX_SPAN = 4 x (WINDOW_DEPTH - 1) - 2``. ``WINDOW_DEPTH`` is read from
 ``VERSION``. The chip is built with a depth of 8, so ``MAX_SPAN`` is 26 bunches.
@@ -576,11 +582,14 @@ depends on the queue and the FIFO as follows.
 | FIFO word free at fetch start            |                                          |
 +------------------------------------------+------------------------------------------+
 
+A trigger holds its queue entry until its event or header has been written
+into the output FIFO, or until it is lost.
+
 A lost trigger adds one to a lost count, which saturates at 7, and to
-``TRIGGERS_LOST``. The lost count goes into the next header written and is then
-cleared. The board therefore sees exactly how many triggers are missing before
-each header, up to seven. ``TRIGGERS`` counts the trigger ticks and
-``TRUNCATED`` the truncated headers.
+``TRIGGERS_LOST``. The lost count goes into the header of the next later trigger
+that gets one, and is then cleared. The board therefore sees exactly how many
+triggers are missing before each header, up to seven. ``TRIGGERS`` counts the
+trigger ticks and ``TRUNCATED`` the truncated headers.
 
 8.4  Output and ``ro_busy``
 ---------------------------
@@ -771,9 +780,9 @@ write is rejected and a CAL read returns 0xFFFF.
 Each counter is 32 bits wide and wraps at 2\ :sup:`32`. A read of the low word
 also copies the high word into a snapshot, and a read of any high word returns
 that snapshot. The host therefore reads the low word first and the high word of
-the same counter next. Writes to counters are rejected. ``reset_n`` and
-``core_reset`` clear the counters, which stay at 0 while ``core_reset`` is 1.
-The events counted are listed below.
+the same counter next. The snapshot is cleared by ``reset_n`` only. Writes to
+counters are rejected. ``reset_n`` and ``core_reset`` clear the counters, which
+stay at 0 while ``core_reset`` is 1. The events counted are listed below.
 
 =================  ==================================================================
 Counter            Counts
@@ -818,10 +827,10 @@ must clear. Their derivation is given in the Emerson-RCC Specification, section
 |                  | SPI port and counters              |                              |         |
 +------------------+------------------------------------+------------------------------+---------+
 | ``core_reset``   | walk pipes, filters, fill table    | configuration, calibration   | 1 µs    |
-| (CONTROL bit 0)  | and crossbar, bunch and slot       | memories, link capture and   |         |
-|                  | counters and ``synced``, counters, | framing, bunch event         |         |
-|                  | link FIFOs on both sides           | capture, readout and output  |         |
-|                  |                                    | FIFO, SPI port               |         |
+| (CONTROL bit 0)  | and crossbar, bunch and slot       | memories, bunch event        |         |
+|                  | counters and ``synced``, counters, | capture, readout and output  |         |
+|                  | link receivers (capture, framing   | FIFO, SPI port               |         |
+|                  | and both sides of every link FIFO) |                              |         |
 +------------------+------------------------------------+------------------------------+---------+
 | ``link_reset``   | link capture, framing and both     | everything else, bunch time  | 1 µs    |
 | (CONTROL bit 1)  | sides of every link FIFO           | included                     |         |
@@ -847,16 +856,17 @@ of each port is given below.
 +==================+==============================================================+
 | hit links        | A word is taken when its eighth nibble is captured. It is    |
 |                  | dropped if its link receiver or FIFO is in reset at that     |
-|                  | time. During ``link_reset`` the pins are ignored, so a word  |
-|                  | whose frame nibble falls in the reset is lost whole. After   |
-|                  | ``reset_n`` rises, words that end at the third ``clk_bx``    |
-|                  | edge or later are taken. After the write that clears         |
-|                  | ``core_reset`` or ``link_reset``, words that end five or     |
-|                  | more ``clk_bx`` cycles after its 40th rising ``spi_sclk``    |
-|                  | edge are taken.                                              |
+|                  | time. During ``core_reset`` and ``link_reset`` the pins are  |
+|                  | ignored, so a word whose frame nibble falls in the reset is  |
+|                  | lost whole. After ``reset_n`` rises, words whose frame       |
+|                  | nibble comes at the fourth ``clk_bx`` edge or later are      |
+|                  | taken. After the write that clears either bit, words whose   |
+|                  | frame nibble comes at the sixth rising ``clk_bx`` edge after |
+|                  | its 40th rising ``spi_sclk`` edge or later are taken.        |
 +------------------+--------------------------------------------------------------+
-| ``bx_zero``,     | Ignored while ``reset_n`` is low, and taken from the third   |
-| ``trig_accept``  | ``clk_bx`` edge after it rises. Taken during both domain     |
+| ``bx_zero``,     | Ignored while ``reset_n`` is low and at the first two        |
+| ``trig_accept``  | ``clk_bx`` edges after it rises, taken or ignored at the     |
+|                  | third, and taken from the fourth. Taken during both domain   |
 |                  | resets. A trigger during ``core_reset`` gives an             |
 |                  | unsynchronized header.                                       |
 +------------------+--------------------------------------------------------------+
@@ -914,8 +924,9 @@ free order allows.
 | high                           | FIFO, or becomes a truncated header or a lost      |
 |                                | trigger as in section 8.3, and waits there.        |
 +--------------------------------+----------------------------------------------------+
-| trigger while the trigger      | The trigger is lost. It is counted in the next     |
-| queue is full                  | header and in ``TRIGGERS_LOST``.                   |
+| trigger while the trigger      | The trigger is lost. It is counted in the header   |
+| queue is full                  | of the next later trigger that gets one (section   |
+|                                | 8.3) and in ``TRIGGERS_LOST``.                     |
 +--------------------------------+----------------------------------------------------+
 | two SPI frames back to back    | Requests are carried out in frame order. A read    |
 |                                | after a write returns the written value, because   |

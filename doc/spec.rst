@@ -296,6 +296,18 @@ hit arrives, and captures the bunch and slot counters with the hit. The counters
 already hold their new values in the cycle of the tick, so a hit that arrives in
 that cycle is aged against the new bunch.
 
+A link word and a bunch event cross into ``clk_core`` through the same kind of
+FIFO, each written at the ``clk_bx`` edge after its capture. Because the clocks
+are exactly 3 to 1, the entry captured k edges after a word's eighth nibble
+reaches ``bunch_now`` 3k + 1 core cycles after the word is readable, or one
+cycle earlier or later when the two pointers are taken at different
+``clk_core`` edges. The word is aged 7 core cycles after it is readable (merge,
+lookup, segment, select, product, time and output registers), plus a wait w of
+up to three cycles for the round robin when all four links of a pipe end a
+word together and one for a CAL access. The tick k that ages the hit is the
+last with 3k + 1 <= 7 + w, within one cycle, so k is 2 without a wait and 1 to
+3 at the extremes. The top testbench's runs fit a delay of two ticks.
+
 
 4  Storage and readout
 ======================
@@ -1193,8 +1205,13 @@ synchronized release would swallow the first bits of the first frame. Only the
 
 ``core_reset`` is a register in the ``clk_core`` side of the register file. It
 asserts the datapath reset asynchronously and releases it through a synchronizer
-on ``clk_core``. It resets the ``clk_bx`` side of the link FIFOs through a
-synchronizer on ``clk_bx``. The longest thing that it must clear is a link FIFO,
+on ``clk_core``. It resets the link receivers through a synchronizer on
+``clk_bx``. The write that clears it lands at the fifth or sixth ``clk_core``
+edge after the 40th rising ``spi_sclk`` edge (two synchronizer stages, decode,
+execute), at most 6 x 8.316 = 49.9 ns after that edge and so before the third
+``clk_bx`` edge after it. The receivers leave reset two or three ``clk_bx``
+edges after the bit clears, by the fifth edge, and a word whose frame nibble
+comes at the sixth edge or later is taken. The longest thing that it must clear is a link FIFO,
 whose two sides must be held in reset together for longer than a pointer takes
 to cross, three ``clk_bx`` cycles or 75 ns. The pipes and filters need a few
 core cycles, and the hold windows are emptied at once. The readout is outside
@@ -1690,8 +1707,8 @@ The items below are open.
 
 - The Interface gives no ``clk_bx`` edge after the write that clears
   ``core_reset`` from which a bunch-zero acts. The run requires it from the
-  fifth edge on, close to the five ``clk_bx`` cycles after which link words
-  are taken, and found it acting from the third.
+  fifth edge on, one before the sixth edge from which link words are taken,
+  and found it acting from the third.
 - ``core_reset`` and ``link_reset`` last at least 1 µs, but two SPI frames
   make no pulse shorter than about 4.1 µs. The top testbench gives each the
   shortest pulse that SPI makes, and only the unit testbenches give shorter
