@@ -32,8 +32,8 @@ The findings of the review are listed below, serious ones first.
 |     | in one bunch, and the hit with ToT |          | bunch plus the window's upper    |                                  |
 |     | 20 arrives 24 core cycles before   |          | bound plus one, and a newer,     | ``latency`` run with an isolated |
 |     | the hit with ToT 90. A hit         |          | larger neighbour marks a held    | hit on a quiet tube read out at  |
-|     | released after its own comparison  |          | entry as dropped. The window     | a latency of the upper bound     |
-|     | is already stored when its partner |          | span is clamped to 4 x           | plus 10.                         |
+|     | released after its own comparison  |          | entry as dropped. The window     | ``LAT_MIN``, the upper bound     |
+|     | is already stored when its partner |          | span is clamped to 4 x           | plus 14.                         |
 |     | arrives. A hit held until it is    |          | (WINDOW_DEPTH - 1) - 2 bunches,  |                                  |
 |     | pushed out can stay for thousands  |          | so the hold window never         | ``window`` run at line rate with |
 |     | of bunches on a quiet tube, past   |          | overflows at line rate           | the widest span and no           |
@@ -51,10 +51,11 @@ The findings of the review are listed below, serious ones first.
 |     | and sent an empty event with no    |          | derived from the window, the     | LAT_MIN and at 1,000, and 478    |
 |     | flag.                              |          | fetch start bound and the 1,024  | events at LAT_MIN with all four  |
 |     |                                    |          | slots. LAT_MIN is the largest    | filters writing each event's     |
-|     |                                    |          | hi_eff plus 5, so that the hits  | slots while earlier fetches read |
-|     |                                    |          | of an event reach their bank     | the same banks. With LAT_MIN at  |
-|     |                                    |          | under full write load            | hi_eff plus 4 it loses one hit   |
-|     |                                    |          | (Specification, sections 4.5 and | in 10 of them.                   |
+|     |                                    |          | hi_eff plus a guard from the     | slots while earlier fetches read |
+|     |                                    |          | window depth, so that the hits   | the same banks (finding 26).     |
+|     |                                    |          | of an event reach their bank     |                                  |
+|     |                                    |          | under full write load            |                                  |
+|     |                                    |          | (Specification, sections 4.5 and |                                  |
 |     |                                    |          | 4.6, Interface, sections 8.3 and |                                  |
 |     |                                    |          | 10.2).                           | An assertion in the readout that |
 |     |                                    |          |                                  | every fetch starts within 38     |
@@ -330,15 +331,16 @@ timing of both levels. Its findings are listed below.
 |     | three times.** They begin with the |          | a third lockup latch in each of  | CI and of the routed top in run  |
 |     | partition in ``clk_core``.         |          | those chains.                    | m5, and the floorplan check.     |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
-| 25  | **Back-to-back fetches read one    | minor    | None found lost: in the directed | ``latency`` run at ``LAT_MIN``   |
-|     | bank eight times.** The store      | (open)   | case the worst write wait is 13  | with fetches for R - 2 and R     |
-|     | model allows runs of four.         |          | cycles against the model's bound | back to back, 134 events, no hit |
-|     |                                    |          | of 22. Section 4.5 states the    | lost. No proof (section 4.5).    |
+| 25  | **Back-to-back fetches read one    | minor    | None found lost: at ``LAT_MIN``  | ``latency`` run at ``LAT_MIN``   |
+|     | bank eight times.** The store      | (open)   | the last landing comes 20 cycles | with fetches for R - 2 and R     |
+|     | model allows runs of four.         |          | or more before such a run, and   | back to back, 134 events, no hit |
+|     |                                    |          | the model takes no queue at a    | lost. No proof (section 4.5).    |
+|     |                                    |          | port. Section 4.5 states the     |                                  |
 |     |                                    |          | gap.                             |                                  |
 +-----+------------------------------------+----------+----------------------------------+----------------------------------+
 
 The review found no fault in the buffer's order, latency, overflow count or
-reset, in the guard of ``LAT_MIN``, in the area and density inside and outside
+reset, in the area and density inside and outside
 the ring, in the ``clk_bx`` insertion at the link registers (0.873 to 0.972 ns
 at the fast corner against the 1.00 ns budget on run t2), or in shift timing at
 25 MHz (hold 0.02 ns in hand at the fast corner). Run m5 later exceeded the
@@ -346,7 +348,28 @@ insertion budget, run m7 met it with the link trunk, run m9 exceeded it again
 at the slow corner, and run m11 met it, as finding 13 gives.
 
 
-4  Checked and found sound
+4  Finding after release 1.2
+============================
+
+The guard of ``LAT_MIN`` was found short by a directed case after release 1.2.
+The finding is listed below.
+
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+| No. | Failing case                       | Severity | Fix or reason for none           | Test or run                      |
++=====+====================================+==========+==================================+==================================+
+| 26  | **Piles into one bank lost hits of | serious  | The guard of ``LAT_MIN`` is      | ``latency`` run: piles of 16, 22 |
+|     | R - 1 at LAT_MIN.** With hi_eff    |          | (4 x WINDOW_DEPTH + 12) / 3      | and 30 words into one bank at    |
+|     | 48, 40, 32 and 24 the four tubes   |          | ticks, 14 at the built depth, so | ``LAT_MIN``, 0 writes after a    |
+|     | release bunches of one bank at     |          | that every word that four full   | read of their slot, margin 18    |
+|     | each tick. Four words each at one  |          | hold windows release into one    | cycles. With a guard of 5 it     |
+|     | tick, the last of tube 0 written   |          | bank lands before the fetch      | fails: 20 writes after a read.   |
+|     | last: at hi_eff plus 5 the fourth  |          | reads its slot (Specification,   |                                  |
+|     | word of R - 1 lands after the read |          | section 4.5, Interface, section  | ``scripts/latency_depths.sh`` at |
+|     | of its slot, silently.             |          | 10.2).                           | depths 12 and 16.                |
++-----+------------------------------------+----------+----------------------------------+----------------------------------+
+
+
+5  Checked and found sound
 ==========================
 
 The review also checked the following and found them sound: the pad counts (22

@@ -725,13 +725,15 @@ cases:
 - the address is read-only or unmapped,
 - ``ORBIT_LENGTH`` outside 1,040 to 4,095, or ``LATENCY`` outside ``LAT_MIN`` to
   1,000, where the whole 16-bit value is compared,
-- ``WIN_LO[t]`` or ``WIN_HI[t]`` such that the new ``hi_eff`` of tube t plus 5
-  exceeds ``LATENCY``,
+- ``WIN_LO[t]`` or ``WIN_HI[t]`` such that the new ``hi_eff`` of tube t plus
+  the guard G exceeds ``LATENCY``,
 - a write to CAL while ``CONTROL.core_reset`` is 1.
 
-``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 5, which is 21 with
-the reset values. The margin of 5 bunches lets the hits of an event reach the
-store under full write load (Emerson-RCC Specification, section 4.5). To widen a
+``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus the guard
+G = (4 x ``WINDOW_DEPTH`` + 12) / 3 bunches, rounded down. G is 14 at the built
+depth of 8, so ``LAT_MIN`` is 30 with the reset values. The guard lets every
+word that four full hold windows can release into one bank reach it before the
+fetch reads its slot (Emerson-RCC Specification, section 4.5). To widen a
 window beyond the present latency, the host raises ``LATENCY`` first.
 
 A rejected write sets ``STATUS.rejected``. The bit stays set through later
@@ -750,7 +752,10 @@ although the host has not received it.
 
 In chips of revision 0x01 (``VERSION`` 0x0801) an accepted write clears
 ``STATUS.rejected`` and a read leaves it set, so the bit shows whether the last
-write was rejected.
+write was rejected. Chips of release 1.2, metal revision 0x02 of release 1.1,
+read the same ``VERSION`` 0x0802 as release 1.3 but take a guard of 5 bunches,
+so a ``LATENCY`` that they accept below the present ``LAT_MIN`` is rejected
+here.
 
 10.3  Calibration access
 ------------------------

@@ -483,67 +483,90 @@ the macro therefore needs hold buffers, which the timing repair adds.
 ``LATENCY`` is accepted from ``LAT_MIN`` to ``LAT_MAX``. Both ends follow from
 the hold window and the store.
 
-``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus 5, which is 21
-with the reset values. A hit can reach its filter at age ``hi_eff`` and is held
-until the counter passes its bunch plus ``hi_eff + 1``. A hit of bunch R - 1,
-the oldest bunch of an event, therefore leaves its filter at tick
-``R + hi_eff + 1`` at the latest, and a hit of R + 1 at tick ``R + hi_eff + 3``.
-At ``LAT_MIN`` the trigger comes four ticks after the last release of R - 1 and
-two ticks after that of R + 1. The fetch reads the slot of R - 1 first and that
-of R + 1 after the eight reads of the two older slots (section 4.6). The write
-of a hit of R - 1 thus has at least 14 core cycles before its slot is read, and
-the write of a hit of R + 1 at least 16.
+``LAT_MIN`` is the largest ``hi_eff`` of the four tubes plus the guard G, in
+ticks, given below. A hit of bunch R - 1, the oldest bunch of an event, leaves
+its filter at tick ``R + hi_eff + 1`` at the latest, and a hit of R + 1 at tick
+``R + hi_eff + 3``. At ``LAT_MIN`` the trigger comes G - 1 ticks after the last
+release of R - 1 and G - 3 ticks after that of R + 1. The fetch starts two core
+cycles after the trigger's tick at the earliest, reads the slot of R - 1 first
+and that of R + 1 after the eight reads of the two older slots (section 4.6).
+A write of R - 1 therefore has at least 3 (G - 1) + 2 = 3G - 1 core cycles
+from its release to the read of its slot, and a write of R + 1 as many.
 
-A write waits at most three cycles for its grant while its bank has no reads,
-and takes three more edges to the SRAM. Reads by earlier fetches on the same
-bank make it wait longer. The worst case found has all four filters writing the
-slot of R - 1 while a fetch, queued behind two others, reads the same bank four
-times just before the trigger's own four reads. With ``LAT_MIN`` one lower, at
-the largest ``hi_eff`` plus 4, one hit of R - 1 still waited in the bank's write
-register when its slot was read, and the count given with the read left it out
-(section 4.3). The ``latency`` run of the top testbench, generated and run with
-that lower ``LAT_MIN``, lost one hit of R - 1 in 10 of its 478 events under
-load. The fifth tick gives such a write three more core cycles, and the run
-passes at ``LAT_MIN``.
+A filter releases every entry whose time runs out at a tick, one per core
+cycle, and tubes whose ``hi_eff`` differ by a multiple of eight release bunches
+that share a bank at the same tick. The bank takes one write per cycle, shared
+round robin by the four ports, and each port keeps its order (section 4.3). A
+hit of R - 1 can therefore wait behind every word that the four filters hold.
+At line rate a filter holds at most ``WINDOW_DEPTH`` hits (section 3.2), so at
+most 4 x ``WINDOW_DEPTH`` words pass through the bank ahead of or with the last
+write of R - 1, one per cycle. Four more edges take that write from its filter
+into the SRAM (release, request, grant and write registers), and a run of four
+reads by an earlier fetch holds the bank for five cycles with its count lookup.
+Reads by more earlier fetches delay the trigger's own fetch by at least as long
+as they hold the bank. The guard is the smallest G with
+4 x ``WINDOW_DEPTH`` + 9 <= 3G - 1, which is G = (4 x ``WINDOW_DEPTH`` + 12) / 3
+rounded down.
 
-The wait bound of section 4.3, 19 cycles for the grant with four filters on one
-bank under reads and 22 cycles from the request to the SRAM, lies above both
-times. That bound allows a run of four reads after every free cycle. Two fetches
-that follow each other can read one bank eight times in a row (triggers for
-bunches R - 2 and R read the slot of R - 1 back to back), which the model does
-not take.
++----------------+--------+---------------------------+--------------------------+
+| WINDOW_DEPTH   | G      | Cycles from the last      | ``LAT_MIN`` with the     |
+|                |        | release of R - 1 to its   | reset windows            |
+|                |        | read (3G - 1)             |                          |
++================+========+===========================+==========================+
+| 8              | 14     | 41                        | 30                       |
++----------------+--------+---------------------------+--------------------------+
+| 12             | 20     | 59                        | 36                       |
++----------------+--------+---------------------------+--------------------------+
+| 16             | 25     | 74                        | 41                       |
++----------------+--------+---------------------------+--------------------------+
 
-The ``latency`` run therefore holds 134 events in which the trigger for R - 2
-comes two ticks ahead of the loaded trigger at ``LAT_MIN``, while all four
-filters write the slot of R - 1. Up to two earlier triggers queue the first of
-the two fetches and read the same bank as the writes of R - 1 begin, and half
-of the events add a hit of R - 2 in every tube, queued ahead of R - 1 at the
-ports. No hit is lost in any of the run's 1,000 events. The store monitor
-(section 8.1) gives the figures below for the whole run (``make
-bench-run-latency``, commit "Latency run: two fetches back to back on the bank
-of R - 1 at LAT_MIN").
+The ``latency`` run of the top testbench covers the bound at ``LAT_MIN`` with
+piles released into one bank by all four tubes, whose ``hi_eff`` are set eight
+apart: 16 words at one tick, 22 over two ticks, and 30 over two ticks, which
+fills every hold window as far as line rate can fill it in its span. In each
+pile the slot of R - 1, R or R + 1 of the loaded trigger is written last at its
+port, the trigger comes alone or after one, two or three earlier triggers whose
+fetches read the same banks, and each link then sends two more words at line
+rate while the pile's entries are still held. The run also holds the earlier
+cases of this section: all four filters writing each event's slots while
+earlier fetches read the same banks, and fetches for R - 2 and R back to back,
+which read the bank of R - 1 eight times in a row. No hit is lost and no hold
+window is found full. The store monitor (section 8.1) gives the figures below
+for the whole run (``make bench-run-latency``, commit "Latency case: line-rate
+words follow every pile while its entries are held, and DROP_FULL is read").
 
 +------------------------------------------------+--------------------------------+
 | Figure                                         | Value                          |
 +================================================+================================+
-| Worst write wait, port request to the SRAM     | 13 core cycles                 |
+| Worst write wait, port request to the SRAM     | 10 core cycles                 |
 +------------------------------------------------+--------------------------------+
-| Bound of the pipeline model, request to SRAM   | 22 core cycles                 |
-+------------------------------------------------+--------------------------------+
-| Runs of eight reads on one bank                | 228                            |
-+------------------------------------------------+--------------------------------+
-| Last landing in the slot before the first of   | 3 core cycles or more          |
-| eight reads                                    |                                |
-+------------------------------------------------+--------------------------------+
-| Smallest margin from a landing to a read of    | 2 core cycles (a write of R)   |
+| Smallest margin from a landing to a read of    | 18 core cycles                 |
 | its slot, any read                             |                                |
++------------------------------------------------+--------------------------------+
+| Runs of eight reads on one bank                | 273                            |
++------------------------------------------------+--------------------------------+
+| Last landing in the slot before the first of   | 20 core cycles or more         |
+| eight reads                                    |                                |
 +------------------------------------------------+--------------------------------+
 | Writes that landed after a read of their slot  | 0                              |
 +------------------------------------------------+--------------------------------+
 
-The margins are thin, and the worst wait found lies 9 cycles under the model's
-bound. No proof covers that gap, and the directed cases are evidence, not a
-bound. The gap stays open.
+``scripts/latency_depths.sh`` generates and runs the same case in a copy of
+the sources at another depth. At depths 12 and 16 no write landed after a read
+of its slot, with smallest margins of 28 and 35 core cycles. At depths 12 and 16
+the run takes fewer earlier triggers behind the full piles, because the model
+cannot tell there whether the output FIFO has room for the loaded event. With
+the guard set to 5 ticks in the RTL and the model, the case fails at depths 8,
+12 and 16: 20, 23 and 16 writes landed after a read of their slot and hits of
+the loaded events were lost.
+
+The argument above is not a proof. It takes the line-rate bound of a hold
+window, which holds for hits released on time, for hits held up by a pile, and
+it counts one run of reads against the bank. The pipeline model (section 8.2)
+bounds the wait of a single request for its grant at 19 cycles under runs of
+four reads, 22 cycles to the SRAM, and does not take a queue of words at a
+port or runs of eight reads. No proof covers the write wait, and the directed
+cases are evidence, not a bound.
 
 ``LAT_MAX`` is 1,000. The slot of the older neighbour R - 1 opened
 ``LATENCY + 1`` ticks before the trigger and reopens 1,024 ticks after it
@@ -581,8 +604,7 @@ no queued trigger waits longer.
 The reads of a fetch go to the slots of R - 1, R and R + 1, in that order, four
 words each. The newer neighbour R + 1 is therefore read no earlier than the
 bunch after the trigger's tick, as the store requires (section 8.2). A hit of
-R + 1 released in the bunch before the trigger's has at least 11 core cycles to
-reach its bank.
+R + 1 has at least 3G - 1 core cycles to reach its bank (section 4.5).
 
 
 5  Floorplan
@@ -1535,7 +1557,8 @@ counters over SPI. Its twelve runs are listed below.
 |                | ``LAT_MIN`` with all four filters writing each event's slots |
 |                | while earlier fetches read the same banks, 134 events in     |
 |                | which two fetches read the bank of R - 1 eight times in a    |
-|                | row (section 4.5)                                            |
+|                | row, and piles of 16 to 30 words into one bank from tubes    |
+|                | whose ``hi_eff`` lie eight apart (section 4.5)               |
 +----------------+--------------------------------------------------------------+
 | busy           | ``ro_busy`` held long, truncated headers, full trigger       |
 |                | queue, lost triggers and their count in the next header,     |
@@ -1612,8 +1635,8 @@ cycles, contended or not, on a read that gets no answer and on a write that
 lands after a read of its slot. It also gives the worst write wait from the
 port request to the SRAM and the smallest margin from a landing to a read of
 the same slot. The figures of the twelve runs (``make bench-sim``, commit
-"Latency run: two fetches back to back on the bank of R - 1 at LAT_MIN") are
-listed below.
+"Latency case: line-rate words follow every pile while its entries are held,
+and DROP_FULL is read") are listed below.
 
 +----------------+--------------+--------------+--------------+--------------+--------------+
 | Run            | Reads        | Contended    | Reads met by | Worst read   | Worst write  |
@@ -1630,7 +1653,7 @@ listed below.
 +----------------+--------------+--------------+--------------+--------------+--------------+
 | overflow       | 48           | 0            | 0            | 5            | 3            |
 +----------------+--------------+--------------+--------------+--------------+--------------+
-| latency        | 11,243       | 757          | 0            | 5            | 13           |
+| latency        | 13,009       | 71           | 0            | 5            | 10           |
 +----------------+--------------+--------------+--------------+--------------+--------------+
 | busy           | 612          | 0            | 0            | 5            | 6            |
 +----------------+--------------+--------------+--------------+--------------+--------------+
@@ -1645,8 +1668,8 @@ listed below.
 | spi            | 260          | 148          | 0            | 5            | 8            |
 +----------------+--------------+--------------+--------------+--------------+--------------+
 
-Every one of the 38,595 reads without contention and of the 1,142 contended
-reads took 5 core cycles. CI checks the figure of the workload run with
+Every one of the 40,361 reads without contention and of the 456 contended reads
+took 5 core cycles. CI checks the figure of the workload run with
 ``scripts/read_bound.py`` (``make read-bound-top``) and runs the latency run
 with the monitor (``make bench-run-latency``). The monitor was seen to fail
 the workload run on a copy of the RTL whose store answers a cycle late
