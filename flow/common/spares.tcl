@@ -408,8 +408,9 @@ proc spare_free_centres {points centres reach} {
 }
 
 # Called after global placement, while the regions still stand; the
-# detailed placement that follows legalises the groups. Free registers are
-# covered to four fifths of the reach, which leaves room for legalisation.
+# detailed placement that follows legalises the groups. Registers of a
+# region that its share leaves beyond four fifths of the reach, and free
+# registers, get groups of their own, which leaves room for legalisation.
 proc insert_spares {count reach} {
   global spare_prefix
   spare_rows
@@ -444,14 +445,47 @@ proc insert_spares {count reach} {
         lappend centres $centre
       }
     }
-    set added [spare_free_centres $free $centres [expr {0.8 * $reach * $dbu}]]
-    if {[llength $added] <= $extra} {
+    set limit [expr {0.8 * $reach * $dbu}]
+    set added_plan {}
+    if {[llength [$block getRegions]] > 0} {
+      foreach area $areas {
+        lassign $area area_name boxes points
+        foreach centre [spare_free_centres $points $centres $limit] {
+          lappend added_plan [list $area_name $boxes $centre]
+          lappend centres $centre
+        }
+      }
+    }
+    set added [spare_free_centres $free $centres $limit]
+    foreach centre $added {
+      lappend added_plan [list free $core_box $centre]
+    }
+    if {[llength $added_plan] <= $extra} {
       break
     }
-    set extra [llength $added]
+    set extra [llength $added_plan]
   }
-  foreach centre $added {
-    lappend plan [list free $core_box $centre]
+  lappend plan {*}$added_plan
+
+  # Groups that the far registers leave over go to the registers farthest
+  # from every group
+  set all_areas $areas
+  lappend all_areas [list free $core_box $free 0.0]
+  while {[llength $plan] < $count} {
+    set best ""
+    set best_distance -1
+    foreach area $all_areas {
+      lassign $area area_name boxes points
+      foreach point $points {
+        set distance [lindex [spare_nearest $point $centres] 1]
+        if {$distance > $best_distance} {
+          set best [list $area_name $boxes $point]
+          set best_distance $distance
+        }
+      }
+    }
+    lappend plan $best
+    lappend centres [lindex $best 2]
   }
   if {[llength $plan] != $count} {
     error "spares: [llength $plan] groups planned, $count wanted"
@@ -473,7 +507,7 @@ proc insert_spares {count reach} {
   }
   set ::spare_blocked {}
   global_connect
-  puts "spares: $number groups, [llength $added] of them for registers of no region"
+  puts "spares: $number groups, [expr {[llength $added_plan] - [llength $added]}] of them for far registers of a region and [llength $added] for registers of no region"
 }
 
 # ---------------------------------------------------------------------------
