@@ -1023,6 +1023,22 @@ def case_latency(depth):
             for before in befores:
                 pile_event(case, cycle, piles, relation, before)
                 cycle += 90
+
+    # Reads of full slots while writes of other slots of their banks wait
+    # beside them: tube 1's hi_eff lies three below tube 0's, so at LAT_MIN
+    # its releases at the trigger's tick and the two after it go to the banks
+    # of R - 1, R and R + 1 as the fetch reads them
+    case.spi_free = max(case.spi_free, cycle + 20)
+    case.write(model.LATENCY, 1000)
+    for tube, (low, high) in enumerate(contention_windows(depth)):
+        case.write(model.WIN_HI + tube, high)
+        case.write(model.WIN_LO + tube, low)
+    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
+    case.read(model.LATENCY)
+    cycle = effect + 60
+    for shift in range(-3, 4):
+        contention_event(case, cycle, shift)
+        cycle += 90
     case.spi_free = max(case.spi_free, cycle + 20)
     for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "DROP_FULL", "TRIGGERS"):
         case.read_counter(name)
@@ -1061,6 +1077,58 @@ def pile_shapes(depth):
     return shapes
 
 
+def place_words(case, tube, bunch_ticks, low, high):
+    """One word of the tube's two links for each bunch tick, each as early
+    as its link allows with its age at the last nibble within WIN_LO - 1 to
+    hi_eff - 3."""
+    links = [2 * tube, 2 * tube + 1]
+    for index, bunch_tick in enumerate(bunch_ticks):
+        first = bunch_tick + max(low - 1, 0)
+        last = bunch_tick + high - 3
+        placed = False
+        for end in range(first, last + 1):
+            link = min(links, key=lambda item: case.link_free[item])
+            if end - 7 >= case.link_free[link]:
+                bunch = case.bunch_at(bunch_tick)
+                word = model.link_word(4 * tube + index, bunch, (11 + 29 * index + 7 * tube) % 256,
+                                       20 + 13 * tube + index)
+                case.word(end - 7, link, word)
+                placed = True
+                break
+        if not placed:
+            raise CaseError("%s: no link free for tube %d, bunch at tick %d"
+                            % (case.name, tube, bunch_tick))
+
+
+def contention_windows(depth):
+    """Windows (WIN_LO, WIN_HI) of the reads under waiting writes: at
+    LAT_MIN tube 1 releases into the bank of R - 1 at the trigger's tick, so
+    its hi_eff is that of tube 0 less one less than the guard, modulo 8."""
+    offset = (model.latency_guard(depth) - 1) % 8
+    high = 36 - (8 - offset if offset else 8)
+    return ((10, 36), (high - 26, high), (0, 16), (0, 16))
+
+
+def contention_event(case, trigger, shift):
+    """Four hits in each of the slots of R - 1, R and R + 1, stored well
+    before the trigger at 'trigger', and eight words of tube 1 released at
+    the trigger's tick and the two after it, moved by 'shift' ticks, into
+    the banks of those slots."""
+    registers = case.shadow.registers
+    windows = [(registers[model.WIN_LO + tube], registers.hi_eff(tube)) for tube in range(4)]
+    requested_tick = trigger - case.latency
+    older, own, newer = requested_tick - 1, requested_tick, requested_tick + 1
+    stored = {0: [older, older, own, own, newer, newer], 2: [older, older, newer], 3: [own, own, newer]}
+    for tube, bunch_ticks in stored.items():
+        place_words(case, tube, bunch_ticks, *windows[tube])
+    high = windows[1][1]
+    waiting = []
+    for tick, count in enumerate((3, 3, 2)):
+        waiting += [trigger + tick + shift - high - 2] * count
+    place_words(case, 1, waiting, *windows[1])
+    case.trig(trigger)
+
+
 def pile_event(case, trigger, piles, relation, before):
     """Words piled into one bank: tube t releases piles[t][k] words k ticks
     before the pile's tick, each tick into one bank. The pile of tube 0,
@@ -1072,33 +1140,16 @@ def pile_event(case, trigger, piles, relation, before):
     windows = [(registers[model.WIN_LO + tube], registers.hi_eff(tube)) for tube in range(4)]
     requested_tick = trigger - case.latency
     pile_tick = requested_tick + relation + windows[0][1] + 2
-    words = []
     for tube, counts in enumerate(piles):
         low, high = windows[tube]
         bunches = []
         for tick in reversed(range(len(counts))):
             bunches += [pile_tick - tick - high - 2] * counts[tick]
-        links = [2 * tube, 2 * tube + 1]
-        for index, bunch_tick in enumerate(bunches):
-            first = bunch_tick + max(low - 1, 0)
-            last = bunch_tick + high - 3
-            placed = False
-            for end in range(first, last + 1):
-                link = min(links, key=lambda item: case.link_free[item])
-                if end - 7 >= case.link_free[link]:
-                    bunch = case.bunch_at(bunch_tick)
-                    word = model.link_word(4 * tube + index, bunch, (11 + 29 * index + 7 * tube) % 256,
-                                           20 + 13 * tube + index)
-                    case.word(end - 7, link, word)
-                    placed = True
-                    break
-            if not placed:
-                raise CaseError("%s: no link free for tube %d, bunch at tick %d"
-                                % (case.name, tube, bunch_tick))
+        place_words(case, tube, bunches, low, high)
 
         # Each link's next two words as early as line rate allows, while the
         # pile still holds its entries
-        for link in links:
+        for link in (2 * tube, 2 * tube + 1):
             for turn in range(2):
                 start = case.link_free[link]
                 bunch_tick = start + 7 - (max(low - 1, 0) + high - 3) // 2
