@@ -1036,9 +1036,12 @@ def case_latency(depth):
     effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
     case.read(model.LATENCY)
     cycle = effect + 60
-    for shift in range(-3, 4):
-        contention_event(case, cycle, shift)
-        cycle += 90
+
+    # 91 ticks apart, eight events take the slot of R - 1 through every bank,
+    # once for each shift of tube 1's release
+    for index in range(24):
+        contention_event(case, cycle, index // 8 - 1)
+        cycle += 91
     case.spi_free = max(case.spi_free, cycle + 20)
     for name in ("HITS_IN", "HITS_STORED", "DROP_WINDOW", "DROP_OVERFLOW", "DROP_FULL", "TRIGGERS"):
         case.read_counter(name)
