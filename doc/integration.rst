@@ -17,9 +17,7 @@ Both levels are handed to chip integration as the views of section 1.1.
 ``make handoff`` writes them into ``build/handoff/rcc_top/`` and
 ``build/handoff/walk_pipe/`` from the signed-off layouts, with a
 ``SHA256SUMS`` file in each folder, and ``make handoff-check`` reads every view
-back. The views of metal revision 0x02 (section 1.6) are written and read back
-in the same way, in ``build/handoff/rev02/rcc_top/`` and
-``build/handoff/rev02/walk_pipe/``. The hand-off stops when the GDS, or the layout behind the SPEF, differs
+back. The hand-off stops when the GDS, or the layout behind the SPEF, differs
 from the file that the level's sign-off run read. It also stops when that run
 has left no extraction. The chip is not signed off (section 6).
 
@@ -258,17 +256,18 @@ the same way on run m7's build, those differ from flat timing by -0.019 to +0.06
 0.062 ns better than flat for setup out of ``u_pipe1`` (``cal_rdata[0]``) and
 0.013 ns better for hold out of it (``hit1_valid``), so they fail the check.
 
-1.6  Metal revision 0x02
-------------------------
+1.6  Releases
+-------------
 
-Revision 0x02 changes ``STATUS.rejected`` and ``VERSION`` (Emerson-RCC
-Interface, section 10.2) in the metal layers alone. Its GDS has release 1.1's
-cells, fill cells and Activ and GatPoly fill, and differs in the wiring of
-Metal2 to Metal5, its vias and the metal fill. Its views are the same kinds as
-release 1.1's, made by the same steps from the revision's layout and its own
-sign-off extraction. Its walk_pipe views are release 1.1's, since the
-partition is not changed. The host tells the revisions apart by ``VERSION``,
-0x0801 or 0x0802.
+Release 1.3 is a new layout of every layer. Its function is that of release
+1.2, metal revision 0x02 of release 1.1, with ``LAT_MIN`` raised from the
+largest ``hi_eff`` plus 5 to plus 14 (Emerson-RCC Interface, section 10.2).
+Its walk_pipe is unchanged, and its top's views replace release 1.2's. Both
+releases read ``VERSION`` 0x0802. A host that must tell them apart writes
+``LATENCY`` at the largest ``hi_eff`` plus 5, reads ``STATUS.rejected``, which
+release 1.3 sets and release 1.2 leaves clear, and then writes its own
+``LATENCY`` again. Chips of release 1.1 read 0x0801. Releases 1.1 and 1.2 build
+from their own commits, 8bfc2bd and e9d2cf1, with ``make signoff``.
 
 2  Supplies and pads
 ====================
@@ -394,18 +393,14 @@ sg13g2_tiehi cells that tie every input. The outputs are open. A fix takes a
 cell's inputs off its tie net and connects its output. The flip-flops' clock is
 tied low, so a fix that uses one also hangs it on a clock tree.
 
-The groups of run m9's placement, which run m11 rebuilt unchanged, are listed
-below with the centre of each group's cells. The flow's own lists of that run
-are kept in ``runs/rcc_top_m9_spares.txt`` and ``runs/walk_pipe_m9_spares.txt``,
-and run m11 wrote the same lists. The top's groups are in chip coordinates, and the
-partition's in its own, with both copies also in chip coordinates. The flow
-writes the list of each new placement to ``build/rcc_top/spares.txt`` and
-``build/walk_pipe/spares.txt``, and that list is the one to use for a fix.
-Metal revision 0x02 uses the top's groups spare_15 and spare_19, and one
-of spare_15's buffers (Emerson-RCC Specification, section 5.7). The list beside its layout,
-``build/rcc_top_eco1/spares.txt``, marks each group complete or used and
-names the cells that the revision took, and a later fix on that revision
-takes complete groups only.
+The groups of run m22's placement are listed below with the centre of each
+group's cells, as ``scripts/spares_table.py`` prints them from that run's
+lists, which are kept in ``runs/rcc_top_m22_spares.txt`` and
+``runs/walk_pipe_m22_spares.txt``. The top's groups are in chip coordinates,
+and the partition's in its own, with both copies also in chip coordinates.
+The flow writes the list of each new placement to ``build/rcc_top/spares.txt``
+and ``build/walk_pipe/spares.txt``, and that list is the one to use for a fix.
+No group of release 1.3 is used.
 
 +--------------+---------------------------------+------------------+-------+
 | Group        | Level and region                | Centre x, y (µm) | Cells |
@@ -414,111 +409,125 @@ takes complete groups only.
 +--------------+---------------------------------+------------------+-------+
 | ``spare_02`` | walk_pipe                       | 605.6, 250.4     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_01`` | rcc_top, inside                 | 1,415.5, 1,718.5 | 15    |
+| ``spare_01`` | rcc_top, inside                 | 1,342.7, 1,625.8 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_02`` | rcc_top, inside                 | 1,695.8, 1,341.8 | 15    |
+| ``spare_02`` | rcc_top, inside                 | 1,674.9, 1,295.4 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_03`` | rcc_top, inside                 | 1,721.0, 1,930.2 | 15    |
+| ``spare_03`` | rcc_top, inside                 | 1,047.0, 1,296.4 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_04`` | rcc_top, inside                 | 1,017.4, 1,347.3 | 15    |
+| ``spare_04`` | rcc_top, inside                 | 1,720.8, 1,913.3 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_05`` | rcc_top, inside                 | 1,030.0, 1,945.3 | 15    |
+| ``spare_05`` | rcc_top, inside                 | 996.0, 1,911.5   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_06`` | rcc_top, inside                 | 1,684.8, 1,638.6 | 15    |
+| ``spare_06`` | rcc_top, inside                 | 1,505.6, 1,996.0 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_07`` | rcc_top, inside                 | 1,253.4, 1,294.2 | 15    |
+| ``spare_07`` | rcc_top, inside                 | 1,312.6, 1,258.1 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_08`` | rcc_top, inside                 | 1,283.8, 1,988.4 | 15    |
+| ``spare_08`` | rcc_top, inside                 | 1,718.7, 1,604.1 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_09`` | rcc_top, inside                 | 999.8, 1,661.8   | 15    |
+| ``spare_09`` | rcc_top, inside                 | 1,010.7, 1,531.0 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_10`` | rcc_top, inside                 | 1,521.9, 1,932.7 | 15    |
+| ``spare_10`` | rcc_top, inside                 | 1,544.0, 1,739.2 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_11`` | rcc_top, inside                 | 1,456.0, 1,499.8 | 15    |
+| ``spare_11`` | rcc_top, inside                 | 1,521.9, 1,451.4 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_12`` | rcc_top, inside                 | 1,188.5, 1,510.1 | 15    |
+| ``spare_12`` | rcc_top, inside                 | 1,235.2, 1,458.7 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_13`` | rcc_top, inside                 | 1,188.7, 1,752.5 | 15    |
+| ``spare_13`` | rcc_top, inside                 | 1,092.9, 1,726.3 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_14`` | rcc_top, inside                 | 1,508.7, 1,282.8 | 15    |
+| ``spare_14`` | rcc_top, inside                 | 1,337.0, 1,875.0 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_15`` | rcc_top, north-west             | 559.8, 2,008.3   | 15    |
+| ``spare_15`` | rcc_top, inside                 | 1,184.6, 1,996.5 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_16`` | rcc_top, north-west             | 630.8, 1,781.0   | 15    |
+| ``spare_16`` | rcc_top, north-west             | 534.9, 2,010.8   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_17`` | rcc_top, north-west             | 532.7, 2,202.6   | 15    |
+| ``spare_17`` | rcc_top, north-west             | 538.4, 2,202.1   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_18`` | rcc_top, north-west             | 465.2, 1,786.3   | 15    |
+| ``spare_18`` | rcc_top, north-west             | 488.7, 1,755.6   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_19`` | rcc_top, link1                  | 447.7, 1,556.7   | 15    |
+| ``spare_19`` | rcc_top, north-west             | 642.9, 1,808.2   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_20`` | rcc_top, link2                  | 443.4, 1,317.6   | 15    |
+| ``spare_20`` | rcc_top, link1                  | 447.3, 1,549.7   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_21`` | rcc_top, link3                  | 442.6, 1,031.8   | 15    |
+| ``spare_21`` | rcc_top, link2                  | 442.6, 1,312.3   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_22`` | rcc_top, link3                  | 446.9, 1,128.1   | 15    |
+| ``spare_22`` | rcc_top, link3                  | 443.6, 1,026.0   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_23`` | rcc_top, link4                  | 442.5, 840.5     | 15    |
+| ``spare_23`` | rcc_top, link3                  | 445.1, 1,123.3   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_24`` | rcc_top, link5                  | 713.4, 415.9     | 15    |
+| ``spare_24`` | rcc_top, link4                  | 441.8, 848.1     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_25`` | rcc_top, link5                  | 506.4, 413.1     | 15    |
+| ``spare_25`` | rcc_top, link5                  | 506.2, 412.9     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_26`` | rcc_top, link6                  | 1,260.9, 413.7   | 15    |
+| ``spare_26`` | rcc_top, link5                  | 710.1, 415.4     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_27`` | rcc_top, link6                  | 1,048.7, 410.9   | 15    |
+| ``spare_27`` | rcc_top, link6                  | 1,149.4, 412.1   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_28`` | rcc_top, link7                  | 1,640.7, 413.4   | 15    |
+| ``spare_28`` | rcc_top, link7                  | 1,729.0, 412.4   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_29`` | rcc_top, link8                  | 2,110.4, 413.4   | 15    |
+| ``spare_29`` | rcc_top, link7                  | 1,517.6, 422.0   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_30`` | rcc_top, east                   | 2,183.2, 1,579.4 | 15    |
+| ``spare_30`` | rcc_top, link8                  | 2,124.5, 410.1   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_31`` | rcc_top, east                   | 2,215.9, 2,209.7 | 15    |
+| ``spare_31`` | rcc_top, east                   | 2,218.6, 1,525.2 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_32`` | rcc_top, east                   | 2,215.3, 892.5   | 15    |
+| ``spare_32`` | rcc_top, east                   | 2,193.6, 2,186.5 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_33`` | rcc_top, east                   | 2,214.2, 1,806.2 | 15    |
+| ``spare_33`` | rcc_top, east                   | 2,199.8, 886.9   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_34`` | rcc_top, east                   | 2,222.8, 1,322.6 | 15    |
+| ``spare_34`` | rcc_top, east                   | 2,216.7, 1,958.2 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_35`` | rcc_top, east                   | 2,202.4, 1,108.4 | 15    |
+| ``spare_35`` | rcc_top, east                   | 2,204.5, 1,087.5 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_36`` | rcc_top, east                   | 2,200.4, 2,013.1 | 15    |
+| ``spare_36`` | rcc_top, east                   | 2,206.4, 1,743.5 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_37`` | rcc_top, filters west           | 712.9, 874.3     | 15    |
+| ``spare_37`` | rcc_top, east                   | 2,196.0, 1,275.5 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_38`` | rcc_top, filters west           | 610.8, 1,459.7   | 15    |
+| ``spare_38`` | rcc_top, filters west           | 698.3, 878.4     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_39`` | rcc_top, filters west           | 1,243.0, 889.9   | 15    |
+| ``spare_39`` | rcc_top, filters west           | 605.3, 1,464.8   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_40`` | rcc_top, filters west           | 595.7, 1,134.9   | 15    |
+| ``spare_40`` | rcc_top, filters west           | 1,198.6, 880.6   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_41`` | rcc_top, filters west           | 1,087.0, 845.8   | 15    |
+| ``spare_41`` | rcc_top, filters west           | 604.6, 1,153.8   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_42`` | rcc_top, filters west           | 911.6, 875.1     | 15    |
+| ``spare_42`` | rcc_top, filters west           | 1,137.4, 967.8   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_43`` | rcc_top, filters east           | 1,918.2, 857.2   | 15    |
+| ``spare_43`` | rcc_top, filters west           | 977.4, 856.2     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_44`` | rcc_top, filters east           | 2,047.3, 2,145.7 | 15    |
+| ``spare_44`` | rcc_top, filters east           | 1,731.4, 860.5   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_45`` | rcc_top, filters east           | 2,052.9, 1,487.2 | 15    |
+| ``spare_45`` | rcc_top, filters east           | 2,044.5, 2,114.7 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_46`` | rcc_top, filters east           | 1,533.2, 860.5   | 15    |
+| ``spare_46`` | rcc_top, filters east           | 2,057.4, 1,736.7 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_47`` | rcc_top, filters east           | 2,052.1, 1,183.5 | 15    |
+| ``spare_47`` | rcc_top, filters east           | 1,474.6, 863.5   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_48`` | rcc_top, filters east           | 2,050.9, 1,791.6 | 15    |
+| ``spare_48`` | rcc_top, filters east           | 2,052.5, 1,317.8 | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_49`` | rcc_top, no region              | 1,776.9, 2,299.6 | 15    |
+| ``spare_49`` | rcc_top, filters east           | 1,990.0, 885.1   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_50`` | rcc_top, no region              | 1,156.2, 2,287.5 | 15    |
+| ``spare_50`` | rcc_top, link6                  | 935.5, 414.7     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_51`` | rcc_top, no region              | 2,231.5, 626.4   | 15    |
+| ``spare_51`` | rcc_top, link8                  | 2,324.3, 417.7   | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_52`` | rcc_top, no region              | 708.8, 2,306.7   | 15    |
+| ``spare_52`` | rcc_top, filters west           | 914.4, 969.3     | 15    |
 +--------------+---------------------------------+------------------+-------+
-| ``spare_53`` | rcc_top, no region              | 436.5, 641.5     | 15    |
+| ``spare_53`` | rcc_top, filters east           | 2,034.9, 2,331.4 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_54`` | rcc_top, no region              | 1,799.0, 2,292.3 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_55`` | rcc_top, no region              | 2,235.2, 669.7   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_56`` | rcc_top, no region              | 1,253.1, 2,287.8 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_57`` | rcc_top, no region              | 708.8, 2,306.2   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_58`` | rcc_top, no region              | 1,362.2, 517.2   | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_59`` | rcc_top, no region              | 1,740.8, 2,295.6 | 15    |
++--------------+---------------------------------+------------------+-------+
+| ``spare_60`` | rcc_top, no region              | 2,237.0, 655.8   | 15    |
 +--------------+---------------------------------+------------------+-------+
 | ``spare_01`` | walk_pipe in ``u_core.u_pipe0`` | 719.4, 695.4     | 15    |
 +--------------+---------------------------------+------------------+-------+
@@ -532,26 +541,20 @@ takes complete groups only.
 6  Open items
 =============
 
-The chip is not signed off. In run m11, ``make signoff`` on commit 8bfc2bd,
-the partition passed every check of the sign-off command (SIGNOFF PASS), as
-did its release run r6, and the top passed every check but the layer rule of
-the routing check (SIGNOFF OPEN). That rule counts the ports' shapes on the
-bond pads, which the pad ring needs on TopMetal2, as nets above Metal5, and is
+The chip is not signed off. In run m22, ``make signoff`` on commit 855fe44
+(release 1.3), the partition passed every check of the sign-off command
+(SIGNOFF PASS), and the top passed every check but the layer rule of the
+routing check (SIGNOFF OPEN). That rule counts the ports' shapes on the bond
+pads, which the pad ring needs on TopMetal2, as nets above Metal5, and is
 listed as a fault of the check; the project's own check of the routed wiring
 passes in its place. One of the project's checks stays open:
 
-- The clock tree targets: ``clk_core`` skew 0.425 ns against 0.36 ns and
-  insertion 2.245 ns against 2.00 ns at the slow corner, with the ``clk_bx``
-  insertion (2.219 ns at the slow corner) and the shift insertion also over
-  at every corner (Emerson-RCC Specification, section 6.5). Hold is met in sign-off at every
-  corner with the delay cells of hold repair.
+- The clock tree targets: ``clk_core`` skew 0.360 ns and insertion 2.003 ns
+  at the slow corner, a few picoseconds over 0.36 and 2.00 ns, and skew
+  0.164 ns against 0.13 ns at the fast corner, with the ``clk_bx`` insertion
+  (2.256 ns at the slow corner) and the shift insertion also over at every
+  corner (Emerson-RCC Specification, section 6.5). Hold is met in sign-off at
+  every corner with the delay cells of hold repair.
 
-No proof covers the gap between the worst write wait found at the lowest
-latency and the store model's bound (Emerson-RCC Specification, section 4.5).
-
-Metal revision 0x02 (section 1.6) is release 1.2. It keeps release 1.1's
-layer rule item and clock trees, and its sign-off ended with only the listed
-layer rule open. The extracted load of one clock trunk net near the changed
-wiring moves the ``clk_core`` insertion at the slow corner from 2.245 to
-2.267 ns, and the worst functional setup path is now a register read
-(+0.086 ns at the slow corner).
+The guard of ``LAT_MIN`` rests on an argument and directed cases, not on a
+proof of the write wait (Emerson-RCC Specification, section 4.5).

@@ -2,7 +2,9 @@
 # eco.mk : patched source copy of metal revision 0x02
 # ============================================================================
 # The released rtl/, tb/, model/ and tests/cases/top stay as they are: each
-# change of the revision is a patch in eco/, applied to the copy.
+# change of the revision is a patch in eco/, applied to the copy. The
+# revision builds at commit e9d2cf1. Release 1.3 holds its change in the RTL,
+# and no later build includes this file.
 ECO_DIR       = $(BUILD)/eco1
 ECO_SRC       = $(ECO_DIR)/src
 ECO_PATCHES   = eco/spi_regs.patch eco/model.patch eco/testbench.patch eco/unit.patch

@@ -4,6 +4,7 @@
 # The revision starts from release 1.1's routed top after its timing ECO
 # stage and changes only the wiring: spare gates take the changed cones, and
 # the touched nets are routed again. Fill, GDS and the checks are the base's.
+# It builds at commit e9d2cf1; no later build includes this file.
 
 .PHONY: eco-rcc_top_eco1 final-rcc_top_eco1 gds-rcc_top_eco1 signoff-rcc_top_eco1
 .PHONY: eco1-view eco1-checks check-spares-eco1 picture-rcc_top_eco1 handoff-rev02 handoff-check-rev02
