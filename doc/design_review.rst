@@ -15,7 +15,7 @@ Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the top testbench are named by their
 run name (for example the ``busy`` run), and every run named here exists and
 passes on the RTL and on the synthesized and routed netlists of the top (run
-m11, the closing run of release 1.1, Emerson-RCC Specification, section 8.1). A
+m22, the closing run of release 1.3, Emerson-RCC Specification, section 8.1). A
 test marked open does not exist yet or has not run.
 
 

@@ -863,24 +863,27 @@ input, so a fix that uses one leaves the scan chains as they are.
 
 The spares take about 1% of each level's placed cell area, counted without
 them. The number of groups is that share divided by the group's area, rounded
-up, and is set in each level's layout settings. The figures below are those
-of run m11, whose placement is run m9's, with the farthest register measured
-on the finished layout.
+up, and is set in each level's layout settings. The top takes seven more, 60
+in all, because with 53 the far registers of its regions could not all be
+served (below). The placed figures below are the floorplan check's in CI run
+ci22, whose placement run m22 repeats byte for byte, and the farthest register
+is measured on run m22's finished layout.
 
 +-------------------------------------+--------------------+--------------------+
 | Item                                | rcc_top            | walk_pipe          |
 +=====================================+====================+====================+
-| Placed cell area without spares     | 1,221,909 µm²      | 43,564 µm²         |
+| Placed cell area without spares     | 1,226,328 µm²      | 43,564 µm²         |
 +-------------------------------------+--------------------+--------------------+
-| 1% of it                            | 12,219 µm²         | 436 µm²            |
+| 1% of it                            | 12,263 µm²         | 436 µm²            |
 +-------------------------------------+--------------------+--------------------+
-| Groups (1% / 234.06 µm², rounded    | 53 (52.2)          | 2 (1.86)           |
+| Groups (1% / 234.06 µm², rounded    | 53 (52.4), 60 set  | 2 (1.86)           |
 | up)                                 |                    |                    |
 +-------------------------------------+--------------------+--------------------+
-| Spare cells and area                | 795, 12,405 µm²    | 30, 468 µm²        |
-|                                     | (1.02%)            | (1.07%)            |
+| Spare cells and area, placed        | 900, 14,043 µm²    | 30, 468 µm²        |
+|                                     | (1.15%)            | (1.07%)            |
 +-------------------------------------+--------------------+--------------------+
-| Farthest register from a group      | 229.4 µm           | 196.7 µm           |
+| Farthest register from a group,     | 202.3 µm           | 196.7 µm           |
+| finished layout                     |                    |                    |
 +-------------------------------------+--------------------+--------------------+
 
 No register of a level may stand more than 250 µm from the centre of one of
@@ -893,12 +896,20 @@ placement region (section 5.4) gets one group, and the rest are shared among
 the regions by their cell area. Within a region, the group centres are spread
 over its registers (each new centre on the register farthest from those
 chosen), and each is then moved to the mean of the registers nearest to it.
-Registers of no region, such as the reset synchronizers and the scan lockup
-latches, that stand more than 200 µm from every centre get groups of their own,
-taken out of the same count. In runs m9 and m11 five groups serve them, and the
-regions hold the other 48 (inside 14, east 7, each filter region 6, north-west
-4, link regions 1 or 2). walk_pipe has no regions, so its two groups are
-spread over all its registers. Each group is set on the nearest rows that are
+A share set by cell area can leave registers of a spread-out region far from
+every centre. Registers of a region that stand more than 200 µm from every
+centre therefore get groups of their own inside the region, and registers of
+no region, such as the reset synchronizers and the scan lockup latches, that
+stand as far get groups of their own anywhere. These groups are taken out of
+the same count, the shares shrink by as many, and the plan is made again until
+the number of such groups no longer grows. Groups left over then go to the
+registers farthest from every group. With 53 groups the far registers grew
+from 9 to 40 over five plans and no plan was found (trial sp1), and with 60
+the plan settles in four. In run m22 four groups serve far registers of a
+region and seven registers of no region (two of them left over), and the
+regions hold the rest (inside 15, east and each filter region 7, north-west 4,
+link regions 1 or 2). walk_pipe has no regions, so its two groups are spread
+over all its registers. Each group is set on the nearest rows that are
 free of macros, halos and placement blockages, and detailed placement then
 legalizes it with the other cells.
 
@@ -971,106 +982,13 @@ the top through global routing, each as the floorplan check counts them.
 5.7  Metal revision 0x02
 ------------------------
 
-Revision 0x02 changes the register rule of ``STATUS.rejected`` and the revision
-in ``VERSION`` (Emerson-RCC Interface, section 10.2) in the metal layers alone,
-on release 1.1's base layers. The RTL, model and testbenches of release 1.1 stay
-as they are. The revision's changes to them are patches that the build applies
-to a copy, and the layout change is a script on release 1.1's routed top, taken
-after its timing ECO stage. walk_pipe is not changed.
-
-Three registers of the register block take a new next state. The table below
-gives each in terms of signals that release 1.1's netlist already computes. W is
-a write in its execute step, R a read in its execute step, L an address whose
-bits 14:7 are all zero, and D the register's next state in release 1.1.
-
-+-------------------+-----------------------------------+-----------------------------------------+
-| Register          | Release 1.1                       | Revision 0x02                           |
-+===================+===================================+=========================================+
-| ``rejected``      | W ? not ``write_accept`` :        | (D or (W and ``rejected``)) and not     |
-|                   | ``rejected``                      | (R and L and address 0x003)             |
-+-------------------+-----------------------------------+-----------------------------------------+
-| ``read_data[0]``  | read data, 1 for ``VERSION``      | D and not (R and L and address 0x001)   |
-+-------------------+-----------------------------------+-----------------------------------------+
-| ``read_data[1]``  | read data, 0 for ``VERSION``      | D or (R and L and address 0x001)        |
-+-------------------+-----------------------------------+-----------------------------------------+
-
-Each new next state takes the old one as an input, so every gate of the old
-cones keeps a load and none is freed. The decodes are built from nets of release
-1.1 that compute a part of them. ``make eco-nets`` finds them: it simulates
-the combinational logic of release 1.1's netlist for random register values
-and matches each net's response to the parts of the decodes. The old next
-states are the nets on the registers' D pins. A match found by simulation is
-a candidate only, and the equivalence checks of the revision's sign-off prove
-the result against the patched RTL.
-
-+---------------+------------------------------------------+
-| Net           | Function in release 1.1                  |
-+===============+==========================================+
-| ``_029432_``  | W                                        |
-+---------------+------------------------------------------+
-| ``_031063_``  | R                                        |
-+---------------+------------------------------------------+
-| ``_031072_``  | not L                                    |
-+---------------+------------------------------------------+
-| ``_040150_``  | address bits 6:0 equal 3                 |
-+---------------+------------------------------------------+
-| ``_040175_``  | address bits 2:0 equal 1                 |
-+---------------+------------------------------------------+
-| ``_031081_``  | address bits 6:3 all zero                |
-+---------------+------------------------------------------+
-| ``_042445_``  | D of ``rejected``                        |
-+---------------+------------------------------------------+
-| ``_040214_``  | D of ``read_data[0]``                    |
-+---------------+------------------------------------------+
-| ``_040270_``  | D of ``read_data[1]``                    |
-+---------------+------------------------------------------+
-
-Each of the two changes takes exactly one spare group's gates: two NAND2, two
-NOR2, two inverters and the multiplexer. The multiplexer's second data input
-stays on the group's low tie, so it passes 0 while its select is high. The
-read data's group also gives one buffer to the decode of the high address
-bits (below). The other buffers and the flip-flops of both groups stay tied. A used group no longer counts
-as complete, and every register must still lie within 250 µm of a complete
-group (section 5.6). Each change therefore takes the free group nearest the
-mean of its registers that keeps that reach, and the read data, whose next
-state comes through the deeper logic, chooses first. The read data take
-spare_15, 110.3 µm from their registers. For ``rejected`` the two nearer
-groups would each leave a register beyond reach (spare_16 would leave
-``bunch_now[6]`` 286.6 µm and spare_18 ``frame_address[1]`` 275.5 µm from a
-complete group), so it takes spare_19, 302.0 µm away. The 51 complete
-groups leave every register within 236.0 µm of one. Both changes need the
-decode of the high address bits (``_031072_``), which a NAND3 of the
-smallest size drives. Wired straight to both groups, as in runs m15 to m17,
-its load rose to 0.149 pF (0.191 pF once the router kept every other net in
-place), and the read paths from ``access_address[7]`` fell to +0.215 ns, and
-then to -0.404 ns with eight spare inputs over the slew limit (run r12). The
-read data's group, about 110 µm from the driver, therefore buffers the decode
-(``eco1_high_address``, a spare ``buf_4``) for the farther group. The
-decode's own load falls to 0.093 pF, below release 1.1's, and the farther
-group's input hangs on the buffer's net (0.127 pF), which meets its slew
-limit (trial run v7).
-
-The count of rerouted nets follows from the patches. Each gate output is a new
-net (15, the buffer's included). Ten nets of release 1.1 gain or lose a pin,
-the nine in the table above and ``rejected``. Both groups' low ties lose the
-inverter and multiplexer inputs, and the read data's low tie also the
-buffer's input, and both high ties lose all eight NAND2 and NOR2 inputs. A
-high tie then drives nothing, and its net keeps the tie alone and loses its
-wiring, so that the cell stays in the netlist. That makes 29 nets, the bound
-on ``nets_rerouted`` in the revision's sign-off configuration. No cell is added, removed, moved or resized.
-
-The layout step reconnects the gates, destroys the wiring of the touched nets
-only, and routes them again by incremental global and detailed routing on
-Metal2 to Metal5. Every other net's wiring is held fixed while the detailed
-router runs, so that it routes the touched nets round their neighbours
-instead of moving a neighbour to clear a short. Release run r11, on a layout
-made before this rule, found four neighbours moved that way (32 nets
-rerouted). No diode can be added in a metal-only change, so the step
-stops on any antenna violation. The base's final stage (fill cells and the
-router's checks), stream-out, seal ring and density fill then follow
-unchanged. The filler cells land where they stood in release 1.1, since no
-cell moved. A comparison of the two GDS files checks that every layer below
-Metal1, and the contacts, are equal, the Activ and GatPoly fill included.
+Release 1.2 made the register rule of ``STATUS.rejected`` and the revision in
+``VERSION`` (Emerson-RCC Interface, section 10.2) as metal revision 0x02 of
+release 1.1, in the metal layers alone with two spare groups. Its patches,
+layout script and sign-off configuration (``eco/``, ``flow/top_eco1.mk``,
+``tools/eco1.mk``, ``signoff/rcc_top_eco1.toml``) run at commit e9d2cf1, whose
+specification gives the method in this section. Release 1.3 holds the rule in
+its RTL and is laid out afresh, so none of its spare groups is used.
 
 
 6  Clock trees and resets
@@ -1463,6 +1381,35 @@ corner, and the shift tree now ends near where ``clk_core`` ends.
 +-------+---------+------------------------+------------------------+------------------------+
 | shift | fast    | 0.545 ns, 1.051 ns,    |                        |                        |
 |       |         | over                   |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+
+The trees of run m22, release 1.3's new layout with the same flow, are given
+below. The ``clk_core`` tree lands at its slow-corner targets (skew 0.360 ns,
+insertion 2.003 ns, each a few picoseconds over) and meets the typical ones,
+while its fast skew and the insertion of ``clk_bx`` and of shift mode stay
+over.
+
++-------+---------+------------------------+------------------------+------------------------+
+| Mode  | Corner  | clk_core skew,         | clk_bx skew,           | spi_sclk skew,         |
+|       |         | insertion              | insertion              | insertion              |
++=======+=========+========================+========================+========================+
+| func  | slow    | 0.360 ns, 2.003 ns,    | 0.675 ns, 2.256 ns,    | 0.005 ns, 1.241 ns     |
+|       |         | over                   | insertion over         |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | typical | 0.209 ns, 1.265 ns     | 0.449 ns, 1.478 ns,    | 0.009 ns, 0.777 ns     |
+|       |         |                        | insertion over         |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| func  | fast    | 0.164 ns, 0.873 ns,    | 0.316 ns, 1.025 ns,    | 0.012 ns, 0.507 ns     |
+|       |         | skew over              | insertion over         |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | slow    | 1.120 ns, 2.285 ns,    |                        |                        |
+|       |         | insertion over         |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | typical | 0.764 ns, 1.498 ns,    |                        |                        |
+|       |         | insertion over         |                        |                        |
++-------+---------+------------------------+------------------------+------------------------+
+| shift | fast    | 0.552 ns, 1.042 ns,    |                        |                        |
+|       |         | insertion over         |                        |                        |
 +-------+---------+------------------------+------------------------+------------------------+
 
 The ``clk_core`` skew fell from 0.749 to 0.524 ns at the slow corner and its
@@ -1964,21 +1911,23 @@ seen to fail on a bad input kept with it.
 | Scan shift through all chains with | ``tb/scan/``                    | passes on the placed top in CI     |
 | walking zeros and ones             |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run m11): setup +0.409 ns  |
-| modes, slow and fast corners       |                                 | slow, hold +0.063 ns fast          |
+| Timing across the hierarchy, both  | ``scripts/flat_timing.tcl``     | passes (run m22): setup +0.277 ns  |
+| modes, slow and fast corners       |                                 | slow, hold +0.082 ns fast          |
 |                                    |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
-| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m11)    |
+| Electromigration of the supply     | ``scripts/em_check.py``         | passes on both levels (run m22)    |
 | grid                               |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Clock insertion at the 40 link     | ``scripts/link_insertion.tcl``  | passes in both modes at every      |
 | capture registers, both modes,     |                                 | corner, 1.717 ns at most against   |
 | each corner's budget               |                                 | 1.84 ns at the slow corner (run    |
-|                                    |                                 | m11, section 6.2)                  |
+|                                    |                                 | m11, section 6.2); 1.674 ns at     |
+|                                    |                                 | most in run m22                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Skew and insertion of every clock, | ``scripts/clock_tree.tcl``      | ``clk_core`` skew and insertion    |
 | both modes, all three corners      |                                 | and ``clk_bx`` insertion over      |
-|                                    |                                 | their targets (run m11), open      |
+|                                    |                                 | their targets (runs m11 and m22),  |
+|                                    |                                 | open                               |
 +------------------------------------+---------------------------------+------------------------------------+
 | Read bound of 5 cycles at every    | ``scripts/read_bound.py`` on    | 5 cycles                           |
 | bank                               | the store testbench             |                                    |
@@ -1989,30 +1938,20 @@ seen to fail on a bad input kept with it.
 +------------------------------------+---------------------------------+------------------------------------+
 | Utilization, pad sides, macro      | ``scripts/check_floorplan.py``  | passes on the placed top in CI;    |
 | orientation, chains and layers,    |                                 | the routed top's wiring on Metal1  |
-| routed signal layers               |                                 | to Metal5 (run m11)                |
+| routed signal layers               |                                 | to Metal5 (run m22)                |
 +------------------------------------+---------------------------------+------------------------------------+
 | Spare groups (count, cells, ties,  | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
 | open outputs, every register       |                                 | CI and on both finished levels of  |
-| within 250 µm), section 5.6        |                                 | run m11: 53 and 2 groups, farthest |
-|                                    |                                 | register 229.4 and 196.7 µm        |
+| within 250 µm), section 5.6        |                                 | run m22: 60 and 2 groups, farthest |
+|                                    |                                 | register 202.3 and 196.7 µm        |
 |                                    |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 | Final overflow of every global     | ``scripts/check_floorplan.py``  | passes on both placed levels in    |
-| placement at or under the level's  | on the overflows that the       | CI: 0.0961 at the top and 0.0991   |
+| placement at or under the level's  | on the overflows that the       | CI: 0.0957 at the top and 0.0991   |
 | target (0.10)                      | placement stage records         | in walk_pipe                       |
 +------------------------------------+---------------------------------+------------------------------------+
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |
-+------------------------------------+---------------------------------+------------------------------------+
-| Layers below Metal1 and the        | ``scripts/compare_base_layers.  | 24 layers equal, revision 0x02     |
-| contacts of revision 0x02's GDS    | py``                            | against release 1.1 (runs m15, v7  |
-| equal to release 1.1's, fill       |                                 | and m18)                           |
-| included (section 5.7)             |                                 |                                    |
-+------------------------------------+---------------------------------+------------------------------------+
-| Spare groups after revision 0x02:  | ``scripts/check_floorplan.py``  | passes on revision 0x02 (runs v7   |
-| the used groups counted apart,     | with ``--used-spares``          | and m18): 51 complete groups of    |
-| every register within 250 µm of a  |                                 | 53, farthest register 236.0 µm     |
-| complete group                     |                                 |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
 
 The electromigration check reads the current table that the sign-off IR
@@ -2075,14 +2014,13 @@ left to the clocks check of the sign-off command.
 8.6  Sign-off runs
 ------------------
 
-Run m11 (``make signoff`` from a clean checkout of commit 8bfc2bd) gave
-SIGNOFF PASS for ``walk_pipe``, and its release run r6 passed every release
-bar. The top passed every check but the item below, which stays open. Its
-release run failed on that item alone (run r9, on the build of run m12, which
-made ``make signoff`` on the same commit again after a machine shutdown had
-cut off run r7). Among the checks that passed are
-slack in both modes at every corner, LVS, DRC without a waiver, equivalence
-and the gate-level runs.
+Run m22 (``make signoff`` from a clean checkout of commit 855fe44, release
+1.3) gave SIGNOFF PASS for ``walk_pipe`` (28 checks). The top passed every
+check but the item below, which stays open (28 checks passed). Among the checks
+that passed are slack in both modes at every corner, LVS, DRC without a
+waiver, equivalence, the gate-level runs and the mutants. No release run was
+made on release 1.3, since a release run cannot leave the item open and
+release runs r9 and r14 of earlier releases failed on it alone.
 
 +---------------------+------------------------------------------------------------+
 | Item                | Result                                                     |
@@ -2137,8 +2075,12 @@ The figures of this specification come from the sources below.
 |                                            | testbench                                |
 +--------------------------------------------+------------------------------------------+
 | Reads and write waits of the top runs,     | store monitor of the top testbench,      |
-| write wait of 13 cycles, margins of 2 and  | ``make bench-sim``                       |
-| 3 cycles, reset outcomes                   |                                          |
+| write wait of 10 cycles, margins of 18 and | ``make bench-sim``; at depths 12 and 16  |
+| 20 cycles, reset outcomes                  | ``scripts/latency_depths.sh`` (runs l1   |
+|                                            | to l7)                                   |
++--------------------------------------------+------------------------------------------+
+| Age delay of a hit, guard of ``LAT_MIN``   | derived here from the register steps of  |
+|                                            | the RTL                                  |
 +--------------------------------------------+------------------------------------------+
 | Routed timing, IR drop and power of the    | run m5 (``make signoff``)                |
 | top, cell counts                           |                                          |
