@@ -1005,14 +1005,7 @@ def case_latency(depth):
     # Piles released into one bank at one tick by tubes whose hi_eff differ
     # by eight, alone and a tick after a pile of the bunch before, with the
     # slot of R - 1, R or R + 1 last at its port
-    case.spi_free = max(case.spi_free, cycle + 20)
-    case.write(model.LATENCY, 1000)
-    for tube, (low, high) in enumerate(pile_windows(depth)):
-        case.write(model.WIN_HI + tube, high)
-        case.write(model.WIN_LO + tube, low)
-    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
-    case.read(model.LATENCY)
-    cycle = effect + 60
+    cycle = windows_at_lat_min(case, pile_windows(depth), cycle + 20) + 60
 
     # With full piles at the larger depths the model cannot tell whether the
     # output FIFO has room for the loaded event behind more earlier events,
@@ -1025,17 +1018,10 @@ def case_latency(depth):
                 cycle += 90
 
     # Reads of full slots while writes of other slots of their banks wait
-    # beside them: tube 1's hi_eff lies three below tube 0's, so at LAT_MIN
-    # its releases at the trigger's tick and the two after it go to the banks
-    # of R - 1, R and R + 1 as the fetch reads them
-    case.spi_free = max(case.spi_free, cycle + 20)
-    case.write(model.LATENCY, 1000)
-    for tube, (low, high) in enumerate(contention_windows(depth)):
-        case.write(model.WIN_HI + tube, high)
-        case.write(model.WIN_LO + tube, low)
-    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
-    case.read(model.LATENCY)
-    cycle = effect + 60
+    # beside them: at LAT_MIN tube 1's releases at the trigger's tick and the
+    # two after it go to the banks of R - 1, R and R + 1 as the fetch reads
+    # them
+    cycle = windows_at_lat_min(case, contention_windows(depth), cycle + 20) + 60
 
     # 91 ticks apart, eight events take the slot of R - 1 through every bank,
     # once for each shift of tube 1's release
@@ -1047,6 +1033,19 @@ def case_latency(depth):
         case.read_counter(name)
     case.end(case.spi_free + 100)
     return case
+
+
+def windows_at_lat_min(case, windows, after):
+    """Set the four windows under LATENCY 1000, then LATENCY to the new
+    LAT_MIN; the cycle at which that write acts."""
+    case.spi_free = max(case.spi_free, after)
+    case.write(model.LATENCY, 1000)
+    for tube, (low, high) in enumerate(windows):
+        case.write(model.WIN_HI + tube, high)
+        case.write(model.WIN_LO + tube, low)
+    effect = case.write(model.LATENCY, case.shadow.registers.latency_min())
+    case.read(model.LATENCY)
+    return effect
 
 
 def max_hi_eff(case):
