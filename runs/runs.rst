@@ -84,4 +84,11 @@ The record of each run is in the file named in the first column.
    r13 (release_1_2.rst)  rev 0x02   release       +0.086    0         +0.063  --        0    v7's build: FAIL on the layer rule alone
    m18 (release_1_2.rst)  both       make signoff  +0.086    0         +0.063  --        0    e9d2cf1: both tops OPEN, layer rule alone
    r14 (release_1_2.rst)  rev 0x02   release       +0.086    0         +0.063  --        0    m18's build: FAIL on the layer rule alone
+   l1-l7 (release_1_3)    rcc_top    simulation    --        --        --      --        --   latency run by depth and guard: guard 5 loses hits
+   m19 (release_1_3.rst)  both       make signoff  --        --        --      0.0957    --   e2ccc8e: walk_pipe PASS; stopped in the top's sign-off
+   ci21 (release_1_3)     rcc_top    CI            --        --        --      0.0957    --   75d891e: 23 passed, floorplan check failed (spares)
+   sp1 (release_1_3.rst)  rcc_top    placed        --        --        --      0.0957    --   spare plans of 53, 60 and 66 groups
+   ci22 (release_1_3)     rcc_top    CI            --        --        --      0.0957    --   59a8fe8: 24 passed; mutant 94 survives
+   m20 (release_1_3.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    59a8fe8: top OPEN, layer rule alone; m22's layout
+   m22 (release_1_3.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    855fe44: release 1.3, top OPEN, layer rule alone
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================

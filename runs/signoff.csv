@@ -1,18 +1,18 @@
 name,figure,value
 rcc_top,bench_hit_rate_mhz,40.0802
-rcc_top,cell_area_um2,1.35621e+06
+rcc_top,cell_area_um2,1.36206e+06
 rcc_top,core_area_um2,3.83087e+06
 rcc_top,die_area_um2,7.39296e+06
 rcc_top,excepted_endpoints,17968
 rcc_top,exceptions,17
-rcc_top,hold_slack_ns,0.063001
+rcc_top,hold_slack_ns,0.082416
 rcc_top,max_delays_ns,73.266
 rcc_top,period_ns,8.316
-rcc_top,power_mw,59.6691
-rcc_top,setup_slack_ns,0.408757
-rcc_top,synth_cells,54268
-rcc_top,timed_endpoints,70414
-rcc_top,wire_length_um,6.11279e+06
+rcc_top,power_mw,59.4113
+rcc_top,setup_slack_ns,0.276565
+rcc_top,synth_cells,55026
+rcc_top,timed_endpoints,70416
+rcc_top,wire_length_um,6.11703e+06
 rcc_top_eco1,bench_hit_rate_mhz,40.0802
 rcc_top_eco1,cell_area_um2,1.35621e+06
 rcc_top_eco1,core_area_um2,3.83087e+06
