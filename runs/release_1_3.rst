@@ -202,6 +202,10 @@ Against release 1.2 (run m18) the new layout gains setup (+0.277 against
 +0.063 ns), and ``clk_core`` lands at its slow-corner targets within a few
 picoseconds (0.360 and 2.003 ns, against 0.448 and 2.267 ns).
 
+CI run ci23, a fresh clone of commit 1d979d4 with an empty home folder on
+cores 0 to 4, passed its 24 steps in 3.2 minutes. The mutant run's only
+survivors were the two ``cal_req`` mutants.
+
 7  Not run and open
 ===================
 

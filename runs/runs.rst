@@ -91,4 +91,5 @@ The record of each run is in the file named in the first column.
    ci22 (release_1_3)     rcc_top    CI            --        --        --      0.0957    --   59a8fe8: 24 passed; mutant 94 survives
    m20 (release_1_3.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    59a8fe8: top OPEN, layer rule alone; m22's layout
    m22 (release_1_3.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    855fe44: release 1.3, top OPEN, layer rule alone
+   ci23 (release_1_3)     rcc_top    CI            --        --        --      0.0957    --   1d979d4: 24 passed in 3.2 minutes
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
