@@ -117,7 +117,7 @@ CI_SIDE_STEPS = signoff-bench
 CI_STEPS = unit read-bound read-bound-top bench-run-latency bench-random model-test \
            cases-check walk-cases-check pads-check \
            checks-selftest em-check-selftest link-insertion-selftest clock-tree-selftest read-bound-selftest \
-           pads-selftest port-slack-selftest \
+           pads-selftest port-slack-selftest wide-space-selftest \
            test-check-floorplan xcheck-rtl \
            place-rcc_top check-floorplan scan-shift-placed equiv-placed signoff-early
 

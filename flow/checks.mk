@@ -324,3 +324,29 @@ edge-timing-selftest: $(PIPE_SIGNOFF_LIBS)
 	  test $$status -eq 1 && grep -q "without parasitics" $(PROJECT_CHECKS)/edge_timing_spef.log \
 	  || { echo "a partition net with loads and no parasitics was not refused"; exit 1; }
 	@echo "partition net with loads and no parasitics refused as expected"
+
+# ----------------------------------------------------------------------------
+# Own DRC rule beside the kit's deck: TopMetal2 space beside wide lines
+# ----------------------------------------------------------------------------
+# The sign-off command runs signoff/rules/wide_space.drc in its drc check.
+# Two 10 um lines 3 um apart over 200 um must give a marker. Lines 5 um apart,
+# 4 um lines 3 um apart and a 40 um run must give none.
+WIDE_SPACE_RULE  = signoff/rules/wide_space.drc
+WIDE_SPACE_CASES = $(PROJECT_CHECKS)/wide_space
+
+.PHONY: wide-space-selftest
+wide-space-selftest:
+	@mkdir -p $(WIDE_SPACE_CASES)
+	@for case in "close 3.0 10.0 200.0 1" "apart 5.0 10.0 200.0 0" "narrow 3.0 4.0 200.0 0" "short 3.0 10.0 40.0 0"; do \
+	  set -- $$case; gds=$(WIDE_SPACE_CASES)/$$1.gds; report=$(WIDE_SPACE_CASES)/$$1.lyrdb; \
+	  klayout -b -r tests/cases/wide_space/two_lines.py -rd out=$$gds -rd space=$$2 -rd width=$$3 -rd length=$$4 \
+	    || { echo "case $$1 could not be drawn"; exit 1; }; \
+	  rm -f $$report; \
+	  klayout -b -r $(WIDE_SPACE_RULE) -rd input=$$gds -rd top_cell=two_lines -rd report=$$report \
+	    > $(WIDE_SPACE_CASES)/$$1.log 2>&1 || { echo "case $$1: the rule did not run"; exit 1; }; \
+	  grep -q "<name>'\?TM2.bR'\?</name>" $$report || { echo "case $$1: the report declares no TM2.bR"; exit 1; }; \
+	  found=$$(grep -c "<category>'\?TM2.bR'\?</category>" $$report); \
+	  echo "case $$1: space $$2 um, width $$3 um, run $$4 um: $$found markers, $$5 expected"; \
+	  test "$$found" -eq "$$5" || exit 1; \
+	done
+	@echo "wide space rule gives the expected markers"

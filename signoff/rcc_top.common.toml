@@ -68,6 +68,14 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # ----------------------------------------------------------------------------
+# Own DRC rules beside the kit's deck
+# ----------------------------------------------------------------------------
+# The kit's deck finds no TM2.bR marker between two wide lines (see the rule
+# file), so the rule runs again from signoff/rules.
+[decks]
+own = ["signoff/rules/wide_space.drc"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

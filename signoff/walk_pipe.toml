@@ -14,6 +14,14 @@ def   = "$layout_dir/final.def"
 gds   = "$layout_dir/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own DRC rules beside the kit's deck
+# ----------------------------------------------------------------------------
+# The kit's deck finds no TM2.bR marker between two wide lines (see the rule
+# file), so the rule runs again from signoff/rules.
+[decks]
+own = ["signoff/rules/wide_space.drc"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
