@@ -112,8 +112,9 @@ set channel_density     30
 # Power grid
 # ---------------------------------------------------------------------------
 set rail_width          0.44
+# Rails over 5 um wide need 5 um of space beside them on TopMetal2 (TM2.bR)
 set ring_width          10.0
-set ring_spacing        3.0
+set ring_spacing        5.0
 set ring_offset         5.0
 set strap_width         4.0
 set strap_pitch         75.6
