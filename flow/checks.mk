@@ -329,10 +329,11 @@ edge-timing-selftest: $(PIPE_SIGNOFF_LIBS)
 # Own DRC rule beside the kit's deck: TopMetal2 space beside wide lines
 # ----------------------------------------------------------------------------
 # The sign-off command runs signoff/rules/wide_space.drc in its drc check.
-# Two 10 um lines 3 um apart over 200 um must give a marker. Lines 5 um apart,
+# KLayout takes a relative report path from the input's folder, so the cases'
+# paths are absolute. Two 10 um lines 3 um apart over 200 um must give a marker. Lines 5 um apart,
 # 4 um lines 3 um apart and a 40 um run must give none.
 WIDE_SPACE_RULE  = signoff/rules/wide_space.drc
-WIDE_SPACE_CASES = $(PROJECT_CHECKS)/wide_space
+WIDE_SPACE_CASES = $(abspath $(PROJECT_CHECKS)/wide_space)
 
 .PHONY: wide-space-selftest
 wide-space-selftest:
