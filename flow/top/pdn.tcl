@@ -16,7 +16,8 @@ source $::env(FLOW_DIR)/common/supplies.tcl
 # TopMetal1 runs upright and TopMetal2 across; the ring takes both and is fed
 # from the VDD and VSS pads.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width \
+  -spacings [list $ring_spacing_tm1 $ring_spacing_tm2] \
   -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \

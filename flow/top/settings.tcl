@@ -112,9 +112,12 @@ set channel_density     30
 # Power grid
 # ---------------------------------------------------------------------------
 set rail_width          0.44
-# Rails over 5 um wide need 5 um of space beside them on TopMetal2 (TM2.bR)
+# Rails over 5 um wide need 5 um of space beside them on TopMetal2 (TM2.bR).
+# TopMetal1 has no such rule and keeps 3 um, which leaves the via stacks under
+# its rails, and with them the placement, where they were.
 set ring_width          10.0
-set ring_spacing        5.0
+set ring_spacing_tm1    3.0
+set ring_spacing_tm2    5.0
 set ring_offset         5.0
 set strap_width         4.0
 set strap_pitch         75.6
