@@ -259,6 +259,14 @@ the same way on run m7's build, those differ from flat timing by -0.019 to +0.06
 1.6  Releases
 -------------
 
+Release 1.4 is release 1.3 with the two TopMetal2 rails of the core ring
+5 µm apart instead of 3 µm, as the kit's rule TM2.bR asks beside lines wider
+than 5 µm. Its netlist, placement, clock trees and signal wiring are release
+1.3's, and only the supply shapes on TopMetal1, TopMetal2 and TopVia2 differ.
+The GDS of releases 1.1 to 1.3 breaks that rule twice on the ring, so release
+1.4's views replace release 1.3's. Its walk_pipe is unchanged, and it reads
+``VERSION`` 0x0802 as release 1.3 does.
+
 Release 1.3 is a new layout of every layer. Its function is that of release
 1.2, metal revision 0x02 of release 1.1, with ``LAT_MIN`` raised from the
 largest ``hi_eff`` plus 5 to plus 14 (Emerson-RCC Interface, section 10.2).
@@ -400,7 +408,8 @@ lists, which are kept in ``runs/rcc_top_m22_spares.txt`` and
 and the partition's in its own, with both copies also in chip coordinates.
 The flow writes the list of each new placement to ``build/rcc_top/spares.txt``
 and ``build/walk_pipe/spares.txt``, and that list is the one to use for a fix.
-No group of release 1.3 is used.
+Release 1.4 keeps release 1.3's placement, so run m24's lists are the same.
+No group of release 1.3 or 1.4 is used.
 
 +--------------+---------------------------------+------------------+-------+
 | Group        | Level and region                | Centre x, y (µm) | Cells |
@@ -541,8 +550,8 @@ No group of release 1.3 is used.
 6  Open items
 =============
 
-The chip is not signed off. In run m22, ``make signoff`` on commit 855fe44
-(release 1.3), the partition passed every check of the sign-off command
+The chip is not signed off. In run m24, ``make signoff`` on commit 39a783e
+(release 1.4), the partition passed every check of the sign-off command
 (SIGNOFF PASS), and the top passed every check but the layer rule of the
 routing check (SIGNOFF OPEN). That rule counts the ports' shapes on the bond
 pads, which the pad ring needs on TopMetal2, as nets above Metal5, and is
@@ -551,10 +560,18 @@ passes in its place. One of the project's checks stays open:
 
 - The clock tree targets: ``clk_core`` skew 0.360 ns and insertion 2.003 ns
   at the slow corner, a few picoseconds over 0.36 and 2.00 ns, and skew
-  0.164 ns against 0.13 ns at the fast corner, with the ``clk_bx`` insertion
+  0.165 ns against 0.13 ns at the fast corner, with the ``clk_bx`` insertion
   (2.256 ns at the slow corner) and the shift insertion also over at every
   corner (Emerson-RCC Specification, section 6.5). Hold is met in sign-off at
   every corner with the delay cells of hold repair.
 
 The guard of ``LAT_MIN`` rests on an argument and directed cases, not on a
 proof of the write wait (Emerson-RCC Specification, section 4.5).
+
+The GDS of releases 1.1 to 1.3 breaks the kit's rule TM2.bR twice, where the
+core ring's two TopMetal2 rails run 3 µm apart along the north and south
+edges of the core. Release 1.4 mends it. The kit's KLayout deck does not find
+that break, nor a break of its wide-line rules of Metal1 to Metal5 between two
+wide lines. The sign-off runs TM2.bR from the project's own deck. The
+lower-metal rules were checked once on release 1.4 and found clean, and no
+later layout is checked for them. Both are listed as known issues.

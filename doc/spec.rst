@@ -1440,6 +1440,30 @@ pins and therefore run across the turned strips in the other direction. The
 ``walk_pipe`` has its supply pins on TopMetal1, and the top joins them from
 TopMetal2. Signals route on Metal1 to Metal5 only.
 
+The grid's dimensions are listed below.
+
++------------------------------------+--------------------------------------------+
+| Item                               | Value                                      |
++====================================+============================================+
+| Ring rails, VDD and VSS            | 10 µm wide, 5 µm outside the core,         |
+|                                    | TopMetal2 on the north and south sides     |
+|                                    | 5 µm apart, TopMetal1 on the east and west |
+|                                    | sides 3 µm apart                           |
++------------------------------------+--------------------------------------------+
+| Core straps, TopMetal1 and         | 4 µm wide, 75.6 µm pitch                   |
+| TopMetal2                          |                                            |
++------------------------------------+--------------------------------------------+
+| SRAM straps, Metal5                | 2.2 µm wide, 12.6 µm pitch                 |
++------------------------------------+--------------------------------------------+
+
+The TopMetal2 rails are 5 µm apart because the kit's rule TM2.bR asks 5 µm of
+space beside a TopMetal2 line wider than 5 µm over a run of more than 50 µm,
+and the two rails run side by side along the north and south edges of the
+core. TopMetal1 has no such rule. Its rails keep 3 µm, so the via stacks from
+the Metal1 rails up to them stay in place, and the placement with them. The
+kit's own deck does not find a break of TM2.bR between two wide lines, so the
+sign-off runs the rule again from the project's own deck (section 8.5).
+
 7.2  IR drop budget
 -------------------
 
@@ -1953,6 +1977,11 @@ seen to fail on a bad input kept with it.
 | Pad list against the Emerson-RCC   | ``scripts/gen_pads.py``, which  | matches                            |
 | Interface, section 1.1             | generates the list from the RTL |                                    |
 +------------------------------------+---------------------------------+------------------------------------+
+| TopMetal2 space of 5 µm beside     | ``wide_space.drc`` in           | passes on both levels (run m24);   |
+| lines wider than 5 µm over runs of | ``signoff/rules/``, run by the  | two markers on the core ring of    |
+| more than 50 µm (kit rule TM2.bR)  | sign-off command's drc check;   | commit 7f337d6 (run w1)            |
+|                                    | self-test in CI                 |                                    |
++------------------------------------+---------------------------------+------------------------------------+
 
 The electromigration check reads the current table that the sign-off IR
 analysis writes for each supply net, with one item for each wire segment or
@@ -2014,13 +2043,14 @@ left to the clocks check of the sign-off command.
 8.6  Sign-off runs
 ------------------
 
-Run m22 (``make signoff`` from a clean checkout of commit 855fe44, release
-1.3) gave SIGNOFF PASS for ``walk_pipe`` (28 checks). The top passed every
+Run m24 (``make signoff`` from a clean checkout of commit 39a783e, release
+1.4) gave SIGNOFF PASS for ``walk_pipe`` (28 checks). The top passed every
 check but the item below, which stays open (28 checks passed). Among the checks
 that passed are slack in both modes at every corner, LVS, DRC without a
-waiver, equivalence, the gate-level runs and the mutants. No release run was
-made on release 1.3, since a release run cannot leave the item open and
-release runs r9 and r14 of earlier releases failed on it alone.
+waiver and with the project's TM2.bR deck, equivalence, the gate-level runs
+and the mutants. No release run was made on releases 1.3 and 1.4, since a
+release run cannot leave the item open and release runs r9 and r14 of earlier
+releases failed on it alone.
 
 +---------------------+------------------------------------------------------------+
 | Item                | Result                                                     |

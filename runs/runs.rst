@@ -92,4 +92,12 @@ The record of each run is in the file named in the first column.
    m20 (release_1_3.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    59a8fe8: top OPEN, layer rule alone; m22's layout
    m22 (release_1_3.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    855fe44: release 1.3, top OPEN, layer rule alone
    ci23 (release_1_3)     rcc_top    CI            --        --        --      0.0957    --   1d979d4: 24 passed in 3.2 minutes
+   k1 (release_1_4.rst)   probe      kit DRC       --        --        --      --        0    kit's deck misses two wide lines 3 um apart
+   w1 (release_1_4.rst)   rcc_top    sign-off drc  --        --        --      --        2    7f337d6's layout: own TM2.bR deck, 2 markers
+   ci25 (release_1_4)     rcc_top    CI            --        --        --      0.0957    --   6623173: 24 passed, wide-space self-test failed
+   m23 (release_1_4.rst)  both       make signoff  +0.477    0         +0.084  --        0    6623173: both ring layers moved, new placement
+   t1 (release_1_4.rst)   rcc_top    GDS           --        --        --      --        0    TopMetal2 rails alone moved: 1.3's placement
+   ci26 (release_1_4)     rcc_top    CI            --        --        --      0.0957    --   0d20d3e: 25 passed in 6.1 minutes
+   k2 (release_1_4.rst)   rcc_top    probe         --        --        --      --        0    transparent M1.e to M5.f on t1's GDS
+   m24 (release_1_4.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    39a783e: release 1.4, top OPEN, layer rule alone
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================

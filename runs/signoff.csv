@@ -8,7 +8,7 @@ rcc_top,exceptions,17
 rcc_top,hold_slack_ns,0.082416
 rcc_top,max_delays_ns,73.266
 rcc_top,period_ns,8.316
-rcc_top,power_mw,59.4113
+rcc_top,power_mw,59.4114
 rcc_top,setup_slack_ns,0.276565
 rcc_top,synth_cells,55026
 rcc_top,timed_endpoints,70416
