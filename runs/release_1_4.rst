@@ -122,7 +122,8 @@ CI run ci25 on commit 6623173 failed the new self-test alone (24 passed): in
 a build folder given as a relative path KLayout wrote the report beside the
 drawn GDS, under the relative path again, and the case found no report.
 Commit 0d20d3e gives the cases absolute paths, and run ci26 on it passed all
-25 steps.
+25 steps. Run ci27 on commit 8032b41, with this record, passed all 25 in 6.7
+minutes on five cores, with the two ``cal_req`` mutants the only survivors.
 
 5  Same form in the lower metals
 ================================

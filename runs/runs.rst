@@ -100,4 +100,5 @@ The record of each run is in the file named in the first column.
    ci26 (release_1_4)     rcc_top    CI            --        --        --      0.0957    --   0d20d3e: 25 passed in 6.1 minutes
    k2 (release_1_4.rst)   rcc_top    probe         --        --        --      --        0    transparent M1.e to M5.f on t1's GDS
    m24 (release_1_4.rst)  both       make signoff  +0.277    0         +0.082  0.0957    0    39a783e: release 1.4, top OPEN, layer rule alone
+   ci27 (release_1_4)     rcc_top    CI            --        --        --      0.0957    --   8032b41: 25 passed in 6.7 minutes
    =====================  =========  ============  ========  ========  ======  ========  ===  ===========================================
